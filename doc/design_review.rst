@@ -1,0 +1,164 @@
+Puelo-L2PF design review
+========================
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it, from three sides: ordinary operation, limits and mode changes, and the
+budgets. Each finding below came with a concrete failing case. The plan was
+changed as the fix column says, and each finding has the test or run that
+shows the fix. A second reading of the plan and the requirements added the
+findings marked S. The status column says whether that test or run exists
+and passes now; the runs are listed in ``runs/README.rst``.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - A bank trains 0.2275 records a cycle, so 32 log records cover 141
+       cycles. With retire 128 cycles behind and a log that dropped records
+       when full, training fell to 85 %.
+     - serious
+     - The log is circular and a new record overwrites the oldest, so
+       training never waits for retire. Overwrites are counted.
+     - bench run ``workload`` with retire 128 or more cycles behind,
+       reporting ``train_pct``
+     - see runs
+   * - R2
+     - Stride 64, confidence 7, last address A. A wrong-path access at A+64
+       trains the entry. The walk restores stride and confidence but the
+       last address stays A+64, so the correct-path access at A+64 computes
+       stride 0 and clears the confidence.
+     - serious
+     - A resync bit in each entry, set by the walk. The next hit reloads only
+       the last address. The last address field drops to 23 bits.
+     - bench run ``resync``: prefetching resumes on the second correct-path
+       access
+     - see runs
+   * - R3
+     - With ``l2req_ready`` registered, the output flops either send a
+       request twice or drop valid every other cycle. ``cfg_out_ready`` has
+       the same fault.
+     - serious
+     - Both ready inputs drive their output flops' load enables directly,
+       within the 542 ps and 502 ps budgets.
+     - bench run ``backpressure`` (one transfer a cycle, no duplicate) and
+       the ``l2req_ready`` path in the placed timing report
+     - see runs
+   * - R4
+     - Candidates at lines 0x100 and 0x204 share ``line[1:0]`` and so need one
+       filter macro in one cycle. A 256-byte stride sends every pair there.
+     - moderate
+     - The merge takes a second candidate only if its ``line[1:0]`` differs.
+     - bench run ``filter``: two PCs of 256-byte stride in one cycle
+     - see runs
+   * - R5
+     - A candidate dropped by a full queue was still written to the filter,
+       so its line stayed blocked until replaced.
+     - moderate
+     - The tag is written only when the queue takes the candidate. Lines that
+       a squash cancels stay in the filter, and that loss is counted.
+     - bench run ``filter``: fill the queue with ready low, then the dropped
+       line is proposed and sent
+     - see runs
+   * - R6
+     - The squash compare missed the filter, the stream tracker and the
+       queue read in progress, so a wrong-path candidate in F1 left 6 cycles
+       after the squash.
+     - serious
+     - The squash reaches every stage that holds a record or a candidate in
+       the same cycle, and masks that cycle's issue pick.
+     - bench run ``squash`` (candidates in every stage, ready high and low,
+       ``squash_cycles`` at the port)
+     - see runs
+   * - R7
+     - ``cfg_in_ready`` came from a flop on the registered reset, so it stayed
+       high for two cycles after ``rst_n`` fell and a command taken then never
+       got its reply.
+     - serious
+     - The handshake flops take the raw ``rst_n`` at the first edge that
+       samples it low, and a transfer that completes at that edge is discarded
+       without a reply.
+     - bench run ``reset`` (command and request in the cycle ``rst_n`` falls,
+       access in the first cycle after reset)
+     - see runs
+   * - R8
+     - A gated control register sees no clock during reset, because no
+       command is taken then, and keeps an unknown value.
+     - serious
+     - Every clock gate is open while reset is asserted.
+     - four-state reset simulation: no control output unknown after reset
+     - see runs
+   * - R9
+     - Records 90, 95, 105 and 110, squash at 100. The walk stops on 95 in the
+       cycle that a squash at 92 arrives. The new epoch was taken after the
+       stop, so 95 was never undone.
+     - moderate
+     - The stop test uses the older of the held epoch and the one compared in
+       that cycle, and a squash right after a walk starts a new one.
+     - bench run ``squash`` (this exact case) and the bank pipeline protocol
+       model
+     - see runs
+   * - R10
+     - About 3,600 cells (430 um2) per bank against 397 um2 beside the macros
+       at a 26 um bank pitch: 108 % before scan, hold and clock cells. The
+       core size also left out scan flops.
+     - serious
+     - The channel holds only the read-modify-write, bypass and log-write
+       logic, and each bank takes a region of the middle band at about 60 %.
+       The outline is sized with scan flops.
+     - placed trial floorplan, its density map and the floorplan check
+     - see runs
+   * - R11
+     - ICGx1 takes 42 to 90 ps into its load at the slow corner, so flops
+       behind a gate balanced at the gate's pin arrive 58 to 80 ps late.
+     - moderate
+     - The tree's sinks are flops and macro clock pins, and gates sit inside
+       the tree sized to their load.
+     - insertion and skew report over every flop and macro clock pin
+     - not built yet (clock tree)
+   * - R12
+     - 91.0 % over 4,872 of 5,000 cycles reads 88.7 % when the 128-cycle sweep
+       is counted.
+     - minor
+     - The workload measures from a counter snapshot taken after the sweep.
+     - bench run ``workload`` (``train_pct``)
+     - see runs
+   * - S1
+     - Last retire 99, epochs 100 to 611 in flight. They lie within 511 of
+       each other, but ``(611 - 99) mod 1024 = 512``, so a squash at 99 reads
+       611 as older: its queued prefetch survives and the walk stops at it.
+     - serious
+     - The core's guarantee is that every live epoch, squash and retire
+       epochs included, lies within 511 after the last retire epoch.
+     - bench run ``epochs`` (the boundary at 511)
+     - see runs
+   * - S2
+     - Port budgets count from this block's mean clock arrival, but the
+       neighbors are clocked at 380 ps. A 200 ps tree makes ``l2req`` change
+       100 ps before the controller captures, a hold failure at any
+       frequency, and ``l2req_ready`` really has 362 ps.
+     - serious
+     - The tree is built to a window just below 380 ps, and port paths are
+       also checked against clocks with the neighbors' 380 ps latency at both
+       corners.
+     - clock-tree run and the port check against the neighbors' latency
+     - not built yet (clock tree)
+   * - S3
+     - A copy loop loads lines 0 to 3 of a page on lanes 0 to 3, then 4 to 7.
+       If the lowest lane sets the last line, no record is ever adjacent, so
+       a perfect stream is never found. The rule was unwritten.
+     - moderate
+     - The confidence rises once if any lane is adjacent, the highest
+       matching lane sets the last line, and missing lanes on one page
+       allocate one entry.
+     - bench run ``stream``
+     - see runs

@@ -1,0 +1,335 @@
+Puelo-L2PF specification
+========================
+
+Puelo-L2PF is the L2 prefetcher that sits between one core and its private
+L2. It watches the loads that the core executes, learns a stride for each load
+PC in sixteen stride-table banks, catches plain sequential streams in a small
+tracker, and sends line prefetches to the L2 controller. When the core
+squashes, the prefetches that the wrong path caused are cancelled and each bank
+undoes its own training from an undo log. The block is a single clock domain
+at 1.05 GHz (952 ps at the slow corner) in ASAP7, implemented flat as one
+level named ``l2pf`` with 38 register-file macros.
+
+The stride detection follows Speculative Prefetching (Jegou and Temam),
+section 3.1: a table indexed by the load's PC keeps the last address and the
+last stride, and a repeated stride predicts the next address. Here that table
+is split into banks mapped by PC hash, and each entry also keeps a confidence
+so that a stride must repeat before it proposes.
+
+The ports, the access-type codes, the register map, the counters and every
+cycle that a testbench can see are fixed in the interface document
+(``interface.rst``). This document gives the design behind them, its sizes
+and margins, and the decisions that the plan left open.
+
+Main sizes
+----------
+
+==============================  ==========  ======================================
+item                            value       derivation
+==============================  ==========  ======================================
+records per cycle               4           the core's four load pipes
+stride-table banks (``BANKS``)  16          8 to 16 accepted, 16 planned
+stride-table entries            2,048       16 macros of 128 words
+undo-log records                512         16 logs of 32 records
+stream-tracker entries          32          flops
+filter lines                    512         4 macros x 64 sets x 2 ways
+queue slots                     128         2 macros x 64 words
+training rate, 4 records/cycle  91.0 %      ``16 x (1 - (15/16)^4) / 4``
+training rate at 8 banks        82.8 %      ``8 x (1 - (7/8)^4) / 4``
+log cover per bank              141 cycles  32 records / 0.2275 records a cycle
+squash to last younger request  2 cycles    limit 3, see Squash
+squash to end of restore        35 cycles   limit 37, see Restore
+==============================  ==========  ======================================
+
+Each bank accepts one record every cycle, so the training rate is the
+probability that a record is the lowest lane on its bank. With uniform PC
+hashes a bank sees at least one of four records with probability
+``1 - (15/16)^4 = 0.2275`` and trains exactly one of them, which gives
+``16 x 0.2275 / 4 = 91.0 %``. The throughput goal is 90 %, so the banks may
+lose no cycle to hazards in that workload: back-to-back and one-apart records
+on one entry take the entry from a bypass, and the log never stalls training.
+
+Pipeline
+--------
+
+A record takes ten cycles from the west pins to the earliest request on the
+east pins. One stage is one cycle.
+
+=====  ======  =====================  ==============================================
+stage  cycle   where                  work
+=====  ======  =====================  ==============================================
+T0     t+1     west strip             input flops, access-type filter, bank select
+T1     t+2     bank input             lowest lane wins its bank, table read issued
+B2     t+3     bank channel           tag compare, new stride, confidence, log record
+B3     t+4     bank channel           table and log write, candidate address, page
+M      t+5     middle band            merge picks up to two candidates
+F1     t+6     east                   filter read
+F2     t+7     east                   filter compare and write, enqueue
+Q      t+8     east                   issue pick of the oldest valid slot
+R      t+9     east                   queue read
+L      t+10    east edge              ``l2req`` output flops
+=====  ======  =====================  ==============================================
+
+The stream tracker works on the four T0 lanes in its own stage S (``t+2``), and
+its candidates join the merge a cycle later.
+
+We write the table from the B3 register rather than from the B2 logic, so the
+read-modify-write path runs from the macro's read data to a flop and the write
+path starts at a flop. The price is a second bypass: a record two cycles behind
+another on the same entry reads the macro at the edge that writes it, so it
+takes the entry written in the previous cycle from a register instead.
+
+Units
+-----
+
+Ingress (``l2pf_ingress``) holds the T0 flops at the west edge. It keeps
+only records of a training type, selects each record's bank from the PC hash,
+and picks the lowest lane for each bank. The 4:1 lane multiplexer of each bank
+sits here, and the result is registered at the bank as T1.
+
+Bank (``l2pf_bank``, one per ``BANKS``) holds the stride-table macro, the log
+macro, the read-modify-write pipeline with its two bypass registers, the walk
+and the retire scan. The word layouts are given under Memories. With eight
+banks each bank holds two table and log pairs split by ``pc_hash[3]``, so each
+table macro keeps its own log and the restore time does not change.
+
+Stream tracker (``l2pf_stream``) keeps 32 pages in flops with a last line, a
+direction and a 2-bit confidence. It looks up all four lanes every cycle and
+follows the rules of the interface document. The highest lane that touches a
+page sets its last line, and the confidence rises at most once per cycle, so
+a copy loop that loads four consecutive lines a cycle is found after one
+cycle per confidence step.
+
+Merge (``l2pf_merge``) collects up to ``BANKS + 4`` candidates and picks up to
+two with a round-robin pointer. The second pick needs a different
+``line[1:0]``, so the two picks use different filter macros and never carry
+the same line.
+
+Filter (``l2pf_filter``) remembers 512 recently enqueued lines in 4 macros of
+64 sets by two ways. A tag is written only when the queue takes the
+candidate, so a line that a full queue dropped can be proposed again. A line
+whose request a squash cancels stays in the filter until it is replaced,
+which costs that prefetch on the correct path. The loss is counted with the
+cancellations.
+
+Queue (``l2pf_queue``) holds 128 slots, even slots in one macro and odd in the
+other, so both picks can be written in one cycle. Valid bits and epochs are
+in flops, so a squash can cancel every younger slot in one cycle. It issues
+the oldest valid slot, one per cycle, through the read stage R and the output
+flops L. ``l2req_ready`` loads L and enables the pick in the same cycle, so a
+continuous request stream needs no bubble.
+
+Control (``l2pf_cfg``) decodes command packets, holds the registers and the
+twelve counters, measures the restore time, and runs the post-reset sweep.
+
+Squash and retire (``l2pf_squash``) registers ``squash_*`` and ``retire_*``
+at the west edge and keeps one second-stage copy for each bank, one for the
+stream tracker and one for the east end, so each copy can be placed near the
+logic it feeds.
+
+Memories
+--------
+
+All memories are the kit's 1R1W register files with both clocks on ``clk``,
+each behind ``l2pf_ram_1r1w``. Their contents are unknown after reset. The
+table and the filter are cleared by the sweep, while the queue and the log
+keep their valid state in flops and need no clearing.
+
+==============  ==================  =====  =========================================================
+memory          macro               count  word
+==============  ==================  =====  =========================================================
+stride table    fakeregfile_128x64  16     [63] valid, [62] resync, [61:49] tag, [48:26] last
+                                           address, [25:13] stride, [12:10] confidence, [9:0] epoch
+undo log        fakeregfile_32x46   16     [45:39] index, [38:29] epoch, [28:16] old tag,
+                                           [15:3] old stride, [2:0] old confidence
+queue           fakeregfile_64x64   2      [39:0] line, [40] source (1 stream), [63:41] zero
+filter          fakeregfile_64x64   4      [63] way 0 valid, [62:32] way 0 tag ``line[38:8]``,
+                                           [31] way 1 valid, [30:0] way 1 tag
+==============  ==================  =====  =========================================================
+
+The table index is ``pc_hash[10:4]`` and the tag ``pc_hash[23:11]``. The
+stride is kept in 13 signed bits because a stride of 4 KB or more can never
+propose inside the page. The epoch field of an entry records the last record
+that wrote it. The logic does not read it back, and it fills a word that the
+macro has anyway.
+
+A restore writes the entry with a mask: tag, stride, confidence, valid and
+resync. The log has no room for the old last address, so the restore sets
+resync, and the next hit reloads the address instead of computing a stride
+from a wrong-path address. An entry that was empty before the squashed update
+comes back valid with the swept tag 0, stride 0 and confidence 0. It cannot
+propose, and the next record that maps there replaces it.
+
+Epochs, squash and restore
+--------------------------
+
+An epoch is 10 bits, compared modulo 1024 with the window of 511 given in the
+interface document. We tightened the core's guarantee from "within 512 of
+each other" to "within 511 after the last retire, squash and retire epochs
+included". With the looser rule a full flush could leave a record 512 after
+the squash epoch, which the compare then reads as older, so a wrong-path
+prefetch would issue and the walk would stop early.
+
+A squash at ``E`` that arrives in cycle ``s`` is registered at the west edge
+(edge ending ``s``) and again in its second-stage copies (edge ending
+``s+1``). In cycle ``s+2`` every stage that holds a record or a candidate
+compares its epoch with ``E`` and cancels what is younger, and the queue's
+pick of that cycle is masked by the same compare. A younger request that L
+holds is withdrawn at the end of ``s+2``. Counted edge by edge:
+
+==========  ================================================================
+cycle       event
+==========  ================================================================
+s           squash at the port; a younger request may be on ``l2req``
+s+1         squash in the west-edge flop; L may still present a younger request
+s+2         copies at every stage; compare and cancel; last cycle a younger
+            request can be presented (and transferred if ready is high)
+s+3         ``l2req`` shows only requests that are not younger
+==========  ================================================================
+
+So the worst case is 2 cycles against the limit of 3. Records that arrived
+in cycle ``s`` or ``s+1`` belong to the correct path but may be cancelled in
+T1, B2 or the stream stage, which only costs training.
+
+Each bank then walks its log from the newest record, one record per cycle.
+The log read for position ``k`` is issued in cycle ``s+2+k`` and examined in
+``s+3+k``, and a younger record restores its entry at the end of that cycle.
+Thirty-two younger records are examined in cycles ``s+3`` to ``s+34``, and the
+bank trains again from ``s+35``: 35 cycles against the limit of 37, at any
+bank count, because every table macro has its own log.
+
+A second squash during a walk joins it with the older of the two epochs. The
+record examined in the cycle of the second compare is tested against that
+older epoch, so a walk that was about to stop on a record between the two
+epochs goes on and restores it. A retire that arrives during a walk only
+updates the held retire epoch, and the head scan resumes when the walk ends,
+because the correct path may already reuse the epochs of records that the
+walk has yet to undo.
+
+The log is circular. When it is full, a new record overwrites the oldest
+and training goes on, so a slow retire never costs training. A squash then
+undoes at most the 32 youngest records of each log, and overwrites are
+counted.
+
+Reset and clock gating
+----------------------
+
+``rst_n`` comes from the L2 complex's reset synchronizer and is synchronous.
+The top registers it once as the internal reset. The handshake flops and the
+input valid flops take the raw port value into their D inputs instead, so no
+port offers or accepts a transfer in any cycle after the first edge that
+samples ``rst_n`` low. Gating ``cfg_in_ready`` combinationally with the raw
+reset was rejected because the reset arrives 480 ps into the cycle, which
+with the 420 ps output budget and 30 ps uncertainty leaves 22 ps.
+
+Every register group with an enable is clocked through ``l2pf_clock_gate``
+(ICGx1 with its test enable on ``scan_en``). Each gate's enable is ORed with
+the internal reset, so every gate is open while reset is asserted and a gated
+register still takes its synchronous reset.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, wider than tall, so data flows from west to
+east. The planned size gives the core as follows.
+
+===================================  ===========  ===================================
+item                                 area (um2)   note
+===================================  ===========  ===================================
+16 table macros (8.36 x 33.6)        4,494
+16 log macros (6.08 x 16.8)          1,634
+6 queue and filter macros (8.36 x 28) 1,404
+standard cells, 82,000 x 0.12        9,840        estimate, scan flops included
+total at 63 % utilization            27,576       core about 235 x 117 um
+===================================  ===========  ===================================
+
+The outline is fixed from the synthesized area, scan included, at RTL freeze.
+Trial floorplans may be larger.
+
+* West strip: the 366 west pins (training, squash, retire) and the T0 flops,
+  then the crossbar.
+* Banks 0 to 7 stand along the north edge and banks 8 to 15 along the south
+  edge, west to east, each macro flush with its edge. A bank's table macro is
+  flipped (MY) so that its pins face east, and its log macro stays R0 with
+  pins facing west, so both face one channel that holds the bank's
+  read-modify-write, bypass and log-write logic.
+* The rest of each bank (input flops, walk and retire control, candidate
+  address) takes a region of the middle band next to its channel at about
+  60 % density. The middle band also carries the training bus from the
+  crossbar, the candidate bus back to the merge, the stream tracker and the
+  merge.
+* East end: the filter and queue macros, then the ``l2req`` and ``cfg`` flops
+  at the east edge (184 pins). The clock enters at mid-south, and the scan
+  ports and ``rst_n`` sit on the south edge.
+* Every macro has a 1 um keep-out and is placed by script from a query of the
+  netlist, on the placement grid.
+
+Clock and test
+--------------
+
+The clock feeds one balanced tree whose sinks are every flop and every macro
+clock pin. Clock gates sit inside the tree, sized to their load, so gated and
+free flops are balanced at their own clock pins. Insertion is at most 380 ps
+at the slow corner and skew at most 60 ps, macro pins included.
+
+The core-side and L2-controller neighbors are balanced to 380 ps. The
+port budgets count from this block's mean clock arrival, so a tree much
+shorter than 380 ps would make the outputs change early at the neighbors and
+shift the input budgets by the difference. We therefore build the tree to a
+window just below 380 ps and check the port paths against the neighbors'
+380 ps latency as well.
+
+Scan replaces every flop with a scan flop and stitches 16 chains by location,
+balanced within 10 %. The ASAP7 scan flop has only an inverted output, so the
+chains invert, and shift tests allow for it.
+
+Power
+-----
+
+Cell rails run on M1 and M2, the mesh on M8 and M9, and macro straps on M5
+reach the macros' M4 pins. Signals stay on M1 to M7. The block's 2 % static
+drop budget is its own share and is analysed with the block's M9 straps as
+the feed. Macro power for that analysis is 1.1 mW for each table macro,
+0.5 mW for each log and 0.7 mW for each queue and filter macro.
+
+Timing budgets
+--------------
+
+===========================================  =================================
+path                                         budget at the slow corner
+===========================================  =================================
+training inputs to T0                        952 - 520 - 30 = 402 ps
+``squash_*``, ``retire_*``, ``rst_n`` inputs  952 - 480 - 30 = 442 ps
+``l2req_ready`` to L and the pick enable     952 - 380 - 30 = 542 ps
+L flops to ``l2req_*``                        542 ps
+``cfg_*`` in and out, ``cfg_out_ready``       952 - 420 - 30 = 502 ps
+table read to B3 register (B2)               952 - 30 - 240 read - 25 setup = 657 ps
+squash copy to queue valid bits              one cycle, after two register stages
+===========================================  =================================
+
+The table read is the macro's 218 ps with the 10 % derate that its
+typical-only view carries. Port budgets count from the mean clock arrival.
+Cells and nets carry 5 % OCV, uncertainty is 30 ps for setup and 8 ps for
+hold, and every port is driven by a BUFx4 and loaded with 5 fF. Vt use is LVT
+and RVT, with SLVT on at most 35 % of cells.
+
+Decisions the plan left open
+----------------------------
+
+* Access types: loads, floating-point loads and software prefetches train.
+  Atomic, uncacheable and page-walk loads are ignored, because their
+  addresses do not predict later demand.
+* A stride that does not fit in 13 signed bits is taken as 0, which never
+  proposes.
+* Counters lag their events by two cycles, so the increments of all banks can
+  be registered before they are added.
+* Control writes take effect in the cycle the reply appears. The stride
+  registers are read in B2 and B3 and the stream registers in S.
+* A distance of 0 turns that source's proposals off.
+* The filter replaces in FIFO order within a set: the new tag goes into way 0
+  and way 0 moves to way 1.
+* Cancelled queue slots stay occupied until the head passes them, and the
+  head jumps to the tail when nothing valid remains.
+* The retire scan reads the head every other cycle. That is twice the
+  fastest rate at which a bank can fill its log, so a regular retire keeps
+  the log short.
