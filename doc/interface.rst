@@ -366,8 +366,9 @@ register map, and a write to a read-only register give an error reply and
 change nothing.
 
 A command *takes effect* in the cycle before its reply first appears on
-``cfg_out``. A read returns the register as it stands in that cycle, and a
-written value is in force from the cycle in which the reply appears. With
+``cfg_out``. A read returns the register as it stands in that cycle. A
+written register reads back its new value from the cycle in which the reply
+appears, and the datapath uses the new value from the cycle after that. With
 ``cfg_out_ready`` held high, a command accepted in cycle ``c`` is replied to
 in cycle ``c+2``, and one command is accepted in every cycle. When replies
 back up, ``cfg_in_ready`` falls, and at most two commands wait behind the

@@ -323,8 +323,10 @@ Decisions the plan left open
   proposes.
 * Counters lag their events by two cycles, so the increments of all banks can
   be registered before they are added.
-* Control writes take effect in the cycle the reply appears. The stride
-  registers are read in B2 and B3 and the stream registers in S.
+* A control write reads back from the cycle its reply appears, and the
+  datapath uses it one cycle later, because each bank and the stream tracker
+  keep a registered copy of their settings next to the logic that uses them.
+  The stride registers are read in B2 and B3 and the stream registers in S.
 * A distance of 0 turns that source's proposals off.
 * The filter replaces in FIFO order within a set: the new tag goes into way 0
   and way 0 moves to way 1.
