@@ -1,0 +1,29 @@
+# Tool commands for the top Makefile
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+# synthesis
+SYNTH_RUN = $(GATESYN) $(CURDIR)/tools/synth.tcl
+
+# layout
+# The flow's own rules would rebuild the netlist from the RTL by date, so we name both synthesis results as
+# up to date and drive the stages through their do- targets.
+LAYOUT_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(BUILD)) \
+  FLOW_VARIANT=$(VARIANT) \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(THREADS) \
+  -o $(abspath $(RESULTS))/1_2_yosys.v \
+  -o $(abspath $(RESULTS))/1_2_yosys.sdc
+
+# pictures and checks of the layout
+OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
+
+# sign-off
+SIGNOFF_EARLY = $(SIGNOFF) run signoff/l2pf.toml -j $(THREADS) --early
