@@ -1,0 +1,125 @@
+# l2pf: synthesis, floorplan and placement on ASAP7
+
+BUILD ?= build
+THREADS ?= 4
+BANKS ?= 16
+SYNTH_EFFORT ?= medium
+VARIANT ?= base
+TOP := l2pf
+
+include tools/tools.mk
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+RESULTS := $(BUILD)/results/asap7/$(TOP)/$(VARIANT)
+REPORTS := $(BUILD)/reports/asap7/$(TOP)/$(VARIANT)
+LOGS := $(BUILD)/logs/asap7/$(TOP)/$(VARIANT)
+STAMPS := $(BUILD)/stamps
+
+.PHONY: all synth floorplan place picture early check-floorplan check-floorplan-selftest clean FORCE
+all: place
+
+# stamps
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they change, so make redoes a stage
+# when what it reads changes, not when a date moves.
+define write_stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(1); printf '%s\n' $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Each stage hashes only the common part of the flow settings and its own, so that a placement setting leaves
+# the floorplan as it is.
+config_section = $(STAMPS)/config-$(1).txt
+$(STAMPS)/config-%.txt: flow/config.mk FORCE
+	@mkdir -p $(STAMPS)
+	@awk '/^# [a-z]+$$/ { keep = ($$2 == "common" || $$2 == "$*") } keep' $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# sources
+RTL_FILES ?= $(filter-out macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+SYNTH_LIBS := $(foreach vt,LVT RVT SLVT,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+REGISTER_FILES := fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64
+MACRO_LIBS := $(foreach macro,$(REGISTER_FILES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+SYNTH_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(REGISTER_FILES),$(PLATFORM_DIR)/lef/$(macro).lef)
+# Synthesis takes only flops that have a scan twin, and leaves the scan flops and clock gates to the layout.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL*
+
+# synthesis
+NETLIST := $(BUILD)/synth/$(TOP).v
+synth: $(NETLIST)
+
+$(STAMPS)/synth: FORCE
+	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
+	$(call write_stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl,BANKS=$(BANKS) SYNTH_EFFORT=$(SYNTH_EFFORT) "$(SYNTH_DONT_USE)")
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(BUILD)/synth/reports
+	rm -rf $(BUILD)/synth/stages
+	THREADS=$(THREADS) TOP=$(TOP) BANKS=$(BANKS) SYNTH_EFFORT=$(SYNTH_EFFORT) RTL_FILES="$(abspath $(RTL_FILES))" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_LEFS="$(SYNTH_LEFS)" \
+	SDC=$(CURDIR)/constraints/func.sdc NETLIST=$(abspath $@).new \
+	SYNTH_STAGES=$(abspath $(BUILD))/synth/stages SYNTH_REPORTS=$(abspath $(BUILD))/synth/reports \
+	$(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	mv $@.new $@
+	@grep -h "cells\|area\|slack" $(BUILD)/synth/reports/results.txt
+
+# floorplan
+FLOORPLAN_SCRIPTS := flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl \
+  flow/pdn.tcl flow/supply_check.tcl flow/checks.tcl flow/layer_rc.tcl
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(STAMPS)/floorplan: $(NETLIST) $(call config_section,floorplan) FORCE
+	$(call write_stamp,$(NETLIST) $(call config_section,floorplan) constraints/func.sdc $(FLOORPLAN_SCRIPTS))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
+	@mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(LAYOUT_RUN) do-1_synth do-floorplan
+
+# placement
+PLACE_SCRIPTS := flow/place_report.tcl flow/checks.tcl flow/layer_rc.tcl
+PLACED_DEF := $(RESULTS)/3_place.def
+place: $(PLACED_DEF)
+
+$(STAMPS)/place: $(STAMPS)/floorplan $(call config_section,placement) FORCE
+	$(call write_stamp,$(STAMPS)/floorplan $(call config_section,placement) $(PLACE_SCRIPTS))
+
+$(PLACED_DEF): $(STAMPS)/place $(RESULTS)/2_floorplan.odb
+	$(LAYOUT_RUN) do-place
+	@cat $(REPORTS)/place_summary.txt
+
+# picture
+PICTURE := $(REPORTS)/place_density.png
+picture: $(PICTURE)
+
+$(PICTURE): $(PLACED_DEF) flow/picture.tcl
+	PLACED_DEF=$(abspath $(PLACED_DEF)) PICTURE_DIR=$(abspath $(REPORTS)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail $(LOGS)/picture.log; exit 1; }
+	@echo "pictures: $(REPORTS)/place.png $@"
+
+# checks
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --platform $(PLATFORM_DIR) --banks $(BANKS)
+check-floorplan: $(PLACED_DEF)
+	$(FLOORPLAN_CHECK) $(PLACED_DEF)
+
+# The self-test turns one macro of the placed design and expects the check to refuse it.
+check-floorplan-selftest: $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --turn-macro $(PLACED_DEF) $(BUILD)/checks/turned.def
+	! $(FLOORPLAN_CHECK) $(BUILD)/checks/turned.def > $(BUILD)/checks/turned.log 2>&1
+	grep -q "orientation" $(BUILD)/checks/turned.log
+	@echo "check_floorplan refused the turned macro"
+
+early: $(PLACED_DEF)
+	$(SIGNOFF_EARLY) $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(STAMPS) \
+	  $(BUILD)/checks $(BUILD)/signoff/early

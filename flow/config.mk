@@ -1,0 +1,61 @@
+# l2pf on ASAP7
+
+# common
+export DESIGN_NAME = l2pf
+export DESIGN_NICKNAME = l2pf
+export PLATFORM = asap7
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/l2pf.v
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(FUNC_SDC)
+
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export REGISTER_FILES = fakeregfile_128x64 fakeregfile_32x46 fakeregfile_64x64
+export ADDITIONAL_LEFS += $(foreach macro,$(REGISTER_FILES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS += $(foreach macro,$(REGISTER_FILES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
+# The platform's list is set after this file is read, so only an override holds. Every flop that synthesis may
+# use must have a scan twin, and the plain DFFHQx4 has none.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL*
+
+# floorplan
+export FLOORPLAN_UTILIZATION = 0.63
+export FLOORPLAN_ASPECT = 2
+export FLOORPLAN_MARGIN = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+export MACRO_PLACE_HALO = 1 1
+export MACRO_WEST_STRIP = 6
+export MACRO_EAST_STRIP = 8
+export MACRO_EAST_CHANNEL = 6
+export MACRO_MIN_CHANNEL = 3
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+
+# Bank regions hold their own cells and let others in. Exclusive ones kept the channels for the bank alone,
+# cost 30 ps of slack at placement and would push the later clock and hold buffers out of the channels.
+export BANK_DENSITY = 0.6
+export BANK_REGION_GAP = 2
+export BANK_REGION_TYPE = INCLUSIVE
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
+
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
+
+# placement
+export PLACE_DENSITY = 0.68
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl

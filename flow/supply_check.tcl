@@ -1,0 +1,5 @@
+# Supplies after the grid
+
+source $::env(FLOW_SCRIPTS)/checks.tcl
+
+check_supplies 1
