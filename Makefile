@@ -15,7 +15,7 @@ REPORTS := $(BUILD)/reports/asap7/$(TOP)/$(VARIANT)
 LOGS := $(BUILD)/logs/asap7/$(TOP)/$(VARIANT)
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place picture early check-floorplan check-floorplan-selftest clean FORCE
+.PHONY: all synth floorplan place picture early check-floorplan check-floorplan-selftest model clean FORCE
 all: place
 
 # stamps
@@ -123,3 +123,8 @@ early: $(PLACED_DEF)
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(STAMPS) \
 	  $(BUILD)/checks $(BUILD)/signoff/early
+
+# protocol models
+# The squash recovery models run outside CI: they take about seven minutes on four threads.
+model:
+	$(MAKE) -C protocol BUILD=$(abspath $(BUILD))/protocol THREADS=$(THREADS) model broken stale
