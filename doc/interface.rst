@@ -90,9 +90,17 @@ What the core guarantees
   younger epoch. A record presented before cycle ``s`` with an epoch younger
   than ``E`` is on the wrong path.
 
+* The block holds a record for up to 256 cycles after it is presented
+  (in its log, until a retire frees it). No squash or retire epoch lies 512
+  or more after the epoch of a record presented in the previous 256 cycles.
+* For 40 cycles after a squash at ``E`` is presented, every retire epoch is
+  ``E`` or older than ``E``.
+
 The second rule is stricter than "all epochs in flight lie within 512 of
 each other". It keeps a squash at ``R`` able to cancel an epoch 511 after
-``R``, which the looser rule would miss at a distance of 512.
+``R``, which the looser rule would miss at a distance of 512. The last two
+rules keep retired records that the block still holds, and the walk of a
+squash, out of reach of a later epoch that wraps round to them.
 
 Training
 --------

@@ -211,6 +211,72 @@ and training goes on, so a slow retire never costs training. A squash then
 undoes at most the 32 youngest records of each log, and overwrites are
 counted.
 
+Protocol models
+---------------
+
+Squash recovery was model-checked with two small Murphi models before the
+bank RTL was written, at the smallest size where requests collide: one bank
+with two table entries, a 3-record log and 3-bit epochs (younger means
+``(a - b) mod 8`` in 1 to 3). ``make model`` runs them.
+
+The bank model follows the bank cycle by cycle: T1, B2 and B3, the table
+with real tag, stride and confidence updates, both bypass sources, the
+compare cycle, the circular log with overwrite, the walk with a second
+squash joining it, and the retire scan with its discard rules. It checks
+that once the bank trains again every entry holds the tag, stride and
+confidence it had before the oldest squashed update (unless that log record
+was overwritten), that no squashed record is written after its compare,
+that a walk never undoes a correct-path update, and that every walk ends
+within its bound. The message model carries only epochs, from the core
+through the two squash stages to the bank, the merge, F1, F2, a 2-slot queue,
+R and L, with ``l2req_ready`` free. It checks that nothing younger than a
+squash is left after its compare cycle, that nothing on the correct path is
+cancelled except in S and T1, that restores run newest first, and that the
+bank always returns to training.
+
+====================================  =========  =======
+run                                   states     seconds
+====================================  =========  =======
+bank, 3 kinds, 3 records, 1 squash    1,392,005  92
+bank, 2 kinds, 3 records, 2 squashes  1,896,593  97
+bank, 2 records, 1 squash, 2 retires  929,683    97
+messages, largest of four runs        535,097    63
+====================================  =========  =======
+
+The models leave out lanes and conflicts, the sweep, the stream tracker's
+state, filter hits, merge drops, thresholds, distances, the page check, the
+counters and the entry's epoch field. Each run stops after at most three
+records, two squashes and two retires, so longer histories and repeated
+wrap-round of the log are not explored, and no liveness property was run
+(the bound on the walk stands in for it). A variant whose walk stops one
+record early fails both models.
+
+The models found two sequences in which the rules as first written undo the
+wrong updates. Both come from epochs that wrap round:
+
+* Retire at 2, then a squash at 513, which lies within 511 after the retire.
+  A record with epoch 0 that has retired but is still in B3 or in the log
+  reads as younger than 513, so it is cancelled or undone.
+* Squash at 0, then a retire at 3 (reused correct-path epochs) and a squash
+  at 514 during the walk. The older of 0 and 514 reads as 514, so the walk
+  stops at a wrong-path record with epoch 3 and leaves its update in place.
+
+We closed both by two further rules on the core, given in the interface
+document: no squash or retire epoch lies 512 or more after a record presented
+in the previous 256 cycles, and for 40 cycles after a squash every retire
+epoch is the squash epoch or older. The block could instead check epochs
+against the held retire epoch, but the second sequence would still need the
+core's rule, so we kept the design as it is. These rules must be agreed with
+the core before integration. The models also settled these readings:
+
+* A record and a squash in the same cycle are judged against the retire
+  presented in that cycle.
+* The retire scan compares with the retire epoch held in the cycle of the
+  compare, and only an overwrite can change the oldest record during a scan.
+* A bank holds no retire epoch until the first retire after reset.
+* A restore sets valid even on an entry that was empty before the squashed
+  update.
+
 Reset and clock gating
 ----------------------
 
@@ -233,15 +299,15 @@ Floorplan
 The outline is a 2:1 rectangle, wider than tall, so data flows from west to
 east. The planned size gives the core as follows.
 
-===================================  ===========  ===================================
-item                                 area (um2)   note
-===================================  ===========  ===================================
-16 table macros (8.36 x 33.6)        4,494
-16 log macros (6.08 x 16.8)          1,634
-6 queue and filter macros (8.36 x 28) 1,404
-standard cells, 82,000 x 0.12        9,840        estimate, scan flops included
-total at 63 % utilization            27,576       core about 235 x 117 um
-===================================  ===========  ===================================
+=====================================  ==========  ==================================
+item                                   area (um2)  note
+=====================================  ==========  ==================================
+16 table macros (8.36 x 33.6)          4,494
+16 log macros (6.08 x 16.8)            1,634
+6 queue and filter macros (8.36 x 28)  1,404
+standard cells, 82,000 x 0.12          9,840       plan estimate, scan flops included
+total at 63 % utilization              27,576      core about 235 x 117 um
+=====================================  ==========  ==================================
 
 The outline is fixed from the synthesized area, scan included, at RTL freeze.
 Trial floorplans may be larger.
