@@ -361,17 +361,17 @@ the feed. Macro power for that analysis is 1.1 mW for each table macro,
 Timing budgets
 --------------
 
-===========================================  =================================
-path                                         budget at the slow corner
-===========================================  =================================
-training inputs to T0                        952 - 520 - 30 = 402 ps
+============================================  =======================================
+path                                          budget at the slow corner
+============================================  =======================================
+training inputs to T0                         952 - 520 - 30 = 402 ps
 ``squash_*``, ``retire_*``, ``rst_n`` inputs  952 - 480 - 30 = 442 ps
-``l2req_ready`` to L and the pick enable     952 - 380 - 30 = 542 ps
+``l2req_ready`` to L and the pick enable      952 - 380 - 30 = 542 ps
 L flops to ``l2req_*``                        542 ps
 ``cfg_*`` in and out, ``cfg_out_ready``       952 - 420 - 30 = 502 ps
-table read to B3 register (B2)               952 - 30 - 240 read - 25 setup = 657 ps
-squash copy to queue valid bits              one cycle, after two register stages
-===========================================  =================================
+table read to B3 register (B2)                952 - 30 - 240 read - 25 setup = 657 ps
+squash copy to queue valid bits               one cycle, after two register stages
+============================================  =======================================
 
 The table read is the macro's 218 ps with the 10 % derate that its
 typical-only view carries. Port budgets count from the mean clock arrival.
