@@ -281,10 +281,13 @@ Reset and clock gating
 ----------------------
 
 ``rst_n`` comes from the L2 complex's reset synchronizer and is synchronous.
-The top registers it once as the internal reset. The handshake flops and the
-input valid flops take the raw port value into their D inputs instead, so no
-port offers or accepts a transfer in any cycle after the first edge that
-samples ``rst_n`` low. Gating ``cfg_in_ready`` combinationally with the raw
+The top registers it once as the internal reset. The handshake flops take
+the raw port value into their D inputs instead, so no port offers or accepts
+a transfer in any cycle after the first edge that samples ``rst_n`` low. The
+input flops of the training, squash and retire ports need no reset of their
+own: whatever they take in a reset cycle meets a stage that the internal
+reset still holds in the next cycle, and the path from the south-edge reset
+pin to the west strip stays out of the 442 ps input budget. Gating ``cfg_in_ready`` combinationally with the raw
 reset was rejected because the reset arrives 480 ps into the cycle, which
 with the 420 ps output budget and 30 ps uncertainty leaves 22 ps.
 

@@ -50,7 +50,6 @@ module l2pf #(
     .BANKS (BANKS)
   ) u_ingress (
     .clk             (clk),
-    .rst_n           (rst_n),
     .reset_n         (reset_n),
     .scan_en         (scan_en),
     .train_valid     (train_valid),
@@ -84,7 +83,6 @@ module l2pf #(
     .BANKS (BANKS)
   ) u_squash (
     .clk               (clk),
-    .rst_n             (rst_n),
     .reset_n           (reset_n),
     .squash_valid      (squash_valid),
     .squash_epoch      (squash_epoch),

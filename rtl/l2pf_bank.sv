@@ -37,11 +37,55 @@ module l2pf_bank #(
   // The record pipeline is shared and carries one valid bit per pair.
   localparam int PAIRS = (BANKS == 8) ? 2 : 1;
 
+  // Stride from the last address to a new one, with a flag that it fits in
+  // 13 bits. The difference is split at bit 12, and while the lower part
+  // settles the upper part is tested for both borrows, since all we need of
+  // it is whether the stride fits.
+  function automatic logic [13:0] stride_between(input logic [22:0] address, input logic [22:0] last);
+    logic [12:0] low;
+    logic [10:0] high;
+    logic        fits;
+    low = {1'b0, address[11:0]} - {1'b0, last[11:0]};
+    high = address[22:12] - last[22:12];
+    if (low[12]) begin
+      fits = high == 11'd0 || high == 11'd1;
+    end else begin
+      fits = high == 11'd0 || high == 11'h7ff;
+    end
+    return {fits, high[0] ^ low[12], low[11:0]};
+  endfunction
+
+  function automatic logic [14:0] triple(input logic [12:0] stride);
+    return {{2{stride[12]}}, stride} + {stride[12], stride, 1'b0};
+  endfunction
+
   function automatic logic is_younger(input logic [9:0] epoch, input logic [9:0] reference);
     logic [9:0] distance;
     distance = epoch - reference;
     return (distance != 10'd0) && !distance[9];
   endfunction
+
+  // Settings copy
+  // The control registers sit at the east edge, so we load a copy here every
+  // cycle and use only the copy. A write therefore reaches the bank one cycle
+  // after it reads back. The distance is kept as two one-hot bit pairs that
+  // drive the multiple selects of the candidate adder directly, one copy for
+  // each 6-bit slice of the adder to keep their fanout low.
+  logic            enable_setting;
+  logic [2:0]      threshold_setting;
+  logic [2:0][3:1] low_setting;
+  logic [2:0][3:1] high_setting;
+
+  always_ff @(posedge clk) begin
+    enable_setting <= stride_enable;
+    threshold_setting <= stride_threshold;
+    for (int slice = 0; slice < 3; slice++) begin
+      for (int k = 1; k < 4; k++) begin
+        low_setting[slice][k] <= stride_distance[1:0] == 2'(k);
+        high_setting[slice][k] <= stride_distance[3:2] == 2'(k);
+      end
+    end
+  end
 
   // Busy pairs
   logic [PAIRS-1:0] walk_active;
@@ -107,15 +151,44 @@ module l2pf_bank #(
   logic [9:0]       b2_epoch;
   logic             b2_from_b3;
   logic             b2_from_macro;
+  logic [12:0]      b2_bypass_stride;
   logic             b2_clk;
 
   logic [PAIRS-1:0] b3_valid;
+  logic [45:0]      b3_paddr;
+  logic [12:0]      b3_tag;
   logic [6:0]       b3_index;
+  logic [9:0]       b3_epoch;
+  logic             b3_hit;
+  logic             b3_resync;
+  logic             b3_repeats;
+  logic             b3_allowed;
+  logic [12:0]      b3_observed_stride;
+  logic [12:0]      b3_old_tag;
+  logic [12:0]      b3_old_stride;
+  logic [2:0]       b3_old_confidence;
+  logic [14:0]      b3_triple_stride;
   logic             t1_follows_b2;
   logic             t1_follows_b3;
 
   assign t1_follows_b2 = |(t1_valid & b2_valid) && t1_index == b2_index;
   assign t1_follows_b3 = |(t1_valid & b3_valid) && t1_index == b3_index;
+
+  // Stride against a bypassed entry
+  // The last address of a bypassed entry is the address of the record ahead,
+  // which T1 already holds, so we subtract here, from both records ahead at
+  // once, and the index compare selects.
+  logic [13:0] step_from_b2;
+  logic [13:0] step_from_b3;
+  logic [12:0] stride_from_b2;
+  logic [12:0] stride_from_b3;
+  logic [12:0] t1_bypass_stride;
+
+  assign step_from_b2 = stride_between(t1_paddr[22:0], b2_paddr[22:0]);
+  assign step_from_b3 = stride_between(t1_paddr[22:0], b3_paddr[22:0]);
+  assign stride_from_b2 = step_from_b2[13] ? step_from_b2[12:0] : 13'd0;
+  assign stride_from_b3 = step_from_b3[13] ? step_from_b3[12:0] : 13'd0;
+  assign t1_bypass_stride = t1_follows_b2 ? stride_from_b2 : stride_from_b3;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -139,99 +212,114 @@ module l2pf_bank #(
     b2_epoch <= t1_epoch;
     b2_from_b3 <= t1_follows_b2;
     b2_from_macro <= !t1_follows_b2 && !t1_follows_b3;
+    b2_bypass_stride <= t1_bypass_stride;
   end
 
   // Entry as the older records left it
   logic [PAIRS-1:0][63:0] table_read_data;
   logic [63:10]           macro_entry;
-  logic [45:0]            b3_paddr;
-  logic [12:0]            b3_tag;
   logic [12:0]            b3_stride;
+  logic [14:0]            b3_triple;
   logic [2:0]             b3_confidence;
   logic [12:0]            written_tag;
-  logic [22:0]            written_last;
   logic [12:0]            written_stride;
+  logic [14:0]            written_triple;
   logic [2:0]             written_confidence;
-
-  logic        entry_valid;
-  logic        entry_resync;
-  logic [12:0] entry_tag;
-  logic [22:0] entry_last;
-  logic [12:0] entry_stride;
-  logic [2:0]  entry_confidence;
 
   assign macro_entry = (PAIRS == 2 && b2_valid[PAIRS-1]) ? table_read_data[PAIRS-1][63:10] : table_read_data[0][63:10];
 
-  // The macro data comes last, so the bypass side is settled first and the
-  // macro select has a flop of its own.
+  // Macro side
+  logic [13:0] macro_step;
+  logic [12:0] macro_observed_stride;
+  logic        macro_repeats;
+  logic [14:0] macro_triple;
+
+  assign macro_step = stride_between(b2_paddr[22:0], macro_entry[48:26]);
+  assign macro_observed_stride = macro_step[13] ? macro_step[12:0] : 13'd0;
+  assign macro_repeats = macro_step[13] ? macro_step[12:0] == macro_entry[25:13] : macro_entry[25:13] == 13'd0;
+  assign macro_triple = triple(macro_entry[25:13]);
+
+  // Bypass side
+  // The stride that B3 writes is chosen by its class flops, so we compare the
+  // observed stride with each choice and let the class select the result. Its
+  // triple is kept beside it for the same reason.
   logic [12:0] bypass_tag;
-  logic [22:0] bypass_last;
   logic [12:0] bypass_stride;
+  logic [14:0] bypass_triple;
   logic [2:0]  bypass_confidence;
+  logic        b3_class_repeats;
+  logic        bypass_repeats;
 
   always_comb begin
     if (b2_from_b3) begin
       bypass_tag = b3_tag;
-      bypass_last = b3_paddr[22:0];
       bypass_stride = b3_stride;
+      bypass_triple = b3_triple;
       bypass_confidence = b3_confidence;
     end else begin
       bypass_tag = written_tag;
-      bypass_last = written_last;
       bypass_stride = written_stride;
+      bypass_triple = written_triple;
       bypass_confidence = written_confidence;
     end
   end
+
+  always_comb begin
+    if (!b3_hit) begin
+      b3_class_repeats = b2_bypass_stride == 13'd0;
+    end else if (b3_resync || b3_repeats) begin
+      b3_class_repeats = b2_bypass_stride == b3_old_stride;
+    end else begin
+      b3_class_repeats = b2_bypass_stride == b3_observed_stride;
+    end
+  end
+
+  assign bypass_repeats = b2_from_b3 ? b3_class_repeats : b2_bypass_stride == written_stride;
+
+  // Stride compare
+  // B2 only classifies the record, and B3 forms the new stride and
+  // confidence from the class. The macro data comes last, so both sides are
+  // worked out apart and the macro select has a flop of its own.
+  logic        entry_valid;
+  logic        entry_resync;
+  logic [12:0] entry_tag;
+  logic [12:0] entry_stride;
+  logic [2:0]  entry_confidence;
+  logic [12:0] observed_stride;
+  logic        stride_repeats;
+  logic        entry_hit;
+  logic [2:0]  raised_confidence;
+  logic        propose_allowed;
+  logic [14:0] triple_stride;
 
   always_comb begin
     if (b2_from_macro) begin
       entry_valid = macro_entry[63];
       entry_resync = macro_entry[62];
       entry_tag = macro_entry[61:49];
-      entry_last = macro_entry[48:26];
       entry_stride = macro_entry[25:13];
       entry_confidence = macro_entry[12:10];
+      observed_stride = macro_observed_stride;
+      stride_repeats = macro_repeats;
+      triple_stride = macro_triple;
     end else begin
       entry_valid = 1'b1;
       entry_resync = 1'b0;
       entry_tag = bypass_tag;
-      entry_last = bypass_last;
       entry_stride = bypass_stride;
       entry_confidence = bypass_confidence;
+      observed_stride = b2_bypass_stride;
+      stride_repeats = bypass_repeats;
+      triple_stride = bypass_triple;
     end
   end
 
-  // Stride compare
-  // B2 only classifies the record, and B3 forms the new stride and
-  // confidence from the class. That keeps the path from the macro short, and
-  // the entry B3 hands back to B2 still comes early out of flops.
-  logic [22:0] address_difference;
-  logic        difference_fits;
-  logic [12:0] observed_stride;
-  logic        stride_repeats;
-  logic        entry_hit;
-  logic [2:0]  raised_confidence;
-  logic        propose_allowed;
-
-  assign address_difference = b2_paddr[22:0] - entry_last;
-  assign difference_fits = address_difference[22:12] == {11{address_difference[22]}};
-  assign observed_stride = difference_fits ? address_difference[12:0] : 13'd0;
-  assign stride_repeats = address_difference == {{10{entry_stride[12]}}, entry_stride} || (!difference_fits && entry_stride == 13'd0);
   assign entry_hit = entry_valid && entry_tag == b2_tag;
   assign raised_confidence = (entry_confidence == 3'd7) ? 3'd7 : entry_confidence + 3'd1;
-  assign propose_allowed = stride_enable && raised_confidence >= stride_threshold;
+  assign propose_allowed = enable_setting && raised_confidence >= threshold_setting;
 
   // B3 record
-  logic [9:0]  b3_epoch;
-  logic        b3_hit;
-  logic        b3_resync;
-  logic        b3_repeats;
-  logic        b3_allowed;
-  logic [12:0] b3_observed_stride;
-  logic [12:0] b3_old_tag;
-  logic [12:0] b3_old_stride;
-  logic [2:0]  b3_old_confidence;
-  logic        b3_clk;
+  logic b3_clk;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -261,6 +349,7 @@ module l2pf_bank #(
     b3_old_tag <= entry_tag;
     b3_old_stride <= entry_stride;
     b3_old_confidence <= entry_confidence;
+    b3_triple_stride <= triple_stride;
   end
 
   // New stride and confidence
@@ -272,15 +361,19 @@ module l2pf_bank #(
   always_comb begin
     if (!b3_hit) begin
       b3_stride = 13'd0;
+      b3_triple = 15'd0;
       b3_confidence = 3'd0;
     end else if (b3_resync) begin
       b3_stride = b3_old_stride;
+      b3_triple = b3_triple_stride;
       b3_confidence = b3_old_confidence;
     end else if (b3_repeats) begin
       b3_stride = b3_old_stride;
+      b3_triple = b3_triple_stride;
       b3_confidence = b3_raised_confidence;
     end else begin
       b3_stride = b3_observed_stride;
+      b3_triple = triple(b3_observed_stride);
       b3_confidence = 3'd0;
     end
   end
@@ -306,22 +399,58 @@ module l2pf_bank #(
 
   always_ff @(posedge written_clk) begin
     written_tag <= b3_tag;
-    written_last <= b3_paddr[22:0];
     written_stride <= b3_stride;
+    written_triple <= b3_triple;
     written_confidence <= b3_confidence;
   end
 
   // Candidate address and page check
   // A record that proposes keeps its stride, so the product starts from the
-  // stride flop and not from the new-entry select.
-  logic signed [17:0] stride_step;
-  logic signed [17:0] page_offset;
+  // old stride and its triple, which B2 formed. Each distance bit pair
+  // selects a multiple, and one three-input add remains.
+  logic [17:0]        step_1;
+  logic [17:0]        step_2;
+  logic [17:0]        step_3;
+  logic [17:0]        step_4;
+  logic [17:0]        step_8;
+  logic [17:0]        step_12;
+  logic [17:0]        low_step;
+  logic [17:0]        high_step;
+  logic [13:0]        low_sum;
+  logic [5:0]         high_sum;
+  logic               in_page;
   logic               candidate_found;
   logic               candidate_clk;
 
-  assign stride_step = $signed({14'd0, stride_distance}) * $signed({{5{b3_old_stride[12]}}, b3_old_stride});
-  assign page_offset = $signed({6'd0, b3_paddr[11:0]}) + stride_step;
-  assign candidate_found = |b3_write && b3_propose && stride_distance != 4'd0 && page_offset[17:12] == 6'd0;
+  assign step_1 = {{5{b3_old_stride[12]}}, b3_old_stride};
+  assign step_2 = {step_1[16:0], 1'b0};
+  assign step_3 = {{3{b3_triple_stride[14]}}, b3_triple_stride};
+  assign step_4 = {step_1[15:0], 2'b0};
+  assign step_8 = {step_1[14:0], 3'b0};
+  assign step_12 = {step_3[15:0], 2'b0};
+
+  always_comb begin
+    for (int slice = 0; slice < 3; slice++) begin
+      low_step[6*slice +: 6] = ({6{low_setting[slice][1]}} & step_1[6*slice +: 6]) | ({6{low_setting[slice][2]}} & step_2[6*slice +: 6]) | ({6{low_setting[slice][3]}} & step_3[6*slice +: 6]);
+      high_step[6*slice +: 6] = ({6{high_setting[slice][1]}} & step_4[6*slice +: 6]) | ({6{high_setting[slice][2]}} & step_8[6*slice +: 6]) | ({6{high_setting[slice][3]}} & step_12[6*slice +: 6]);
+    end
+  end
+
+  // The sum stays in the page when its bits 17 to 12 are zero. We add the
+  // upper bits apart and let the carry out of the lower 12 bits (0 to 2)
+  // select which upper sum that is.
+  assign low_sum = {2'd0, b3_paddr[11:0]} + {2'd0, low_step[11:0]} + {2'd0, high_step[11:0]};
+  assign high_sum = low_step[17:12] + high_step[17:12];
+
+  always_comb begin
+    case (low_sum[13:12])
+      2'd0: in_page = high_sum == 6'd0;
+      2'd1: in_page = high_sum == 6'h3f;
+      default: in_page = high_sum == 6'h3e;
+    endcase
+  end
+
+  assign candidate_found = |b3_write && b3_propose && (|low_setting[2] || |high_setting[2]) && in_page;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -339,7 +468,7 @@ module l2pf_bank #(
   );
 
   always_ff @(posedge candidate_clk) begin
-    candidate_line <= {b3_paddr[45:12], page_offset[11:6]};
+    candidate_line <= {b3_paddr[45:12], low_sum[11:6]};
     candidate_epoch <= b3_epoch;
   end
 

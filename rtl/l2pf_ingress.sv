@@ -3,7 +3,6 @@ module l2pf_ingress #(
   parameter int BANKS = 16
 ) (
   input  logic                   clk,
-  input  logic                   rst_n,
   input  logic                   reset_n,
   input  logic                   scan_en,
   input  logic [3:0]             train_valid,
@@ -37,7 +36,7 @@ module l2pf_ingress #(
   logic [3:0][23:0] lane_pc_hash;
 
   always_ff @(posedge clk) begin
-    lane_valid <= train_valid & lane_trains & {4{rst_n}};
+    lane_valid <= train_valid & lane_trains;
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane

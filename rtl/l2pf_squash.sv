@@ -3,7 +3,6 @@ module l2pf_squash #(
   parameter int BANKS = 16
 ) (
   input  logic                  clk,
-  input  logic                  rst_n,
   input  logic                  reset_n,
   input  logic                  squash_valid,
   input  logic [9:0]            squash_epoch,
@@ -27,9 +26,9 @@ module l2pf_squash #(
   logic [9:0] retire_epoch_q;
 
   always_ff @(posedge clk) begin
-    squash_valid_q <= squash_valid & rst_n;
+    squash_valid_q <= squash_valid;
     squash_epoch_q <= squash_epoch;
-    retire_valid_q <= retire_valid & rst_n;
+    retire_valid_q <= retire_valid;
     retire_epoch_q <= retire_epoch;
   end
 
