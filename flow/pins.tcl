@@ -64,7 +64,7 @@ foreach lane {0 1 2 3} {
 }
 spread_pins [lreverse $west] M4 0 $core_bottom $core_top 1
 
-# east: L2 request channel to the north, configuration ring to the south
+# east: L2 request channel to the north, configuration channel to the south
 set east {}
 foreach name {l2req_valid l2req_ready l2req_line l2req_epoch cfg_in_valid cfg_in_ready cfg_in_data cfg_out_valid cfg_out_ready cfg_out_data} {
   lappend east {*}[port_bits $block $name]
