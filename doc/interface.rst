@@ -258,8 +258,8 @@ The queue has 128 slots in a circular order, with a head and a tail. Its
   counted as a full drop. An enqueued pick fills the slot at the tail, which
   advances, and is valid from the next cycle.
 * The *read stage* R and the *output stage* L (``l2req_*``) each hold at most
-  one request. L loads when it is empty or ``l2req_ready`` is high in that
-  cycle; it then takes R's request (if R holds one that is not cancelled in
+  one request. L loads when it holds nothing at the start of the cycle or
+  ``l2req_ready`` is high in that cycle; it then takes R's request (if R holds one that is not cancelled in
   this cycle) or becomes empty. A request is transferred in every cycle in
   which ``l2req_valid`` and ``l2req_ready`` are both high.
 * R loads when it is empty or L loads. If it loads, the oldest valid slot
@@ -284,7 +284,8 @@ that cycle, everything whose epoch is younger than ``E`` is cancelled: stream
 tracker lanes in S, bank records in B3, candidates in the merge, picks in F1
 and F2, valid queue slots, the request in R, and the request in L. A
 cancelled request in L that is not transferred in that cycle is withdrawn:
-``l2req_valid`` is low from cycle ``s+3`` unless a new request loads. The
+``l2req_valid`` is low in cycle ``s+3``, and L loads again from cycle
+``s+3`` on (it counts as full in ``s+2``, so R holds its request). The
 issue pick of cycle ``s+2`` is taken only among slots that are not
 cancelled. Cancelled candidates and requests are counted as cancelled.
 Records in T0 are not compared.
@@ -395,24 +396,26 @@ Register map
 Addresses are byte addresses of 32-bit registers. Bits not listed read as 0
 and ignore writes.
 
-=======  ================  ====  ==========  ==============================================
+=======  ================  ====  ==========  ==========================================================
 address  name              type  reset       fields
-=======  ================  ====  ==========  ==============================================
+=======  ================  ====  ==========  ==========================================================
 0x000    ``ID``            RO    0x4C325046  block identifier
 0x004    ``CONFIG``        RO    see fields  [7:0] ``BANKS``, [15:8] 32, [31:16] 1
 0x010    ``CTRL``          RW    0x3         [0] stride enable, [1] stream enable
 0x014    ``DISTANCE``      RW    0x204       [3:0] stride distance, [11:8] stream distance
 0x018    ``THRESHOLD``     RW    0x202       [2:0] stride threshold, [9:8] stream threshold
-0x020    ``STATUS``        RO    0x0         [0] sweep running, [1] a bank is walking
+0x020    ``STATUS``        RO    0x0         [0] sweep running, [1] a bank walked in the previous cycle
 0x024    ``RESTORE_LAST``  RO    0x0         restore cycles of the latest squash
 0x028    ``RESTORE_MAX``   RO    0x0         largest ``RESTORE_LAST`` since reset
 0x100    counters          RO    0x0         see below
-=======  ================  ====  ==========  ==============================================
+=======  ================  ====  ==========  ==========================================================
 
-``RESTORE_LAST`` is the number of cycles from the most recent squash at the
-port (cycle ``s``) to the first cycle in which no bank is walking, counted
-as ``that cycle - s``. It is written when the last bank ends its walk (a
-squash with nothing to undo anywhere gives 3), and ``RESTORE_MAX`` keeps the
+A bank *walks* from cycle ``s+3`` up to the last cycle in which it is busy
+after a squash. ``RESTORE_LAST`` is the number of cycles from the most recent
+squash at the port (cycle ``s``) to the first cycle ``a``, from ``s+3`` on,
+in which no bank walks, counted as ``a - s``. A squash with nothing to undo
+anywhere gives 3, and a log whose newest record is not younger gives 4. The
+new value reads back from cycle ``a+2``, and ``RESTORE_MAX`` keeps the
 largest value since reset. A squash that arrives during a walk restarts the
 measurement from its own cycle.
 
