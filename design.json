@@ -22,7 +22,9 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=squash", "+test=reset", "+test=backpressure", "+test=control",
+                 "+test=resync", "+test=filter", "+test=stream", "+test=epochs", "+test=retire",
+                 "+test=squash +seed=2", "+test=backpressure +seed=2"]
   },
   "spec": "doc/spec.rst",
   "model": "model/l2pf_model_pkg.sv",
