@@ -27,3 +27,10 @@ OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -thread
 
 # sign-off
 SIGNOFF_EARLY = $(SIGNOFF) run signoff/l2pf.toml -j $(THREADS) --early
+
+# tool check
+# CI stops here with a plain message when a tool of this page is missing from the machine.
+TOOLS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD) $(SIGNOFF) verilator
+tools-check:
+	@for tool in $(TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools: all present"
