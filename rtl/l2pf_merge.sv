@@ -1,9 +1,10 @@
 // Merge of the bank and stream candidates into at most two picks a cycle.
-// The round-robin pointer is kept as a mask of the sources at or after it,
-// so the first pick is a plain find-first over two masked vectors. The second
-// pick is the first candidate, again counted from the pointer, whose line[1:0]
-// differs from the first pick's; we search for it once per value of line[1:0]
-// in parallel and choose with the first pick's value at the end.
+// The round-robin pointer is kept as a mask of the sources at or after it.
+// The second pick is the first candidate, counted from the pointer, whose
+// line[1:0] differs from the first pick's; we search for it once per value of
+// line[1:0] in parallel with the first pick and choose at the end. Each search
+// picks within groups of four sources and then among the groups, so the line
+// and epoch are selected in two short steps.
 module l2pf_merge #(
   parameter int BANKS = 16
 ) (
@@ -27,6 +28,9 @@ module l2pf_merge #(
 );
 
   localparam int SOURCES = BANKS + 4;
+  localparam int GROUP_SIZE = 4;
+  localparam int GROUPS = SOURCES / GROUP_SIZE;
+  localparam int SEARCHES = 5;
 
   // (epoch - reference) mod 1024 in 1 to 511, as two magnitude compares
   function automatic logic younger(input logic [9:0] epoch, input logic [9:0] reference);
@@ -36,11 +40,20 @@ module l2pf_merge #(
     return epoch[8:0] < reference[8:0];
   endfunction
 
-  // Lowest set bit, through a prefix OR of logarithmic depth
-  function automatic logic [SOURCES-1:0] lowest(input logic [SOURCES-1:0] request);
-    logic [SOURCES-1:0] below;
+  // Lowest set bit, within a group and among the groups
+  function automatic logic [GROUP_SIZE-1:0] lowest_member(input logic [GROUP_SIZE-1:0] request);
+    logic [GROUP_SIZE-1:0] below;
     below = request << 1;
-    for (int span = 1; span < SOURCES; span = span * 2) begin
+    for (int span = 1; span < GROUP_SIZE; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return request & ~below;
+  endfunction
+
+  function automatic logic [GROUPS-1:0] lowest_group(input logic [GROUPS-1:0] request);
+    logic [GROUPS-1:0] below;
+    below = request << 1;
+    for (int span = 1; span < GROUPS; span = span * 2) begin
       below = below | (below << span);
     end
     return request & ~below;
@@ -96,57 +109,101 @@ module l2pf_merge #(
                     || (class_present[1] && (class_present[2] || class_present[3]))
                     || (class_present[2] && class_present[3]);
 
-  // First pick
-  logic [SOURCES-1:0] pointer_mask;
-  logic [SOURCES-1:0] live_upper;
-  logic [SOURCES-1:0] first;
-
-  assign live_upper = live & pointer_mask;
-  assign first = (|live_upper) ? lowest(live_upper) : lowest(live);
-
-  // Second pick, searched for each value of line[1:0]
-  logic [3:0][SOURCES-1:0] second_for;
-  logic [SOURCES-1:0]      second;
-  logic [1:0]              first_class;
+  // Searches, the first pick over every live candidate and the second once
+  // per value of line[1:0] over the candidates of the other values. Within
+  // the group that holds the pointer, the sources at or after it come first.
+  logic [SOURCES-1:0]                    pointer_mask;
+  logic [SEARCHES-1:0][SOURCES-1:0]      request;
+  logic [SEARCHES-1:0][SOURCES-1:0]      member;
+  logic [SEARCHES-1:0][GROUPS-1:0]       chosen_group;
+  logic [SEARCHES-1:0][SOURCES-1:0]      chosen;
+  logic [SEARCHES-1:0][GROUPS-1:0][39:0] group_line;
+  logic [SEARCHES-1:0][GROUPS-1:0][9:0]  group_epoch;
+  logic [SEARCHES-1:0][39:0]             found_line;
+  logic [SEARCHES-1:0][9:0]              found_epoch;
+  logic [SEARCHES-1:0]                   found_source;
 
   always_comb begin
+    request[0] = live;
     for (int value = 0; value < 4; value++) begin
-      if (|(other_class[value] & pointer_mask)) begin
-        second_for[value] = lowest(other_class[value] & pointer_mask);
-      end else begin
-        second_for[value] = lowest(other_class[value]);
-      end
+      request[value+1] = other_class[value];
     end
 
-    first_class = 2'd0;
-    for (int source = 0; source < SOURCES; source++) begin
-      first_class = first_class | ({2{first[source]}} & candidate_line[source][1:0]);
+    for (int search = 0; search < SEARCHES; search++) begin
+      logic [GROUPS-1:0] group_upper;
+      logic [GROUPS-1:0] group_any;
+
+      for (int group = 0; group < GROUPS; group++) begin
+        logic [GROUP_SIZE-1:0] group_request;
+        logic [GROUP_SIZE-1:0] upper_request;
+
+        group_request = request[search][group*GROUP_SIZE +: GROUP_SIZE];
+        upper_request = group_request & pointer_mask[group*GROUP_SIZE +: GROUP_SIZE];
+        if (|upper_request) begin
+          member[search][group*GROUP_SIZE +: GROUP_SIZE] = lowest_member(upper_request);
+        end else begin
+          member[search][group*GROUP_SIZE +: GROUP_SIZE] = lowest_member(group_request);
+        end
+        group_upper[group] = |upper_request;
+        group_any[group] = |group_request;
+
+        group_line[search][group] = '0;
+        group_epoch[search][group] = '0;
+        for (int offset = 0; offset < GROUP_SIZE; offset++) begin
+          group_line[search][group] = group_line[search][group] | ({40{member[search][group*GROUP_SIZE + offset]}} & candidate_line[group*GROUP_SIZE + offset]);
+          group_epoch[search][group] = group_epoch[search][group] | ({10{member[search][group*GROUP_SIZE + offset]}} & candidate_epoch[group*GROUP_SIZE + offset]);
+        end
+      end
+
+      if (|group_upper) begin
+        chosen_group[search] = lowest_group(group_upper);
+      end else begin
+        chosen_group[search] = lowest_group(group_any);
+      end
+
+      found_line[search] = '0;
+      found_epoch[search] = '0;
+      for (int group = 0; group < GROUPS; group++) begin
+        found_line[search] = found_line[search] | ({40{chosen_group[search][group]}} & group_line[search][group]);
+        found_epoch[search] = found_epoch[search] | ({10{chosen_group[search][group]}} & group_epoch[search][group]);
+        for (int offset = 0; offset < GROUP_SIZE; offset++) begin
+          chosen[search][group*GROUP_SIZE + offset] = chosen_group[search][group] && member[search][group*GROUP_SIZE + offset];
+        end
+      end
+      found_source[search] = |chosen[search][SOURCES-1:BANKS];
     end
   end
 
-  assign second = second_for[first_class];
+  // Picks, the second chosen by the first pick's line[1:0]
+  logic [SOURCES-1:0] first;
+  logic [3:0]         first_class;
+  logic [1:0]         next_valid;
+  logic [1:0][39:0]   next_line;
+  logic [1:0][9:0]    next_epoch;
+  logic [1:0]         next_source;
 
-  // Pick data
-  logic [1:0]       next_valid;
-  logic [1:0][39:0] next_line;
-  logic [1:0][9:0]  next_epoch;
-  logic [1:0]       next_source;
+  assign first = chosen[0];
 
   always_comb begin
-    next_line = '0;
-    next_epoch = '0;
-    for (int source = 0; source < SOURCES; source++) begin
-      next_line[0] = next_line[0] | ({40{first[source]}} & candidate_line[source]);
-      next_epoch[0] = next_epoch[0] | ({10{first[source]}} & candidate_epoch[source]);
-      next_line[1] = next_line[1] | ({40{second[source]}} & candidate_line[source]);
-      next_epoch[1] = next_epoch[1] | ({10{second[source]}} & candidate_epoch[source]);
+    for (int value = 0; value < 4; value++) begin
+      first_class[value] = found_line[0][1:0] == 2'(value);
+    end
+
+    next_line[0] = found_line[0];
+    next_epoch[0] = found_epoch[0];
+    next_source[0] = found_source[0];
+    next_line[1] = '0;
+    next_epoch[1] = '0;
+    next_source[1] = 1'b0;
+    for (int value = 0; value < 4; value++) begin
+      next_line[1] = next_line[1] | ({40{first_class[value]}} & found_line[value+1]);
+      next_epoch[1] = next_epoch[1] | ({10{first_class[value]}} & found_epoch[value+1]);
+      next_source[1] = next_source[1] | (first_class[value] && found_source[value+1]);
     end
   end
 
   assign next_valid[0] = |live;
   assign next_valid[1] = two_classes;
-  assign next_source[0] = |first[SOURCES-1:BANKS];
-  assign next_source[1] = |second[SOURCES-1:BANKS];
 
   // Counts of drops and cancels
   logic [4:0] live_count;
@@ -183,11 +240,9 @@ module l2pf_merge #(
   logic [SOURCES-1:0] after_first;
 
   always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int source = 0; source < SOURCES; source++) begin
-      after_first[source] = seen;
-      seen = seen || first[source];
+    after_first = first << 1;
+    for (int span = 1; span < SOURCES; span = span * 2) begin
+      after_first = after_first | (after_first << span);
     end
   end
 

@@ -3,7 +3,8 @@
 // enqueues a cycle never meet in one write port; valid bits and epochs stay
 // in flops for the squash compare. The pick of the oldest live slot is a
 // two-level search of 8 groups of 16, counted from the head, and it sets the
-// macro's read address in the same cycle.
+// macro's read address in the same cycle. R keeps the picked slot number and
+// reads that slot's epoch flops in its own cycle.
 module l2pf_queue (
   input  logic             clk,
   input  logic             rst_n,
@@ -56,33 +57,61 @@ module l2pf_queue (
     return request & ~below;
   endfunction
 
+  // Population count as a balanced tree of small adders
   function automatic logic [4:0] population16(input logic [15:0] request);
-    logic [4:0] total;
-    total = 5'd0;
-    for (int bit_index = 0; bit_index < 16; bit_index++) begin
-      total = total + {4'd0, request[bit_index]};
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    logic [1:0][3:0] octets;
+    for (int index = 0; index < 8; index++) begin
+      pairs[index] = {1'b0, request[2*index]} + {1'b0, request[2*index+1]};
     end
-    return total;
+    for (int index = 0; index < 4; index++) begin
+      quads[index] = {1'b0, pairs[2*index]} + {1'b0, pairs[2*index+1]};
+    end
+    for (int index = 0; index < 2; index++) begin
+      octets[index] = {1'b0, quads[2*index]} + {1'b0, quads[2*index+1]};
+    end
+    return {1'b0, octets[0]} + {1'b0, octets[1]};
   endfunction
 
   // State
   logic [SLOTS-1:0]      slot_valid;
   logic [SLOTS-1:0][9:0] slot_epoch;
-  logic [7:0]            head;
+  logic [7:0]            head_q;
   logic [7:0]            tail;
   logic                  r_valid;
-  logic                  r_odd;
+  logic                  r_fresh;
+  logic [6:0]            r_slot;
+  logic                  r_turn;
   logic [9:0]            r_epoch;
 
-  // Enqueue by occupancy at the start of the cycle
-  logic [7:0] occupancy;
+  // The pick of the last cycle is applied here rather than at the end of its
+  // own cycle, which keeps the search off the valid bits and the head: the
+  // picked slot reads as invalid and the head sits just after it.
+  logic [SLOTS-1:0] slot_picked;
+  logic [7:0]       head;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      slot_picked[slot] = r_fresh && (r_slot == 7'(slot));
+    end
+  end
+
+  assign head = r_fresh ? {r_turn ^ (r_slot == 7'd127), r_slot + 7'd1} : head_q;
+
+  // Enqueue by occupancy at the start of the cycle. The queue is full when
+  // the tail is a whole turn ahead of the head, and one short of full when
+  // tail + 1 is, so we test equality rather than subtract.
+  logic [7:0] head_turn;
+  logic [7:0] tail_next;
   logic       room_one;
   logic       room_two;
   logic [6:0] second_slot;
 
-  assign occupancy = tail - head;
-  assign room_one = occupancy != 8'd128;
-  assign room_two = occupancy < 8'd127;
+  assign head_turn = {!head[7], head[6:0]};
+  assign tail_next = tail + 8'd1;
+  assign room_one = tail != head_turn;
+  assign room_two = room_one && (tail_next != head_turn);
 
   assign enqueue_taken[0] = enqueue_valid[0] && room_one;
   assign enqueue_taken[1] = enqueue_valid[1] && (enqueue_taken[0] ? room_two : room_one);
@@ -96,23 +125,25 @@ module l2pf_queue (
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
       tail_slot[slot] = tail[6:0] == 7'(slot);
-      free_slot[slot] = (tail_slot[slot] && room_one) || ((tail[6:0] + 7'd1 == 7'(slot)) && room_two);
+      free_slot[slot] = (tail_slot[slot] && room_one) || ((tail_next[6:0] == 7'(slot)) && room_two);
       write_first[slot] = enqueue_taken[0] && tail_slot[slot];
       write_second[slot] = enqueue_taken[1] && (second_slot == 7'(slot));
     end
   end
 
   // Squash compare on every slot
+  logic [SLOTS-1:0] slot_younger;
   logic [SLOTS-1:0] slot_cancel;
   logic [SLOTS-1:0] live;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_cancel[slot] = slot_valid[slot] && kill_valid && younger(slot_epoch[slot], kill_epoch);
+      slot_younger[slot] = slot_valid[slot] && !slot_picked[slot] && younger(slot_epoch[slot], kill_epoch);
+      slot_cancel[slot] = slot_younger[slot] && kill_valid;
     end
   end
 
-  assign live = slot_valid & ~slot_cancel;
+  assign live = slot_valid & ~slot_picked & ~slot_cancel;
 
   // Oldest live slot, first within each group, then across groups
   logic [2:0]                  head_group;
@@ -121,7 +152,6 @@ module l2pf_queue (
   logic [GROUPS-1:0]           group_any;
   logic [GROUPS-1:0]           group_upper;
   logic [GROUPS-1:0][3:0]      group_offset;
-  logic [GROUPS-1:0][9:0]      group_epoch;
 
   assign head_group = head[6:4];
 
@@ -141,10 +171,8 @@ module l2pf_queue (
       group_upper[group] = (3'(group) >= head_group) && (|upper_live);
 
       group_offset[group] = 4'd0;
-      group_epoch[group] = 10'd0;
       for (int offset = 0; offset < GROUP_SLOTS; offset++) begin
         group_offset[group] = group_offset[group] | ({4{group_select[group][offset]}} & 4'(offset));
-        group_epoch[group] = group_epoch[group] | ({10{group_select[group][offset]}} & slot_epoch[group*GROUP_SLOTS + offset]);
       end
     end
   end
@@ -153,28 +181,24 @@ module l2pf_queue (
   logic              found;
   logic              wrapped;
   logic [6:0]        pick_slot;
-  logic [6:0]        after_pick;
-  logic [9:0]        pick_epoch;
-  logic [SLOTS-1:0]  picked;
 
   assign pick_group = (|group_upper) ? lowest8(group_upper) : lowest8(group_any);
   assign found = |group_any;
   assign wrapped = !(|group_upper);
 
-  // The slot after the pick is formed in each group before the group is known
   always_comb begin
     pick_slot = 7'd0;
-    after_pick = 7'd0;
-    pick_epoch = 10'd0;
     for (int group = 0; group < GROUPS; group++) begin
       pick_slot = pick_slot | ({7{pick_group[group]}} & {3'(group), group_offset[group]});
-      after_pick = after_pick | ({7{pick_group[group]}} & ({3'(group), group_offset[group]} + 7'd1));
-      pick_epoch = pick_epoch | ({10{pick_group[group]}} & group_epoch[group]);
-      for (int offset = 0; offset < GROUP_SLOTS; offset++) begin
-        picked[group*GROUP_SLOTS + offset] = pick_group[group] && group_select[group][offset];
-      end
     end
   end
+
+  // Epoch of the request in R. The picked slot's epoch flops cannot change in
+  // the cycle after the pick, since the tail reaches that slot only once the
+  // head has passed it, so we read them then and hold a copy while R stalls.
+  logic [9:0] r_epoch_held;
+
+  assign r_epoch = r_fresh ? slot_epoch[r_slot] : r_epoch_held;
 
   // Issue stages
   logic r_cancel;
@@ -193,15 +217,15 @@ module l2pf_queue (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_valid <= '0;
-      head <= 8'd0;
+      head_q <= 8'd0;
       tail <= 8'd0;
     end else begin
-      slot_valid <= (live & ~({SLOTS{pick_now}} & picked)) | write_first | write_second;
+      slot_valid <= live | write_first | write_second;
       tail <= tail + {7'd0, enqueue_taken[0]} + {7'd0, enqueue_taken[1]};
-      if (pick_now) begin
-        head <= {head[7] ^ wrapped ^ (after_pick == 7'd0), after_pick};
-      end else if (!found) begin
-        head <= tail;
+      if (found) begin
+        head_q <= head;
+      end else begin
+        head_q <= tail;
       end
     end
   end
@@ -227,7 +251,9 @@ module l2pf_queue (
     assign slot_epoch[slot] = epoch_q;
   end
 
-  // Line macros
+  // Line macros. Both read on every pick, since the address bit that names
+  // the macro settles too late for its read enable, and R takes the word of
+  // the picked one.
   logic [63:0] even_data;
   logic [63:0] odd_data;
   logic        even_from_first;
@@ -245,7 +271,7 @@ module l2pf_queue (
     .BITS  (64)
   ) u_ram_even (
     .clk           (clk),
-    .read_enable   (pick_now && !pick_slot[0]),
+    .read_enable   (pick_now),
     .read_address  (pick_slot[6:1]),
     .read_data     (even_data),
     .write_enable  (even_from_first || (enqueue_taken[1] && !second_slot[0])),
@@ -259,7 +285,7 @@ module l2pf_queue (
     .BITS  (64)
   ) u_ram_odd (
     .clk           (clk),
-    .read_enable   (pick_now && pick_slot[0]),
+    .read_enable   (pick_now),
     .read_address  (pick_slot[6:1]),
     .read_data     (odd_data),
     .write_enable  (odd_from_first || (enqueue_taken[1] && second_slot[0])),
@@ -289,8 +315,29 @@ module l2pf_queue (
   );
 
   always_ff @(posedge r_clk) begin
-    r_odd <= pick_slot[0];
-    r_epoch <= pick_epoch;
+    r_slot <= pick_slot;
+    r_turn <= head[7] ^ wrapped;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      r_fresh <= 1'b0;
+    end else begin
+      r_fresh <= pick_now;
+    end
+  end
+
+  logic held_clk;
+
+  l2pf_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (r_fresh || !reset_n),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    r_epoch_held <= r_epoch;
   end
 
   // L stage, the l2req port
@@ -312,7 +359,7 @@ module l2pf_queue (
   );
 
   always_ff @(posedge l_clk) begin
-    l2req_line <= r_odd ? odd_data[39:0] : even_data[39:0];
+    l2req_line <= r_slot[0] ? odd_data[39:0] : even_data[39:0];
     l2req_epoch <= r_epoch;
   end
 
@@ -325,7 +372,11 @@ module l2pf_queue (
     end else begin
       issued_events <= l2req_valid && l2req_ready;
       for (int group = 0; group < GROUPS; group++) begin
-        cancel_events[group] <= population16(slot_cancel[group*GROUP_SLOTS +: GROUP_SLOTS]);
+        if (kill_valid) begin
+          cancel_events[group] <= population16(slot_younger[group*GROUP_SLOTS +: GROUP_SLOTS]);
+        end else begin
+          cancel_events[group] <= 5'd0;
+        end
       end
       request_cancel_events <= {1'b0, r_cancel} + {1'b0, l_cancel && !l2req_ready};
     end

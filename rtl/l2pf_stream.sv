@@ -1,7 +1,9 @@
-// Stream tracker of 32 entries held in flops. In the S cycle every lane is
-// compared with every entry's page at once: matching entries take the line of
-// their highest matching lane and step their confidence, and the lowest lane
-// that matches nothing allocates the entry at the round-robin pointer.
+// Stream tracker of 32 entries held in flops. Matching entries take the line
+// of their highest matching lane and step their confidence, and the lowest
+// lane that matches nothing allocates the entry at the round-robin pointer.
+// We compare the T0 lanes with the entry pages a cycle ahead and register the
+// result into S, where only the entry allocated at the end of the previous
+// cycle needs its matches taken from a compare against the previous S lanes.
 // Valid entries never share a page, so each lane feeds at most one proposal,
 // and the proposal is built from that lane's own page and line.
 module l2pf_stream (
@@ -38,14 +40,35 @@ module l2pf_stream (
   logic [3:0][33:0] s_page;
   logic [3:0][5:0]  s_line;
   logic [3:0][9:0]  s_epoch;
+  logic [3:0][5:0]  s_line_below;
+  logic [3:0][5:0]  s_line_above;
+  logic [3:0]       s_has_below;
+  logic [3:0]       s_has_above;
 
+  // The neighbouring lines are formed in T0, so that an entry is adjacent
+  // when its last line equals one of them
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 4; lane++) begin
       s_valid[lane] <= lane_valid[lane];
       s_page[lane] <= lane_paddr[lane][45:12];
       s_line[lane] <= lane_paddr[lane][11:6];
       s_epoch[lane] <= lane_epoch[lane];
+      s_line_below[lane] <= lane_paddr[lane][11:6] - 6'd1;
+      s_line_above[lane] <= lane_paddr[lane][11:6] + 6'd1;
+      s_has_below[lane] <= lane_paddr[lane][11:6] != 6'd0;
+      s_has_above[lane] <= lane_paddr[lane][11:6] != 6'd63;
     end
+  end
+
+  // Settings copy, used in S
+  logic       enable_q;
+  logic [1:0] threshold_q;
+  logic [3:0] distance_q;
+
+  always_ff @(posedge clk) begin
+    enable_q <= stream_enable;
+    threshold_q <= stream_threshold;
+    distance_q <= stream_distance;
   end
 
   // Lanes taken this cycle
@@ -65,6 +88,53 @@ module l2pf_stream (
   logic [ENTRIES-1:0][1:0]  entry_confidence;
   logic [4:0]               pointer;
 
+  // Page compares one cycle ahead, on the T0 lanes
+  logic [ENTRIES-1:0][3:0] page_equal_q;
+  logic [3:0][3:0]         fresh_equal_q;
+  logic [3:0][3:0]         lane_equal_q;
+  logic [3:0]              allocating_lane_q;
+  logic [ENTRIES-1:0]      fresh_entry_q;
+  logic [33:0]             allocated_page_q;
+
+  // An allocated entry loads its page flops a cycle late, so until then we
+  // compare with allocated_page_q in its place
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int entry = 0; entry < ENTRIES; entry++) begin
+        if (fresh_entry_q[entry]) begin
+          page_equal_q[entry][lane] <= lane_paddr[lane][45:12] == allocated_page_q;
+        end else begin
+          page_equal_q[entry][lane] <= lane_paddr[lane][45:12] == entry_page[entry];
+        end
+      end
+      for (int other = 0; other < 4; other++) begin
+        fresh_equal_q[lane][other] <= lane_paddr[lane][45:12] == s_page[other];
+        lane_equal_q[lane][other] <= lane_paddr[lane][45:12] == lane_paddr[other][45:12];
+      end
+    end
+  end
+
+  // The entry allocated at the end of the last cycle holds the page of the
+  // lane that allocated it, so its matches come from the lane compares
+  logic [3:0]              fresh_match;
+  logic [ENTRIES-1:0][3:0] page_match;
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      fresh_match[lane] = |(fresh_equal_q[lane] & allocating_lane_q);
+    end
+
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (fresh_entry_q[entry]) begin
+          page_match[entry][lane] = entry_valid[entry] && fresh_match[lane];
+        end else begin
+          page_match[entry][lane] = entry_valid[entry] && page_equal_q[entry][lane];
+        end
+      end
+    end
+  end
+
   // Lookup
   logic [ENTRIES-1:0][3:0] match;
   logic [ENTRIES-1:0][3:0] adjacent_up;
@@ -80,14 +150,14 @@ module l2pf_stream (
   logic [ENTRIES-1:0]      propose;
   logic                    proposals_allowed;
 
-  assign proposals_allowed = stream_enable && (stream_distance != 4'd0);
+  assign proposals_allowed = enable_q && (distance_q != 4'd0);
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        match[entry][lane] = entry_valid[entry] && taken[lane] && (s_page[lane] == entry_page[entry]);
-        adjacent_up[entry][lane] = match[entry][lane] && (entry_last[entry] != 6'd63) && (s_line[lane] == entry_last[entry] + 6'd1);
-        adjacent_down[entry][lane] = match[entry][lane] && (entry_last[entry] != 6'd0) && (s_line[lane] == entry_last[entry] - 6'd1);
+        match[entry][lane] = page_match[entry][lane] && taken[lane];
+        adjacent_up[entry][lane] = match[entry][lane] && s_has_below[lane] && (s_line_below[lane] == entry_last[entry]);
+        adjacent_down[entry][lane] = match[entry][lane] && s_has_above[lane] && (s_line_above[lane] == entry_last[entry]);
       end
 
       highest_match[entry][3] = match[entry][3];
@@ -119,10 +189,10 @@ module l2pf_stream (
       update_up[entry] = step_up[entry];
       if (step_up[entry] == entry_up[entry]) begin
         update_confidence[entry] = raised_confidence[entry];
-        propose[entry] = any_adjacent[entry] && proposals_allowed && (raised_confidence[entry] >= stream_threshold);
+        propose[entry] = any_adjacent[entry] && proposals_allowed && (raised_confidence[entry] >= threshold_q);
       end else begin
         update_confidence[entry] = 2'd1;
-        propose[entry] = any_adjacent[entry] && proposals_allowed && (stream_threshold <= 2'd1);
+        propose[entry] = any_adjacent[entry] && proposals_allowed && (threshold_q <= 2'd1);
       end
     end
   end
@@ -137,10 +207,12 @@ module l2pf_stream (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      missing[lane] = taken[lane];
+      logic known;
+      known = 1'b0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        missing[lane] = missing[lane] && !match[entry][lane];
+        known = known || page_match[entry][lane];
       end
+      missing[lane] = taken[lane] && !known;
     end
 
     allocating_lane[0] = missing[0];
@@ -153,7 +225,7 @@ module l2pf_stream (
     for (int lane = 0; lane < 4; lane++) begin
       page_last_line[lane] = s_line[lane];
       for (int other = lane + 1; other < 4; other++) begin
-        if (taken[other] && (s_page[other] == s_page[lane])) begin
+        if (taken[other] && lane_equal_q[lane][other]) begin
           page_last_line[lane] = s_line[other];
         end
       end
@@ -175,11 +247,17 @@ module l2pf_stream (
     end
   end
 
+  always_ff @(posedge clk) begin
+    allocating_lane_q <= allocating_lane;
+    allocated_page_q <= allocate_page;
+  end
+
   // Entry update, one clock gate per entry
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic        allocate_here;
     logic        entry_write;
     logic        entry_clk;
+    logic        page_clk;
     logic        valid_q;
     logic [33:0] page_q;
     logic [5:0]  last_q;
@@ -189,6 +267,10 @@ module l2pf_stream (
     assign allocate_here = allocate && (pointer == entry);
     assign entry_write = allocate_here || any_match[entry] || !reset_n;
 
+    always_ff @(posedge clk) begin
+      fresh_entry_q[entry] <= allocate_here;
+    end
+
     l2pf_clock_gate u_gate (
       .clk         (clk),
       .enable      (entry_write),
@@ -196,18 +278,26 @@ module l2pf_stream (
       .gated_clk   (entry_clk)
     );
 
-    logic [33:0] page_next;
+    l2pf_clock_gate u_page_gate (
+      .clk         (clk),
+      .enable      (fresh_entry_q[entry] || !reset_n),
+      .test_enable (scan_en),
+      .gated_clk   (page_clk)
+    );
+
+    always_ff @(posedge page_clk) begin
+      page_q <= allocated_page_q;
+    end
+
     logic [5:0]  last_next;
     logic        up_next;
     logic [1:0]  confidence_next;
 
     always_comb begin
-      page_next = page_q;
       last_next = match_line[entry];
       up_next = up_q;
       confidence_next = confidence_q;
       if (allocate_here) begin
-        page_next = allocate_page;
         last_next = allocate_line;
         up_next = 1'b1;
         confidence_next = 2'd0;
@@ -219,7 +309,6 @@ module l2pf_stream (
 
     always_ff @(posedge entry_clk) begin
       valid_q <= reset_n;
-      page_q <= page_next;
       last_q <= last_next;
       up_q <= up_next;
       confidence_q <= confidence_next;
@@ -232,9 +321,10 @@ module l2pf_stream (
     assign entry_confidence[entry] = confidence_q;
   end
 
-  // Proposals by lane
-  logic [3:0]      slot_up;
-  logic [3:0]      slot_down;
+  // Proposals by lane. A lane's page matches at most one entry, so the line
+  // is chosen by that entry's new direction before the proposal is known.
+  logic [3:0]      lane_proposes;
+  logic [3:0]      heading_up;
   logic [3:0][6:0] line_ahead;
   logic [3:0][6:0] line_behind;
   logic [3:0]      slot_valid;
@@ -242,17 +332,22 @@ module l2pf_stream (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      slot_up[lane] = 1'b0;
-      slot_down[lane] = 1'b0;
+      lane_proposes[lane] = 1'b0;
+      heading_up[lane] = 1'b0;
       for (int entry = 0; entry < ENTRIES; entry++) begin
-        slot_up[lane] = slot_up[lane] || (propose[entry] && highest_match[entry][lane] && update_up[entry]);
-        slot_down[lane] = slot_down[lane] || (propose[entry] && highest_match[entry][lane] && !update_up[entry]);
+        lane_proposes[lane] = lane_proposes[lane] || (propose[entry] && highest_match[entry][lane]);
+        heading_up[lane] = heading_up[lane] || (page_match[entry][lane] && update_up[entry]);
       end
 
-      line_ahead[lane] = {1'b0, s_line[lane]} + {3'd0, stream_distance};
-      line_behind[lane] = {1'b0, s_line[lane]} - {3'd0, stream_distance};
-      slot_valid[lane] = (slot_up[lane] && !line_ahead[lane][6]) || (slot_down[lane] && !line_behind[lane][6]);
-      slot_line[lane] = slot_up[lane] ? line_ahead[lane][5:0] : line_behind[lane][5:0];
+      line_ahead[lane] = {1'b0, s_line[lane]} + {3'd0, distance_q};
+      line_behind[lane] = {1'b0, s_line[lane]} - {3'd0, distance_q};
+      if (heading_up[lane]) begin
+        slot_valid[lane] = lane_proposes[lane] && !line_ahead[lane][6];
+        slot_line[lane] = line_ahead[lane][5:0];
+      end else begin
+        slot_valid[lane] = lane_proposes[lane] && !line_behind[lane][6];
+        slot_line[lane] = line_behind[lane][5:0];
+      end
     end
   end
 
