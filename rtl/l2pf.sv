@@ -77,6 +77,8 @@ module l2pf #(
   logic [9:0]            stream_kill_epoch;
   logic                  east_kill_valid;
   logic [9:0]            east_kill_epoch;
+  logic [8:0]            queue_kill_valid;
+  logic [8:0][9:0]       queue_kill_epoch;
   logic                  squash_arrived;
 
   l2pf_squash #(
@@ -96,6 +98,8 @@ module l2pf #(
     .stream_kill_epoch (stream_kill_epoch),
     .east_kill_valid   (east_kill_valid),
     .east_kill_epoch   (east_kill_epoch),
+    .queue_kill_valid  (queue_kill_valid),
+    .queue_kill_epoch  (queue_kill_epoch),
     .squash_arrived    (squash_arrived)
   );
 
@@ -254,8 +258,8 @@ module l2pf #(
     .enqueue_epoch         (enqueue_epoch),
     .enqueue_source        (enqueue_source),
     .enqueue_taken         (enqueue_taken),
-    .kill_valid            (east_kill_valid),
-    .kill_epoch            (east_kill_epoch),
+    .kill_valid            (queue_kill_valid),
+    .kill_epoch            (queue_kill_epoch),
     .l2req_valid           (l2req_valid),
     .l2req_ready           (l2req_ready),
     .l2req_line            (l2req_line),

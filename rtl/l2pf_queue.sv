@@ -15,8 +15,8 @@ module l2pf_queue (
   input  logic [1:0][9:0]  enqueue_epoch,
   input  logic [1:0]       enqueue_source,
   output logic [1:0]       enqueue_taken,
-  input  logic             kill_valid,
-  input  logic [9:0]       kill_epoch,
+  input  logic [8:0]       kill_valid,
+  input  logic [8:0][9:0]  kill_epoch,
   output logic             l2req_valid,
   input  logic             l2req_ready,
   output logic [39:0]      l2req_line,
@@ -138,8 +138,8 @@ module l2pf_queue (
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      slot_younger[slot] = slot_valid[slot] && !slot_picked[slot] && younger(slot_epoch[slot], kill_epoch);
-      slot_cancel[slot] = slot_younger[slot] && kill_valid;
+      slot_younger[slot] = slot_valid[slot] && !slot_picked[slot] && younger(slot_epoch[slot], kill_epoch[slot / GROUP_SLOTS]);
+      slot_cancel[slot] = slot_younger[slot] && kill_valid[slot / GROUP_SLOTS];
     end
   end
 
@@ -207,8 +207,8 @@ module l2pf_queue (
   logic r_load;
   logic pick_now;
 
-  assign r_cancel = r_valid && kill_valid && younger(r_epoch, kill_epoch);
-  assign l_cancel = l2req_valid && kill_valid && younger(l2req_epoch, kill_epoch);
+  assign r_cancel = r_valid && kill_valid[GROUPS] && younger(r_epoch, kill_epoch[GROUPS]);
+  assign l_cancel = l2req_valid && kill_valid[GROUPS] && younger(l2req_epoch, kill_epoch[GROUPS]);
   assign l_load = !l2req_valid || l2req_ready;
   assign r_load = !r_valid || l_load;
   assign pick_now = r_load && found;
@@ -372,7 +372,7 @@ module l2pf_queue (
     end else begin
       issued_events <= l2req_valid && l2req_ready;
       for (int group = 0; group < GROUPS; group++) begin
-        if (kill_valid) begin
+        if (kill_valid[group]) begin
           cancel_events[group] <= population16(slot_younger[group*GROUP_SLOTS +: GROUP_SLOTS]);
         end else begin
           cancel_events[group] <= 5'd0;

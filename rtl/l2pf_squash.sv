@@ -16,6 +16,8 @@ module l2pf_squash #(
   output logic [9:0]            stream_kill_epoch,
   output logic                  east_kill_valid,
   output logic [9:0]            east_kill_epoch,
+  output logic [8:0]            queue_kill_valid,
+  output logic [8:0][9:0]       queue_kill_epoch,
   output logic                  squash_arrived
 );
 
@@ -43,11 +45,13 @@ module l2pf_squash #(
       bank_retire_valid <= '0;
       stream_kill_valid <= 1'b0;
       east_kill_valid <= 1'b0;
+      queue_kill_valid <= '0;
     end else begin
       bank_kill_valid <= {BANKS{squash_valid_q}};
       bank_retire_valid <= {BANKS{retire_valid_q}};
       stream_kill_valid <= squash_valid_q;
       east_kill_valid <= squash_valid_q;
+      queue_kill_valid <= {9{squash_valid_q}};
     end
   end
 
@@ -56,6 +60,7 @@ module l2pf_squash #(
     bank_retire_epoch <= {BANKS{retire_epoch_q}};
     stream_kill_epoch <= squash_epoch_q;
     east_kill_epoch <= squash_epoch_q;
+    queue_kill_epoch <= {9{squash_epoch_q}};
   end
 
 endmodule
