@@ -15,7 +15,7 @@ REPORTS := $(BUILD)/reports/asap7/$(TOP)/$(VARIANT)
 LOGS := $(BUILD)/logs/asap7/$(TOP)/$(VARIANT)
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place picture early check-floorplan check-floorplan-selftest model clean FORCE
+.PHONY: all synth floorplan place picture early check-floorplan check-floorplan-selftest model ci tools-check clean FORCE
 all: place
 
 # stamps
@@ -128,3 +128,12 @@ clean:
 # The squash recovery models run outside CI: they take about seven minutes on four threads.
 model:
 	$(MAKE) -C protocol BUILD=$(abspath $(BUILD))/protocol THREADS=$(THREADS) model broken stale
+
+# continuous integration
+# The sign-off command's function checks on the RTL and bench, then the flow at full size as far as it goes, the
+# early sign-off on the placed design and the floorplan check. Anything that fails stops the run.
+CI_CHECKS ?= lock,design,bench,mutants
+ci: tools-check
+	$(SIGNOFF) run signoff/l2pf.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
+	$(MAKE) --no-print-directory place check-floorplan check-floorplan-selftest early
+	@echo "ci: 5 passed, 0 failed"

@@ -15,3 +15,7 @@ set resolution [expr {$height / 900}]
 set plain [list -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false}]
 save_image -resolution $resolution {*}$plain $::env(PICTURE_DIR)/place.png
 save_image -resolution $resolution {*}$plain -display_option {{Heat Maps/Placement Density} true} $::env(PICTURE_DIR)/place_density.png
+
+# A small copy for the README, where cells are too small to draw, so the density map stands for them
+set small [expr {$height / 400}]
+save_image -resolution $small {*}$plain -display_option {{Heat Maps/Placement Density} true} $::env(PICTURE_DIR)/place_small.png

@@ -1,0 +1,85 @@
+Runs
+====
+
+One row for each run of the flow or the sign-off command that decided
+something. Slack is at the slow corner (setup) and the fast corner (hold),
+in ps, before the clock tree unless the stage says otherwise. Cells are the
+placed instances, taps, ties and repair buffers included; synthesis cells
+are in the records. A run on RTL between two commits names the later one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+   * - p1
+     - 27121f3
+     - placement
+     - -227.9
+     - -14,128
+     - not read
+     - not run
+     - not run
+     - 17,774
+     - 77,344
+   * - p2
+     - 8307c95
+     - placement
+     - -127.2
+     - -8,819
+     - -5.3
+     - not run
+     - not run
+     - 17,763
+     - 77,498
+   * - p3
+     - 87c66db
+     - placement
+     - -40.4
+     - -408
+     - -15.8
+     - not run
+     - not run
+     - 18,662
+     - 82,915
+   * - p4
+     - dc5a11c
+     - placement
+     - -17.5
+     - -17.5
+     - -15.0
+     - not run
+     - not run
+     - 18,697
+     - 82,301
+
+Records
+-------
+
+* ``p1-first-placement.rst``: the first placement of the full RTL, and
+  the long paths that the RTL then fixed (p1 to p3).
+* ``p4-placement.rst``: the placement that meets the trial goal, with the
+  size of the design at 16 and 8 banks.
+
+Sizes
+-----
+
+=====  =================  ===========  =========  ====================
+BANKS  synthesized cells  logic cells  registers  run, commit
+=====  =================  ===========  =========  ====================
+16     60,836             60,549       11,857     p1, 27121f3
+16     66,848             not read     12,919     p4, dc5a11c
+8      48,227             not read     not read   trial, before 87c66db
+=====  =================  ===========  =========  ====================
+
+The 8-bank figure comes from a trial synthesis on the RTL before the timing
+fixes, whose core had to be widened to 231.7 x 115.8 um (55 %) for the
+macros to fit.

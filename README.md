@@ -1,0 +1,87 @@
+# Puelo-L2PF
+
+Puelo-L2PF is the per-core L2 stride and stream prefetcher of our server
+processor. It takes four executed-load records a cycle from the core, learns a
+stride for each load PC in sixteen stride-table banks, catches sequential
+streams in a 32-entry tracker, filters recently sent lines, and issues one
+line request a cycle to the L2 controller. On a squash it cancels every
+younger request within two cycles and each bank undoes its own training from
+an undo log. It is one flat ASAP7 block, `l2pf`, at 1.05 GHz (952 ps at the
+slow corner) with 38 register-file macros.
+
+![Placed layout with its placement density](doc/images/place.png)
+
+The placed layout of run p4 (commit dc5a11c): the stride-table and log macros
+stand in two rows along the north and south edges, each bank's pair facing
+its channel, with the filter and queue macros at the east end. The colours
+show placement density. The picture is made by `flow/picture.tcl` (`make
+picture`).
+
+## Targets and results
+
+Figures before the clock tree use ideal clocks. Items not built yet are
+listed as such.
+
+| target | specification | result | run, commit |
+|---|---|---|---|
+| clock, slow corner | 952 ps, WNS >= 0 | WNS -17.5 ps, TNS -17.5 ps (placed, ideal clock) | p4, dc5a11c |
+| hold, fast corner | >= 0 | -15.0 ps before the tree and hold repair | p4, dc5a11c |
+| training rate, 4 records a cycle | >= 90 % | 91.0 % (`FIGURE train_pct`) | bench `workload`, 905851d |
+| squash to last younger request | <= 3 cycles | 2 (`FIGURE squash_cycles`) | bench `squash`, see below |
+| squash to end of restore | <= 37 cycles | 35 (`FIGURE restore_cycles`) | bench `squash`, see below |
+| standard cells | 82,000 planned (estimate) | 66,848 synthesized at 16 banks | p4, dc5a11c |
+| utilization | 63 % at RTL freeze | 62.0 % synthesized, 64.8 % placed | p4, dc5a11c |
+| SLVT share | <= 35 % of cells | 8.3 % of placed cells | p4, dc5a11c |
+| insertion delay | <= 380 ps | not built (clock tree) | |
+| skew | <= 60 ps | not built (clock tree) | |
+| hold buffers | < 7 % of cell area | not built (hold repair) | |
+| static IR drop | <= 2 % per rail | not run | |
+| scan | 16 chains, within 10 % | 12,919 scan flops swapped in, chains not stitched | p4, dc5a11c |
+| sign-off | SIGNOFF PASS | not run whole; early sign-off on the placed DEF | p4, dc5a11c |
+
+The design is not signed off. What is open stands in `signoff/pending` and in
+the section below.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | the specification (`spec.rst`), the port and register interface (`interface.rst`) and the design review table (`design_review.rst`) |
+| `rtl/` | the RTL, one module per file |
+| `macros/` | behavioural models of the three register files, with the pins of their LEF views |
+| `model/`, `tb/` | the reference model and the self-checking testbench |
+| `protocol/` | the squash-recovery protocol models |
+| `constraints/` | one SDC per mode, `func` and `shift` |
+| `flow/` | floorplan, pins, macro placement, bank regions, power grid, scan swap and placement settings |
+| `scripts/` | the floorplan check |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `tools/` | everything that names our synthesis, layout, simulation and equivalence tools, with their versions |
+
+## Building and testing
+
+The build needs the tools listed in `tools/README.rst`, the OpenROAD flow
+scripts with the ASAP7 platform, Verilator, and the `signoff` command, which is
+the project's sign-off and must be installed. `build/` holds every result and
+can be a link to a scratch disk.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, synthesis, floorplan and placement at full size, the floorplan check and its self-test, and the early sign-off on the placed DEF |
+| `make synth`, `make floorplan`, `make place` | the flow stage by stage; each stage is redone only when its inputs change |
+| `make picture` | pictures of the placed design |
+| `make model` | the protocol models (about seven minutes, outside CI) |
+| `signoff run signoff/l2pf.toml --only design,bench` | the bench alone, about 40 s |
+
+## Open items
+
+- The clock tree, hold repair, scan stitching, routing, GDS and a whole
+  sign-off run come next. Until then insertion, skew, hold buffers, IR drop
+  and the scan chains are not measured.
+- The flow times the `func` mode only. The `shift` mode's paths are not timed
+  before the chains are stitched.
+- The neighbors are clocked at 380 ps, so the port paths also need a check
+  against that latency once the tree exists (review finding S2).
+- Two rules on retire epochs that the protocol models needed must be agreed
+  with the core (see the specification, Protocol models).
+- Flat timing across a hierarchy does not apply: the block is one level.
