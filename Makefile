@@ -15,7 +15,7 @@ REPORTS := $(BUILD)/reports/asap7/$(TOP)/$(VARIANT)
 LOGS := $(BUILD)/logs/asap7/$(TOP)/$(VARIANT)
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place picture early check-floorplan check-floorplan-selftest model ci tools-check clean FORCE
+.PHONY: all synth floorplan place picture early check-floorplan check-floorplan-selftest check-flow-selftest model ci tools-check clean FORCE
 all: place
 
 # stamps
@@ -117,6 +117,37 @@ check-floorplan-selftest: $(PLACED_DEF)
 	grep -q "orientation" $(BUILD)/checks/turned.log
 	@echo "check_floorplan refused the turned macro"
 
+# The flow's stop checks, each on the saved floorplan as it is and then on one planted fault, which it must refuse
+# with its own message.
+FLOW_SELFTEST := $(BUILD)/checks/flow
+flow_selftest = FLOW_SCRIPTS=$(CURDIR)/flow FUNC_SDC=$(CURDIR)/constraints/func.sdc LIB_FILES="$(SYNTH_LIBS) $(MACRO_LIBS)" \
+  FLOORPLAN_ODB=$(abspath $(RESULTS))/2_floorplan.odb FAULT_DIR=$(abspath $(FLOW_SELFTEST)) CHECK=$(1) FAULT=$(2) \
+  $(LAYPNR_RUN) flow/checks_selftest.tcl > $(FLOW_SELFTEST)/$(1)-$(2).log 2>&1
+
+define flow_selftest_pass
+	@$(call flow_selftest,$(1),none) || { tail -5 $(FLOW_SELFTEST)/$(1)-none.log; exit 1; }
+	@echo "$(1): passed the saved floorplan"
+endef
+
+define flow_selftest_refusal
+	@! $(call flow_selftest,$(1),$(2)) || { echo "$(1): passed $(2)"; exit 1; }
+	@grep -q "$(3)" $(FLOW_SELFTEST)/$(1)-$(2).log || { tail -5 $(FLOW_SELFTEST)/$(1)-$(2).log; exit 1; }
+	@echo "$(1): refused $(2)"
+endef
+
+check-flow-selftest: $(RESULTS)/2_floorplan.odb
+	@mkdir -p $(FLOW_SELFTEST)
+	$(call flow_selftest_pass,constraints)
+	$(call flow_selftest_refusal,constraints,missing_port,names objects that the netlist lacks)
+	$(call flow_selftest_refusal,constraints,open_output,check_setup reports gaps)
+	$(call flow_selftest_pass,macros)
+	$(call flow_selftest_refusal,macros,off_grid,is off the placement grid)
+	$(call flow_selftest_refusal,macros,unfixed,is not fixed)
+	$(call flow_selftest_refusal,macros,overlap,overlaps)
+	$(call flow_selftest_pass,supplies)
+	$(call flow_selftest_refusal,supplies,open_supply,supply pins on no net)
+	@echo "check-flow-selftest: 3 checks passed the floorplan and refused 6 faults"
+
 early: $(PLACED_DEF)
 	$(SIGNOFF_EARLY) $(PLACED_DEF) --out $(BUILD)/signoff/early
 
@@ -135,5 +166,5 @@ model:
 CI_CHECKS ?= lock,design,bench,mutants
 ci: tools-check
 	$(SIGNOFF) run signoff/l2pf.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
-	$(MAKE) --no-print-directory place check-floorplan check-floorplan-selftest early
-	@echo "ci: 5 passed, 0 failed"
+	$(MAKE) --no-print-directory place check-floorplan check-floorplan-selftest check-flow-selftest early
+	@echo "ci: 6 passed, 0 failed"
