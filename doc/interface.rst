@@ -410,14 +410,15 @@ address  name              type  reset       fields
 0x100    counters          RO    0x0         see below
 =======  ================  ====  ==========  ==========================================================
 
-A bank *walks* from cycle ``s+3`` up to the last cycle in which it is busy
-after a squash. ``RESTORE_LAST`` is the number of cycles from the most recent
-squash at the port (cycle ``s``) to the first cycle ``a``, from ``s+3`` on,
-in which no bank walks, counted as ``a - s``. A squash with nothing to undo
-anywhere gives 3, and a log whose newest record is not younger gives 4. The
-new value reads back from cycle ``a+2``, and ``RESTORE_MAX`` keeps the
-largest value since reset. A squash that arrives during a walk restarts the
-measurement from its own cycle.
+A bank *walks* from the compare cycle ``s+2`` up to the last cycle in which
+it is busy after the squash. ``RESTORE_LAST`` is the number of cycles from
+the most recent squash at the port (cycle ``s``) to the first cycle ``a``,
+from ``s+3`` on, in which no bank walks, counted as ``a - s``. A squash with
+nothing to undo anywhere gives 3, and a log whose newest record is not
+younger gives 4. The new value reads back from cycle ``a+2``, and
+``RESTORE_MAX`` keeps the largest value since reset. A squash that arrives
+at the port in cycle ``a`` or earlier restarts the measurement from its own
+cycle, and the earlier one is not written.
 
 Counters
 ~~~~~~~~
