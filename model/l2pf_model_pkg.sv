@@ -116,6 +116,11 @@ package l2pf_model_pkg;
     bit [31:0] restore_max;
     bit        restore_pending;
     longint    restore_squash_cycle;
+    bit        restore_waiting;
+    bit        restore_found;
+    bit [31:0] restore_value;
+    longint    restore_visible;
+    bit        walked_previous;
 
     // cycle bookkeeping
     longint    cycle;
@@ -193,6 +198,11 @@ package l2pf_model_pkg;
       restore_max = 0;
       restore_pending = 0;
       restore_squash_cycle = 0;
+      restore_waiting = 0;
+      restore_found = 0;
+      restore_value = 0;
+      restore_visible = 0;
+      walked_previous = 0;
       since_reset = 0;
       for (int i = 0; i < COUNTERS; i++) counter[i] = 0;
       for (int h = 0; h < HISTORY; h++) begin
@@ -279,7 +289,7 @@ package l2pf_model_pkg;
       register_history[h][0] = ctrl_register;
       register_history[h][1] = distance_register;
       register_history[h][2] = threshold_register;
-      register_history[h][3] = {30'b0, any_walking(), sweeping()};
+      register_history[h][3] = {30'b0, walked_previous, sweeping()};
       register_history[h][4] = restore_last;
       register_history[h][5] = restore_max;
     endfunction
@@ -431,6 +441,7 @@ package l2pf_model_pkg;
       record_t   next_b2 [BANKS];
       update_t   next_b3 [BANKS];
       int        occupancy_start;
+      bit        walked;
 
       cycle++;
       if (!rst_n) begin
@@ -442,7 +453,14 @@ package l2pf_model_pkg;
       end
       if (!started) return;
 
+      // RESTORE_LAST reads back two cycles after the first cycle without a walk
+      if (restore_waiting && cycle >= restore_visible) begin
+        restore_last = restore_value;
+        if (restore_last > restore_max) restore_max = restore_last;
+        restore_waiting = 0;
+      end
       save_registers();
+      walked = any_walking() || squash_valid_2;
       for (int i = 0; i < COUNTERS; i++) cycle_events[i] = 0;
       compare = squash_valid_2;
       compare_epoch = squash_epoch_2;
@@ -484,8 +502,8 @@ package l2pf_model_pkg;
         else if (out_cancel) counter_event(CANCELLED);
         if (out_cancel) stage_cancels[l2req_ready ? "L sent" : "L"]++;
 
-        // A withdrawn request leaves L free, so L loads from R in the compare cycle.
-        out_load = !out_stage.valid || out_cancel || l2req_ready;
+        // A withdrawn request still counts as full in the compare cycle, so R keeps its request a cycle longer.
+        out_load = !out_stage.valid || l2req_ready;
         read_cancel = compare && read_stage.valid && younger(read_stage.epoch, compare_epoch);
         if (read_cancel) begin
           counter_event(CANCELLED);
@@ -495,6 +513,7 @@ package l2pf_model_pkg;
         read_load = !read_available || out_load;
         next_out = out_stage;
         if (out_load) next_out = read_available ? read_stage : '0;
+        else if (out_cancel) next_out = '0;
         next_read = read_stage;
         picked = 0;
         if (read_load) begin
@@ -786,16 +805,21 @@ package l2pf_model_pkg;
         else next_t1[bank] = t0[i];
       end
 
-      // restore measurement, ended before a squash of this cycle restarts it
-      if (restore_pending && cycle + 1 >= restore_squash_cycle + 3 && !any_walking()) begin
-        restore_last = 32'(cycle + 1 - restore_squash_cycle);
-        if (trace) $display("model %0d: restore took %0d cycles", cycle, restore_last);
-        if (restore_last > restore_max) restore_max = restore_last;
-        restore_pending = 0;
-      end
+      // restore measurement, restarted by every squash at the port up to the
+      // first cycle without a walk, which also drops a value found a cycle ago
       if (squash_valid) begin
         restore_pending = 1;
         restore_squash_cycle = cycle;
+        restore_found = 0;
+      end else if (restore_found) begin
+        restore_waiting = 1;
+        restore_found = 0;
+      end else if (restore_pending && cycle + 1 >= restore_squash_cycle + 3 && !any_walking()) begin
+        restore_found = 1;
+        restore_value = 32'(cycle + 1 - restore_squash_cycle);
+        restore_visible = cycle + 3;
+        if (trace) $display("model %0d: restore took %0d cycles", cycle, restore_value);
+        restore_pending = 0;
       end
 
       // retire epoch
@@ -831,6 +855,7 @@ package l2pf_model_pkg;
       for (int i = 0; i < COUNTERS; i++) counter[i] += cycle_events[i];
       save_counters();
       copy_settings();
+      walked_previous = walked;
       since_reset++;
     endfunction
 

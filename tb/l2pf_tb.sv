@@ -71,6 +71,7 @@ module l2pf_tb;
   localparam int POOL = 128;
   localparam int CURSORS = 8;
   localparam int DISTINCT_PCS = 64;
+  localparam int RECENT = 257;
 
   l2pf_model model;
   bit        running = 1'b0;
@@ -82,6 +83,10 @@ module l2pf_tb;
   longint    cycle_limit;
   int        since_reset;
   int        errors;
+  string     case_name;
+  int        case_errors;
+  string     break_rule;
+  bit        refused;
   int        reset_left;
 
   // stimulus of the current cycle
@@ -142,6 +147,7 @@ module l2pf_tb;
   int        wait_ids [$];
   longint    wait_accepted [$];
   bit [63:0] reply_of [int];
+  longint    reply_cycle_of [int];
   bit        done_of [int];
   int        next_id;
   int        reply_id;
@@ -163,7 +169,10 @@ module l2pf_tb;
   longint    retire_start;
   int        epoch_step_percent;
   int        epoch_at [1024];
-  int        oldest_at [256];
+  int        oldest_at [RECENT];
+  int        last_record_epoch;
+  int        retire_before;
+  bit        retire_seen;
   longint    last_squash_cycle;
   int        last_squash_epoch;
   bit [23:0] pool_pc [POOL];
@@ -200,6 +209,25 @@ module l2pf_tb;
   function automatic void fail(string text);
     errors++;
     if (errors <= 40) $display("MISMATCH cycle %0d (after reset %0d): %s", cycle, since_reset, text);
+  endfunction
+
+  // A stimulus that breaks a guarantee of the core ends the run, since the block owes nothing then.
+  function automatic void refuse(string text);
+    if (refused) return;
+    refused = 1;
+    $display("STIMULUS cycle %0d (after reset %0d): %s", cycle, since_reset, text);
+    $display("BENCH FAIL: the stimulus breaks a guarantee of the core");
+    $finish;
+  endfunction
+
+  // directed cases
+  function automatic void case_begin(string name);
+    case_name = name;
+    case_errors = errors;
+  endfunction
+
+  function automatic void case_end(string what);
+    $display("CASE %s %s: %s", case_name, errors == case_errors ? "pass" : "fail", what);
   endfunction
 
   function automatic bit policy(int percent, int stretch, ref int left, ref bit held);
@@ -438,6 +466,7 @@ module l2pf_tb;
         if (seen_cfg_out_data != expected)
           fail($sformatf("reply 0x%016h to command 0x%016h, expected 0x%016h", seen_cfg_out_data, command, expected));
         reply_of[reply_id] = seen_cfg_out_data;
+        reply_cycle_of[reply_id] = cycle;
         reply_shown = 1;
       end
     end
@@ -590,31 +619,52 @@ module l2pf_tb;
       recent_squash_epoch.push_back(squash_now_epoch);
     end
 
-    // the core's guarantees, kept by the stimulus itself
-    if (next_rst_n) begin
+    // the core's guarantees
+    if (!next_rst_n) begin
+      last_record_epoch = -1;
+      last_squash_cycle = -1000;
+      retire_seen = 0;
+      for (int c = 0; c < RECENT; c++) oldest_at[c] = 32'h7FFF_FFFF;
+    end else begin
       int oldest;
+      if (retire_now && retire_seen && (retired < retire_before || retired - retire_before > 511))
+        refuse($sformatf("retire %0d outside the window after the retire %0d", retired, retire_before));
+      if (squash_now) begin
+        if (squash_full < retired || squash_full - retired > 511)
+          refuse($sformatf("squash %0d outside the window after the retire %0d", squash_full, retired));
+        last_record_epoch = squash_full;
+      end
       oldest = 32'h7FFF_FFFF;
       for (int i = 0; i < 4; i++) begin
-        if (lane_valid[i] && lane_epoch_full[i] < oldest) oldest = lane_epoch_full[i];
+        if (!lane_valid[i]) continue;
+        if (lane_epoch_full[i] < last_record_epoch)
+          refuse($sformatf("lane %0d epoch %0d before the epoch %0d that came first", i, lane_epoch_full[i],
+                           last_record_epoch));
+        if (lane_epoch_full[i] < retired || lane_epoch_full[i] - retired > 511)
+          refuse($sformatf("lane %0d epoch %0d outside the window after the retire %0d", i, lane_epoch_full[i],
+                           retired));
+        last_record_epoch = lane_epoch_full[i];
+        if (lane_epoch_full[i] < oldest) oldest = lane_epoch_full[i];
       end
-      oldest_at[int'(cycle % 256)] = oldest;
-      if (squash_now || retire_now) begin
-        int latest;
-        latest = squash_now ? squash_full : retired;
-        foreach (oldest_at[c]) begin
-          if (latest - oldest_at[c] >= 512) begin
-            fail($sformatf("stimulus: epoch %0d more than 511 after a recent record", latest));
-            break;
-          end
-        end
+      oldest_at[int'(cycle % RECENT)] = oldest;
+      foreach (oldest_at[c]) begin
+        if (squash_now && squash_full - oldest_at[c] >= 512)
+          refuse($sformatf("squash %0d is 512 or more after the record %0d of the last 256 cycles", squash_full,
+                           oldest_at[c]));
+        if (retire_now && retired - oldest_at[c] >= 512)
+          refuse($sformatf("retire %0d is 512 or more after the record %0d of the last 256 cycles", retired,
+                           oldest_at[c]));
       end
+      if (retire_now && cycle - last_squash_cycle <= 40 && retired > last_squash_epoch)
+        refuse($sformatf("retire %0d younger than the squash %0d presented %0d cycles before", retired,
+                         last_squash_epoch, cycle - last_squash_cycle));
       if (squash_now) begin
         last_squash_cycle = cycle;
         last_squash_epoch = squash_full;
       end
-      if (retire_now && cycle - last_squash_cycle <= 40 && retired > last_squash_epoch)
-        fail("stimulus: retire younger than a squash of the last 40 cycles");
+      if (retire_now) retire_seen = 1;
     end
+    retire_before = retired;
 
     model.step(next_rst_n, valids, paddr, pc, epochs, kinds, squash_now, squash_now_epoch, retire_now,
                retire_now_epoch, l2_ready_now);
@@ -667,7 +717,7 @@ module l2pf_tb;
     retired = epoch_now;
     retire_start = cycle;
     for (int c = 0; c < 1024; c++) epoch_at[c] = epoch_now;
-    for (int c = 0; c < 256; c++) oldest_at[c] = 32'h7FFF_FFFF;
+    for (int c = 0; c < RECENT; c++) oldest_at[c] = 32'h7FFF_FFFF;
   endtask
 
   task automatic wait_sweep();
@@ -711,8 +761,11 @@ module l2pf_tb;
     bit [31:0] trained1;
     int        tenths;
     start_run();
+    case_begin("R12");
+    expect_read(ADDRESS_STATUS, 32'h0);
     cfg_read(ADDRESS_COUNTERS + 4 * OFFERED, offered0);
     cfg_read(ADDRESS_COUNTERS + 4 * TRAINED, trained0);
+    if (since_reset <= SWEEP_CYCLES + 2) fail("counter snapshot taken before the sweep ended");
     traffic = TRAFFIC_WORKLOAD;
     epoch_step_percent = 25;
     retire_lag = 150;
@@ -728,6 +781,7 @@ module l2pf_tb;
     end else begin
       tenths = int'((64'(trained1 - trained0) * 1000 + 64'(offered1 - offered0) / 2) / 64'(offered1 - offered0));
       $display("training rate %0d.%0d%%", tenths / 10, tenths % 10);
+      case_end("training rate measured between two counter snapshots taken after the sweep");
       if (figures) $display("FIGURE train_pct %0d.%0d", tenths / 10, tenths % 10);
     end
   endtask
@@ -740,9 +794,22 @@ module l2pf_tb;
     bit [31:0] value;
     longint    mark;
     int        low;
+    bit        held;
+    int        withdrawals;
+    int        transfers;
+    int        restores;
+    string     stages [10];
+    longint    start;
+    int        probe_id [7];
+    int        probe_cycle [7] = '{2, 3, 4, 34, 35, 36, 37};
+    bit [11:0] probe_address [7] = '{ADDRESS_STATUS, ADDRESS_STATUS, ADDRESS_STATUS, ADDRESS_STATUS,
+                                     ADDRESS_STATUS, ADDRESS_STATUS, ADDRESS_RESTORE_LAST};
+    bit [31:0] probe_value [7] = '{0, 2, 2, 2, 2, 0, 35};
+    int        cancels [string];
     start_run();
 
     // double squash: epochs 90, 95, 105 and 110 in bank 5
+    case_begin("R9");
     pc_p = pc_of(5, 17, 13'h0A5);
     base = {34'h0_1234_5678, 12'h000};
     retire(50);
@@ -765,10 +832,15 @@ module l2pf_tb;
     put(0, 46'(random64()), pc_of(5, 41, 13'h222));
     tick();
     idle(6);
+    restores = model.restores;
     squash(100);
     idle(3);
+
+    // The walk examines 110, 105 and then 95 in the compare cycle of this second squash.
     squash(92);
     idle(10);
+    if (model.restores - restores != 3) fail($sformatf("%0d records undone by the double squash, expected 3",
+                                                       model.restores - restores));
     epoch_now = 96;
     resumed = base + 46'd2048;
     put(0, resumed, pc_p);
@@ -779,6 +851,8 @@ module l2pf_tb;
     expect_sent(46'(resumed + 46'd320) >> 6, mark, "stride restored by the second squash");
     cfg_read(ADDRESS_RESTORE_LAST, value);
     $display("restore after the double squash: %0d cycles", value);
+    if (value != 4) fail($sformatf("RESTORE_LAST %0d after the double squash, expected 4", value));
+    case_end("records 90, 95, 105 and 110, squash at 100, then at 92 as the walk reaches 95");
 
     // a second squash younger than the walk's epoch leaves the walk as it is
     retire(epoch_now);
@@ -810,19 +884,43 @@ module l2pf_tb;
         tick();
       end
       idle(4);
+      case_begin("W1");
+      cfg_gap_percent = 0;
       squash(epoch);
-      idle(45);
+      start = cycle;
+      foreach (probe_cycle[k]) begin
+        while (cycle < start + probe_cycle[k] - 1) tick();
+        probe_id[k] = cfg_send(0, probe_address[k], 0);
+      end
+      idle(12);
+      foreach (probe_cycle[k]) begin
+        if (reply_cycle_of[probe_id[k]] != start + probe_cycle[k] + 1)
+          fail($sformatf("read for cycle s+%0d replied to in cycle s+%0d", probe_cycle[k],
+                         reply_cycle_of[probe_id[k]] - start));
+        else if (reply_of[probe_id[k]][31:0] != probe_value[k])
+          fail($sformatf("register 0x%03h read 0x%0h in cycle s+%0d, expected 0x%0h", probe_address[k],
+                         reply_of[probe_id[k]][31:0], probe_cycle[k], probe_value[k]));
+      end
+      cfg_gap_percent = 10;
     end
     cfg_read(ADDRESS_RESTORE_LAST, value);
     if (value != 35) fail($sformatf("restore of a full log took %0d cycles, expected 35", value));
+    case_end("STATUS and RESTORE_LAST around the walk of a full log");
 
-    // a held request withdrawn while R holds an older one, which then loads into L
-    for (int round = 0; round < 4; round++) begin
+    // A held younger request is withdrawn while R holds an older one, which then loads into L. In the last
+    // two rounds l2req_ready rises in the compare cycle, so the younger request goes out instead.
+    case_begin("R6");
+    cancels = model.stage_cancels;
+    withdrawals = 0;
+    transfers = 0;
+    for (int round = 0; round < 6; round++) begin
       bit [23:0] pc_w;
       bit [45:0] w;
       bit [33:0] page;
       int        first;
+      int        delay;
       longint    start;
+      delay = round < 4 ? round : 3;
       pc_w = pc_of(6, 70 + round, 13'h0777);
       w = {34'h3_0000_0200 + 34'(round), 12'h000};
       page = 34'h3_0000_0300 + 34'(round);
@@ -842,12 +940,45 @@ module l2pf_tb;
       epoch_now = first + 2;
       put(0, {page, 6'd14, 6'd0}, pc_of(13, 4, round));
       tick();
-      while (cycle < start + 8 + round) tick();
+      while (cycle < start + 8 + delay) tick();
       squash(first + 1);
-      while (cycle < start + 11 + round) tick();
+      while (cycle < start + 10 + delay) tick();
+      held = seen_l2_valid && younger(seen_l2_epoch, 10'(first + 1));
+      if (round >= 4) l2_ready_now = 1;
+      tick();
+      if (held && round >= 4) begin
+        transfers++;
+      end else if (held) begin
+        withdrawals++;
+        if (seen_l2_valid) fail("withdrawn request still offered in s+3");
+        tick();
+      end
       if (!(seen_l2_valid && seen_l2_line == 46'(w + 46'd1024) >> 6))
-        fail("the older request in R did not replace the withdrawn one");
+        fail("the older request in R did not follow the younger one");
       idle(4);
+      quiet_down(20);
+    end
+
+    // a younger stride candidate met by the compare in each stage from B3 to L, with l2req_ready high
+    for (int stage = 0; stage < 7; stage++) begin
+      bit [23:0] pc_c;
+      bit [45:0] c;
+      int        first;
+      longint    start;
+      pc_c = pc_of(8, 80 + stage, 13'h0888);
+      c = {34'h3_0000_0400 + 34'(stage), 12'h000};
+      for (int k = 0; k < 4; k++) begin
+        epoch_now++;
+        put(0, c + 46'(128 * k), pc_c);
+        idle(3);
+      end
+      quiet_down(20);
+      first = epoch_now;
+      epoch_now = first + 1;
+      put(0, c + 46'd512, pc_c);
+      start = cycle;
+      while (cycle < start + 2 + stage) tick();
+      squash(first);
       quiet_down(20);
     end
 
@@ -885,6 +1016,15 @@ module l2pf_tb;
     cfg_gap_percent = 10;
     quiet_down(60);
     read_counters();
+    if (withdrawals == 0) fail("no held request was withdrawn");
+    if (transfers == 0) fail("no younger request was transferred in its compare cycle");
+    stages = '{"S", "B3", "M bank", "M stream", "F1", "F2", "queue", "R", "L", "L sent"};
+    foreach (stages[k]) begin
+      if (!model.stage_cancels.exists(stages[k])
+          || (cancels.exists(stages[k]) && cancels[stages[k]] == model.stage_cancels[stages[k]]))
+        fail($sformatf("no candidate cancelled in stage %s", stages[k]));
+    end
+    case_end("squashes with candidates in every stage and l2req_ready high and low");
     cfg_read(ADDRESS_RESTORE_MAX, value);
     $display("squash %0d cycles, restore %0d cycles at most", squash_worst, value);
     if (figures) begin
@@ -912,6 +1052,7 @@ module l2pf_tb;
     idle(150);
 
     // reset with a command and a transfer in its first cycle
+    case_begin("R7");
     fired = 0;
     background_reads = 1;
     cfg_gap_percent = 0;
@@ -939,7 +1080,7 @@ module l2pf_tb;
     epoch_now = 300;
     retired = 290;
     for (int c = 0; c < 1024; c++) epoch_at[c] = epoch_now;
-    for (int c = 0; c < 256; c++) oldest_at[c] = 32'h7FFF_FFFF;
+    for (int c = 0; c < RECENT; c++) oldest_at[c] = 32'h7FFF_FFFF;
     for (int i = 0; i < 4; i++) put(i, 46'(random64()), pc_of(i, random_below(128), random_below(8192)), training_kind());
     squash(296);
     retire(290);
@@ -965,6 +1106,7 @@ module l2pf_tb;
     expect_read(ADDRESS_COUNTERS + 4 * ENQUEUED, 0);
     expect_read(ADDRESS_COUNTERS + 4 * OVERWRITE, 0);
     expect_read(ADDRESS_COUNTERS + 4 * OFFERED, 4);
+    case_end("command and transfer in the cycle rst_n falls, records in cycle 0 and a command in cycle 1");
     read_counters();
     cfg_read(ADDRESS_RESTORE_LAST, value);
     cfg_read(ADDRESS_RESTORE_MAX, value);
@@ -983,7 +1125,7 @@ module l2pf_tb;
     retire_lag = 0;
     retired = epoch_now;
     for (int c = 0; c < 1024; c++) epoch_at[c] = epoch_now;
-    for (int c = 0; c < 256; c++) oldest_at[c] = 32'h7FFF_FFFF;
+    for (int c = 0; c < RECENT; c++) oldest_at[c] = 32'h7FFF_FFFF;
     wait_sweep();
     read_counters();
     traffic = TRAFFIC_MIX;
@@ -1016,6 +1158,7 @@ module l2pf_tb;
     read_counters();
 
     // steady supply of distinct lines with both readies high
+    case_begin("R3");
     cfg_write(ADDRESS_CTRL, 32'h1);
     traffic = TRAFFIC_DISTINCT;
     epoch_step_percent = 30;
@@ -1024,14 +1167,69 @@ module l2pf_tb;
     idle(600);
     distinct_section = 0;
     if (section_transfers != 600) fail($sformatf("%0d transfers in 600 cycles", section_transfers));
+    case_end("one transfer in every cycle with l2req_ready held high, no line twice");
     quiet_down(200);
     read_counters();
+  endtask
+
+  // Seven records of one PC with a 64-byte stride, the last three in successive cycles, and a write whose
+  // reply appears in cycle t + offset, where t is the cycle of record 4.
+  task automatic stride_edge(int index, bit [11:0] address, bit [31:0] value, int offset, output bit [39:0] line);
+    bit [23:0] pc;
+    bit [45:0] a;
+    longint    t;
+    int        id;
+    pc = pc_of(3, 40 + index, 13'h0C00 + 13'(index));
+    a = {34'h3_0000_0A00 + 34'(index), 12'h000};
+    line = a[45:6];
+    t = 0;
+    id = -1;
+    for (int k = 0; k < 7; k++) begin
+      epoch_now++;
+      put(0, a + 46'(64 * k), pc);
+      if (k == 4) t = cycle;
+      if (k >= 4 && cycle == t + offset - 2) id = cfg_send(1, address, value);
+      idle(k < 4 ? 3 : 1);
+    end
+    cfg_wait(id);
+    if (reply_cycle_of[id] != t + offset)
+      fail($sformatf("write replied to in cycle %0d, not in cycle %0d", reply_cycle_of[id], t + offset));
+    idle(20);
+  endtask
+
+  // Lines 10 to 13 of one page in successive cycles, and a write whose reply appears in the S cycle of line 12
+  task automatic stream_edge(int index, bit [11:0] address, bit [31:0] value, output bit [39:0] line);
+    bit [33:0] page;
+    longint    t;
+    int        id;
+    page = 34'h2_0000_0A00 + 34'(index);
+    line = {page, 6'd0};
+    t = 0;
+    id = -1;
+    for (int k = 10; k < 14; k++) begin
+      epoch_now++;
+      put(0, {page, 6'(k), 6'd0}, pc_of(k, 100, 13'h1000 + 13'(index)));
+      if (k == 12) begin
+        t = cycle;
+        id = cfg_send(1, address, value);
+      end
+      tick();
+    end
+    cfg_wait(id);
+    if (reply_cycle_of[id] != t + 2)
+      fail($sformatf("write replied to in cycle %0d, not in cycle %0d", reply_cycle_of[id], t + 2));
+    idle(20);
   endtask
 
   // 5. every register, errors and writes in mid-traffic
   task automatic run_control();
     bit [11:0] bad [10];
     bit [11:0] fixed [11];
+    bit [39:0] line;
+    longint    mark;
+    bit [23:0] sweep_pc [32];
+    int        sweep_stride [32];
+    bit [45:0] sweep_address [32];
     start_run();
     expect_read(ADDRESS_ID, ID_VALUE);
     expect_read(ADDRESS_CONFIG, CONFIG_VALUE);
@@ -1077,6 +1275,79 @@ module l2pf_tb;
     cfg_write(ADDRESS_DISTANCE, 32'h204);
     cfg_write(ADDRESS_THRESHOLD, 32'h202);
 
+    // The datapath takes a written value from the cycle after the reply, so a record in its B2, B3 or S
+    // cycle at the reply still works with the old one.
+    case_begin("C1");
+    cfg_gap_percent = 0;
+    cfg_write(ADDRESS_CTRL, 32'h1);
+    mark = cycle;
+    stride_edge(0, ADDRESS_CTRL, 32'h0, 3, line);
+    expect_sent(line + 8, mark, "stride enable cleared in the B2 cycle");
+    expect_not_sent(line + 9, mark, "stride enable cleared before the B2 cycle");
+
+    cfg_write(ADDRESS_CTRL, 32'h1);
+    cfg_write(ADDRESS_THRESHOLD, 32'h207);
+    mark = cycle;
+    stride_edge(1, ADDRESS_THRESHOLD, 32'h201, 3, line);
+    expect_not_sent(line + 8, mark, "stride threshold lowered in the B2 cycle");
+    expect_sent(line + 9, mark, "stride threshold lowered before the B2 cycle");
+
+    cfg_write(ADDRESS_THRESHOLD, 32'h202);
+    mark = cycle;
+    stride_edge(2, ADDRESS_DISTANCE, 32'h207, 4, line);
+    expect_sent(line + 8, mark, "stride distance changed in the B3 cycle");
+    expect_not_sent(line + 11, mark, "new stride distance in the B3 cycle");
+    expect_sent(line + 12, mark, "stride distance changed before the B3 cycle");
+
+    cfg_write(ADDRESS_DISTANCE, 32'h204);
+    cfg_write(ADDRESS_CTRL, 32'h2);
+    mark = cycle;
+    stream_edge(3, ADDRESS_CTRL, 32'h0, line);
+    expect_sent(line + 14, mark, "stream enable cleared in the S cycle");
+    expect_not_sent(line + 15, mark, "stream enable cleared before the S cycle");
+
+    cfg_write(ADDRESS_CTRL, 32'h3);
+    mark = cycle;
+    stream_edge(4, ADDRESS_DISTANCE, 32'h504, line);
+    expect_sent(line + 14, mark, "stream distance changed in the S cycle");
+    expect_not_sent(line + 17, mark, "new stream distance in the S cycle");
+    expect_sent(line + 18, mark, "stream distance changed before the S cycle");
+    cfg_write(ADDRESS_DISTANCE, 32'h204);
+    cfg_gap_percent = 10;
+    case_end("stride and stream settings written in the B2, B3 or S cycle of a record");
+
+    // Every stride distance in every bank. The odd strides carry into the line bits, and the whole-line
+    // strides start at byte 63 of a line, so that a stray low bit moves the candidate to the next line.
+    case_begin("C2");
+    cfg_write(ADDRESS_CTRL, 32'h1);
+    for (int j = 0; j < 32; j++) begin
+      int bank;
+      bank = j % 16;
+      sweep_pc[j] = pc_of(bank, 110 + j / 16, 13'h0D00 + 13'(j));
+      if (j < 16) begin
+        sweep_stride[j] = bank % 2 == 0 ? 5 + 4 * bank : -5 - 4 * bank;
+        sweep_address[j] = {34'h3_0000_0D00 + 34'(j), bank % 2 == 0 ? 12'h400 : 12'hC00} + 46'(7 * bank);
+      end else begin
+        sweep_stride[j] = bank % 2 == 0 ? 64 : -64;
+        sweep_address[j] = {34'h3_0000_0D00 + 34'(j), bank % 2 == 0 ? 12'h43F : 12'hC3F};
+      end
+    end
+    for (int distance = 0; distance < 20; distance++) begin
+      if (distance >= 4) cfg_write(ADDRESS_DISTANCE, 32'h200 + 32'(distance - 4));
+      retire(epoch_now);
+      for (int j = 0; j < 32; j++) begin
+        epoch_now++;
+        put(0, sweep_address[j], sweep_pc[j]);
+        sweep_address[j] = sweep_address[j] + 46'(sweep_stride[j]);
+        tick();
+      end
+      idle(4);
+    end
+    quiet_down(20);
+    expect_read(ADDRESS_COUNTERS + 4 * CANDIDATES, model.counter[CANDIDATES]);
+    cfg_write(ADDRESS_DISTANCE, 32'h204);
+    case_end("stride distances 0 to 15 in every bank");
+
     // writes while records flow
     traffic = TRAFFIC_MIX;
     epoch_step_percent = 30;
@@ -1117,6 +1388,7 @@ module l2pf_tb;
   // 6. resync after a restore
   task automatic run_resync();
     start_run();
+    case_begin("R2");
     cfg_write(ADDRESS_CTRL, 32'h1);
     for (int round = 0; round < 6; round++) begin
       bit [23:0] pc;
@@ -1158,6 +1430,7 @@ module l2pf_tb;
       expect_sent(46'(a + 46'd384) >> 6, mark, "proposal after the resync");
     end
     quiet_down(20);
+    case_end("prefetching resumes on the second correct-path access after a restore");
     read_counters();
   endtask
 
@@ -1185,6 +1458,7 @@ module l2pf_tb;
     pc_y = pc_of(2, 21, 13'h0222);
     x = {34'h3_0000_0001, 12'h040};
     y = {34'h3_0000_0002, 12'h040};
+    case_begin("R4");
     cfg_read(ADDRESS_COUNTERS + 4 * MERGE_DROP, drops0);
     for (int k = 0; k < 11; k++) begin
       epoch_now++;
@@ -1195,6 +1469,7 @@ module l2pf_tb;
     quiet_down(20);
     cfg_read(ADDRESS_COUNTERS + 4 * MERGE_DROP, drops1);
     if (drops1 - drops0 < 7) fail($sformatf("only %0d merge drops for two equal line[1:0] strides", drops1 - drops0));
+    case_end("two PCs with a 256-byte stride in one cycle");
 
     // one line from two sources: same cycle, then two cycles apart
     cfg_write(ADDRESS_CTRL, 32'h3);
@@ -1249,6 +1524,7 @@ module l2pf_tb;
     end
 
     // full queue: candidates dropped, then proposed again and sent
+    case_begin("R5");
     cfg_write(ADDRESS_CTRL, 32'h1);
     pc_z = pc_of(0, 50, 13'h0444);
     z = {34'h3_0000_0100, 12'h000};
@@ -1287,6 +1563,7 @@ module l2pf_tb;
     idle(20);
     if (found) expect_sent(target, mark, "line dropped as full, proposed again");
     quiet_down(20);
+    case_end("a line dropped by the full queue is proposed again and sent");
     read_counters();
   endtask
 
@@ -1295,10 +1572,12 @@ module l2pf_tb;
     bit [33:0] page;
     bit [33:0] pages [4];
     longint    mark;
+    bit [39:0] allocated [$];
     start_run();
     cfg_write(ADDRESS_CTRL, 32'h2);
 
     // sequential copy, four lines a cycle
+    case_begin("S3");
     page = 34'h2_0000_0001;
     mark = cycle;
     for (int k = 0; k < 16; k++) begin
@@ -1308,6 +1587,7 @@ module l2pf_tb;
     end
     quiet_down(20);
     for (int k = 2; k < 15; k++) expect_sent({page, 6'(4 * k + 5)}, mark, "sequential copy");
+    case_end("sequential lines on lanes 0 to 3 of one page");
 
     // several pages missing in one cycle
     for (int i = 0; i < 4; i++) pages[i] = 34'h2_0000_0100 + 34'(i);
@@ -1320,6 +1600,41 @@ module l2pf_tb;
     quiet_down(20);
     expect_sent({pages[0], 6'd14}, mark, "first allocated page");
     expect_not_sent({pages[3], 6'd14}, mark, "page not yet tracked");
+
+    // Lanes alternate between two pages that differ in one bit. The entry takes the line of the highest lane
+    // on its own page, and two more steps from that line propose.
+    case_begin("A1");
+    mark = cycle;
+    for (int trial = 0; trial < 204; trial++) begin
+      int bit_index;
+      int lowest;
+      bit_index = trial % 34;
+      lowest = trial / 68;
+      begin
+        bit [33:0] near;
+        int        last;
+        retire(epoch_now);
+        page = 34'(random64());
+        page[bit_index] = trial % 68 >= 34;
+        near = page ^ (34'd1 << bit_index);
+        epoch_now++;
+        for (int i = lowest; i < 4; i++) begin
+          put(i, {(i - lowest) % 2 == 0 ? page : near, 6'(10 + 10 * (i - lowest)), 6'd0},
+              pc_of(random_below(16), random_below(128), random_below(8192)));
+        end
+        last = lowest < 2 ? 30 : 10;
+        tick();
+        for (int k = 1; k <= 2; k++) begin
+          epoch_now++;
+          put(0, {page, 6'(last + k), 6'd0}, pc_of(random_below(16), random_below(128), random_below(8192)));
+          tick();
+        end
+        allocated.push_back({page, 6'(last + 4)});
+      end
+    end
+    quiet_down(20);
+    foreach (allocated[k]) expect_sent(allocated[k], mark, "stream of a page beside a near page");
+    case_end("lanes on two pages that differ in one bit, every bit and every lowest lane");
 
     // descending, edges and direction changes
     page = 34'h2_0000_0200;
@@ -1360,11 +1675,21 @@ module l2pf_tb;
 
   // 9. the epoch window
   task automatic run_epochs();
-    longint mark;
-    int     base;
+    longint    mark;
+    int        base;
+    int        first;
+    int        restores;
+    longint    start;
+    bit [23:0] old_pc;
+    bit [23:0] kept_pc;
+    bit [23:0] walk_pc;
+    bit [45:0] old_address;
+    bit [45:0] kept_address;
+    bit [45:0] walk_address;
     start_run();
 
     // retire at 99, records 100 to 610 in flight, squash at 99
+    case_begin("S1");
     retire(99);
     tick();
     l2_ready_percent = 0;
@@ -1426,6 +1751,7 @@ module l2pf_tb;
     squash(1411);
     idle(40);
     if (model.counter[CANCELLED] != base) fail("model cancelled requests for a squash 511 after the retire");
+    case_end("squash at 99 with epochs 100 to 610 in flight, then a squash 511 after a retire at 900");
     for (int k = 0; k < 20; k++) begin
       put(k % 4, {distinct_page[k], 6'(distinct_line[k]), 6'd0}, distinct_pc[k]);
       tick();
@@ -1438,6 +1764,98 @@ module l2pf_tb;
     idle(60);
     read_counters();
     cfg_read(ADDRESS_RESTORE_LAST, base);
+
+    // retire at R and a squash at R + 511, with records of more than 256 cycles before still logged
+    case_begin("P1");
+    first = epoch_now;
+    old_pc = pc_of(13, 5, 13'h0AAA);
+    kept_pc = pc_of(13, 6, 13'h0BBB);
+    old_address = {34'h3_0000_0B00, 12'h000};
+    kept_address = {34'h3_0000_0B01, 12'h000};
+    for (int k = 0; k < 10; k++) begin
+      epoch_now = first + 1 + k;
+      put(0, old_address + 46'(64 * k), old_pc);
+      idle(3);
+    end
+    for (int k = 0; k < 6; k++) begin
+      epoch_now = first + 11 + k;
+      put(0, kept_address + 46'(128 * k), kept_pc);
+      idle(3);
+    end
+    retire(first + 10);
+    idle(break_rule == "recent_record" ? 200 : 300);
+    if (model.log_count[13] != 6) fail($sformatf("%0d records logged in bank 13 before the squash, expected 6",
+                                                 model.log_count[13]));
+    restores = model.restores;
+    squash(break_rule == "squash_window" ? first + 522 : first + 521);
+    idle(40);
+    if (model.restores != restores) fail("records not younger than the squash were undone");
+    expect_read(ADDRESS_RESTORE_LAST, 4);
+
+    // Both entries kept their confidence, so their next records propose at once.
+    mark = cycle;
+    put(0, kept_address + 46'(128 * 6), kept_pc);
+    idle(3);
+    put(0, old_address + 46'(64 * 10), old_pc);
+    idle(20);
+    expect_sent(46'(kept_address + 46'(128 * 10)) >> 6, mark, "entry logged before the squash");
+    expect_sent(46'(old_address + 46'(64 * 14)) >> 6, mark, "entry retired before the squash");
+    case_end("retire at R, squash at R + 511, records of 300 cycles before still in the log");
+
+    // squash at E, a retire younger than E 41 cycles later, then a second squash after the walk
+    case_begin("P2");
+    idle(50);
+    first = epoch_now;
+    retire(first);
+    idle(80);
+    walk_pc = pc_of(12, 7, 13'h0CCC);
+    walk_address = {34'h3_0000_0C00, 12'h000};
+    for (int k = 0; k < 8; k++) begin
+      epoch_now = first + 1 + k;
+      put(0, walk_address + 46'(64 * k), walk_pc);
+      idle(3);
+    end
+    base = epoch_now;
+    retire(base);
+    idle(230);
+
+    // wrong path: a full log in bank 12, the first record changing the stride of the entry
+    for (int k = 0; k < 32; k++) begin
+      epoch_now = base + 3 + k;
+      if (k == 0) put(0, walk_address + 46'(64 * 8 + 8), walk_pc);
+      else put(k % 4, 46'(random64()), pc_of(12, 20 + k, random_below(8192)));
+      tick();
+    end
+    idle(4);
+    restores = model.restores;
+    squash(base);
+    start = cycle;
+    while (cycle < start + 35) tick();
+    if (model.restores - restores != 32) fail($sformatf("%0d records undone by the first squash, expected 32",
+                                                        model.restores - restores));
+
+    // The correct path reuses the epochs of the undone records.
+    epoch_now = base + 3;
+    for (int k = 8; k < 11; k++) begin
+      put(0, walk_address + 46'(64 * k), walk_pc);
+      idle(k < 10 ? 2 : 1);
+    end
+    while (cycle < start + (break_rule == "retire_after_squash" ? 40 : 41)) tick();
+    if (cycle - start != 41 && break_rule == "") fail($sformatf("retire %0d cycles after the squash, not 41", cycle - start));
+    retire(base + 3);
+    tick();
+    squash(base + 514);
+    idle(40);
+    expect_read(ADDRESS_RESTORE_LAST, 4);
+    mark = cycle;
+    put(0, walk_address + 46'(64 * 11), walk_pc);
+    idle(20);
+    expect_sent(46'(walk_address + 46'(64 * 15)) >> 6, mark, "entry trained on the correct path");
+    case_end("squash at E, retire at E + 3 41 cycles later, squash at E + 514 after the walk");
+    idle(50);
+    retire(epoch_now);
+    idle(20);
+    read_counters();
   endtask
 
   // 10. retire lag, overwrites and retire held during a walk
@@ -1614,9 +2032,13 @@ module l2pf_tb;
     retire_start = 0;
     epoch_step_percent = 25;
     for (int c = 0; c < 1024; c++) epoch_at[c] = 50;
-    for (int c = 0; c < 256; c++) oldest_at[c] = 32'h7FFF_FFFF;
+    for (int c = 0; c < RECENT; c++) oldest_at[c] = 32'h7FFF_FFFF;
     last_squash_cycle = -1000;
     last_squash_epoch = 0;
+    last_record_epoch = -1;
+    retire_before = retired;
+    retire_seen = 0;
+    if (!$value$plusargs("break=%s", break_rule)) break_rule = "";
     squash_full = 0;
     for (int j = 0; j < POOL; j++) begin
       bit [12:0] strides [10];
