@@ -36,3 +36,7 @@ TOOLS := $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK) $(OPENROAD) $(SIGNOFF) verilat
 tools-check:
 	@for tool in $(TOOLS); do command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
 	@echo "tools: all present"
+
+# simulation
+# Four-state simulation, compiled and run in one call; it exits non-zero on $error.
+SIM_RUN = $(POPPY) sim
