@@ -166,5 +166,25 @@ model:
 CI_CHECKS ?= lock,design,bench,mutants
 ci: tools-check
 	$(SIGNOFF) run signoff/l2pf.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
-	$(MAKE) --no-print-directory place check-floorplan check-floorplan-selftest check-flow-selftest early
-	@echo "ci: 6 passed, 0 failed"
+	$(MAKE) --no-print-directory xcheck xcheck-selftest place check-floorplan check-floorplan-selftest check-flow-selftest early
+	@echo "ci: 8 passed, 0 failed"
+
+# four-state reset check
+# With every register unknown at the start, no control output may stay unknown once reset has acted, and
+# the gated registers must read back their reset values.
+XCHECK_FILES = $(RTL_FILES) $(wildcard macros/*.v) tb/cells/ICGx1_ASAP7_75t_R.sv tb/reset_xcheck_tb.sv
+XCHECK_BAD := $(BUILD)/checks/xcheck-bad
+xcheck:
+	@mkdir -p $(BUILD)/checks
+	$(SIM_RUN) $(abspath $(XCHECK_FILES)) --top l2pf_reset_xcheck_tb > $(BUILD)/checks/xcheck.log 2>&1 || { tail -20 $(BUILD)/checks/xcheck.log; exit 1; }
+	@grep -q "XCHECK PASS" $(BUILD)/checks/xcheck.log
+	@echo "xcheck: no control output unknown after reset"
+
+# The self-test keeps the counters' clock gates closed during reset and expects the check to see it.
+xcheck-selftest:
+	@mkdir -p $(XCHECK_BAD)
+	sed 's/((|increment\[counter\]) || !reset_n)/(|increment[counter])/' rtl/l2pf_cfg.sv > $(XCHECK_BAD)/l2pf_cfg.sv
+	! cmp -s rtl/l2pf_cfg.sv $(XCHECK_BAD)/l2pf_cfg.sv
+	! $(SIM_RUN) $(abspath $(subst rtl/l2pf_cfg.sv,$(XCHECK_BAD)/l2pf_cfg.sv,$(XCHECK_FILES))) --top l2pf_reset_xcheck_tb > $(XCHECK_BAD).log 2>&1
+	grep -q "XCHECK register" $(XCHECK_BAD).log
+	@echo "xcheck refused counters whose clock gates stay closed during reset"
