@@ -7,7 +7,9 @@ budgets. Each finding below came with a concrete failing case. The plan was
 changed as the fix column says, and each finding has the test or run that
 shows the fix. A second reading of the plan and the requirements added the
 findings marked S. The status column says whether that test or run exists
-and passes now; the runs are listed in ``runs/README.rst``.
+and passes at commit 15db4e3. Bench cases print ``CASE`` lines in the
+runs of the self-checking testbench, and the layout runs are listed in
+``runs/README.rst``.
 
 Findings
 --------
@@ -31,7 +33,7 @@ Findings
        training never waits for retire. Overwrites are counted.
      - bench run ``workload`` with retire 128 or more cycles behind,
        reporting ``train_pct``
-     - see runs
+     - passes, 91.0 %
    * - R2
      - Stride 64, confidence 7, last address A. A wrong-path access at A+64
        trains the entry. The walk restores stride and confidence but the
@@ -42,7 +44,7 @@ Findings
        the last address. The last address field drops to 23 bits.
      - bench run ``resync``: prefetching resumes on the second correct-path
        access
-     - see runs
+     - passes (CASE R2)
    * - R3
      - With ``l2req_ready`` registered, the output flops either send a
        request twice or drop valid every other cycle. ``cfg_out_ready`` has
@@ -52,14 +54,14 @@ Findings
        within the 542 ps and 502 ps budgets.
      - bench run ``backpressure`` (one transfer a cycle, no duplicate) and
        the ``l2req_ready`` path in the placed timing report
-     - see runs
+     - passes (CASE R3); ``l2req_ready`` paths meet timing at placement (p4)
    * - R4
      - Candidates at lines 0x100 and 0x204 share ``line[1:0]`` and so need one
        filter macro in one cycle. A 256-byte stride sends every pair there.
      - moderate
      - The merge takes a second candidate only if its ``line[1:0]`` differs.
      - bench run ``filter``: two PCs of 256-byte stride in one cycle
-     - see runs
+     - passes (CASE R4)
    * - R5
      - A candidate dropped by a full queue was still written to the filter,
        so its line stayed blocked until replaced.
@@ -68,7 +70,7 @@ Findings
        a squash cancels stay in the filter, and that loss is counted.
      - bench run ``filter``: fill the queue with ready low, then the dropped
        line is proposed and sent
-     - see runs
+     - passes (CASE R5)
    * - R6
      - The squash compare missed the filter, the stream tracker and the
        queue read in progress, so a wrong-path candidate in F1 left 6 cycles
@@ -78,7 +80,7 @@ Findings
        the same cycle, and masks that cycle's issue pick.
      - bench run ``squash`` (candidates in every stage, ready high and low,
        ``squash_cycles`` at the port)
-     - see runs
+     - passes (CASE R6), 2 cycles
    * - R7
      - ``cfg_in_ready`` came from a flop on the registered reset, so it stayed
        high for two cycles after ``rst_n`` fell and a command taken then never
@@ -89,14 +91,14 @@ Findings
        without a reply.
      - bench run ``reset`` (command and request in the cycle ``rst_n`` falls,
        access in the first cycle after reset)
-     - see runs
+     - passes (CASE R7)
    * - R8
      - A gated control register sees no clock during reset, because no
        command is taken then, and keeps an unknown value.
      - serious
      - Every clock gate is open while reset is asserted.
      - four-state reset simulation: no control output unknown after reset
-     - see runs
+     - passes (``make xcheck``)
    * - R9
      - Records 90, 95, 105 and 110, squash at 100. The walk stops on 95 in the
        cycle that a squash at 92 arrives. The new epoch was taken after the
@@ -106,7 +108,7 @@ Findings
        that cycle, and a squash right after a walk starts a new one.
      - bench run ``squash`` (this exact case) and the bank pipeline protocol
        model
-     - see runs
+     - passes (CASE R9) and in the bank model
    * - R10
      - About 3,600 cells (430 um2) per bank against 397 um2 beside the macros
        at a 26 um bank pitch: 108 % before scan, hold and clock cells. The
@@ -116,7 +118,7 @@ Findings
        logic, and each bank takes a region of the middle band at about 60 %.
        The outline is sized with scan flops.
      - placed trial floorplan, its density map and the floorplan check
-     - see runs
+     - placed (p4), floorplan check passes; channels are the densest places
    * - R11
      - ICGx1 takes 42 to 90 ps into its load at the slow corner, so flops
        behind a gate balanced at the gate's pin arrive 58 to 80 ps late.
@@ -131,7 +133,7 @@ Findings
      - minor
      - The workload measures from a counter snapshot taken after the sweep.
      - bench run ``workload`` (``train_pct``)
-     - see runs
+     - passes (CASE R12)
    * - S1
      - Last retire 99, epochs 100 to 611 in flight. They lie within 511 of
        each other, but ``(611 - 99) mod 1024 = 512``, so a squash at 99 reads
@@ -140,7 +142,7 @@ Findings
      - The core's guarantee is that every live epoch, squash and retire
        epochs included, lies within 511 after the last retire epoch.
      - bench run ``epochs`` (the boundary at 511)
-     - see runs
+     - passes (CASE S1)
    * - S2
      - Port budgets count from this block's mean clock arrival, but the
        neighbors are clocked at 380 ps. A 200 ps tree makes ``l2req`` change
@@ -161,4 +163,4 @@ Findings
        matching lane sets the last line, and missing lanes on one page
        allocate one entry.
      - bench run ``stream``
-     - see runs
+     - passes (CASE S3, CASE A1)
