@@ -26,9 +26,9 @@ listed as such.
 |---|---|---|---|
 | clock, slow corner | 952 ps, WNS >= 0 | WNS -17.5 ps, TNS -17.5 ps (placed, ideal clock) | p4, dc5a11c |
 | hold, fast corner | >= 0 | -15.0 ps before the tree and hold repair | p4, dc5a11c |
-| training rate, 4 records a cycle | >= 90 % | 91.0 % (`FIGURE train_pct`) | bench `workload`, 905851d |
-| squash to last younger request | <= 3 cycles | 2 (`FIGURE squash_cycles`) | bench `squash`, see below |
-| squash to end of restore | <= 37 cycles | 35 (`FIGURE restore_cycles`) | bench `squash`, see below |
+| training rate, 4 records a cycle | >= 90 % | 91.0 % (`FIGURE train_pct`) | bench `workload`, 5c284c8 |
+| squash to last younger request | <= 3 cycles | 2 (`FIGURE squash_cycles`) | bench `squash`, 5c284c8 |
+| squash to end of restore | <= 37 cycles | 35 (`FIGURE restore_cycles`) | bench `squash`, 5c284c8 |
 | standard cells | 82,000 planned (estimate) | 66,848 synthesized at 16 banks | p4, dc5a11c |
 | utilization | 63 % at RTL freeze | 62.0 % synthesized, 64.8 % placed | p4, dc5a11c |
 | SLVT share | <= 35 % of cells | 8.3 % of placed cells | p4, dc5a11c |
@@ -39,8 +39,10 @@ listed as such.
 | scan | 16 chains, within 10 % | 12,919 scan flops swapped in, chains not stitched | p4, dc5a11c |
 | sign-off | SIGNOFF PASS | not run whole; early sign-off on the placed DEF | p4, dc5a11c |
 
-The design is not signed off. What is open stands in `signoff/pending` and in
-the section below.
+The bench figures come from the sign-off command's bench check (all 12 runs
+pass). The design is not signed off: the whole sign-off run needs the routed
+layout, which does not exist yet, so no pending list has been drawn up. What
+is open is listed below.
 
 ## Layout of the repository
 
