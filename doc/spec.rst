@@ -314,7 +314,7 @@ total at 63 % utilization              27,576      core about 235 x 117 um
 
 The plan's estimate of 82,000 cells was high. The first synthesis at 16
 banks gave 60,836 cells, and the timing fixes that followed brought it to
-66,848 cells (run p4), with 8,976 um2 of standard cells before scan and
+66,810 cells (run p4, 66,643 logic cells), with 8,976 um2 of standard cells before scan and
 about 10,370 um2 once every flop is a scan flop. Sixteen is the largest bank
 count, so it stays, and the design is neither padded nor cut. The trial
 outline is 242.46 x 124.47 um (core 240.30 x 120.15 um), which gives 62 %

@@ -76,7 +76,7 @@ Sizes
 BANKS  synthesized cells  logic cells  registers  run, commit
 =====  =================  ===========  =========  ====================
 16     60,836             60,549       11,857     p1, 27121f3
-16     66,848             not read     12,919     p4, dc5a11c
+16     66,810             66,643       12,919     p4, dc5a11c
 8      48,227             not read     not read   trial, before 87c66db
 =====  =================  ===========  =========  ====================
 

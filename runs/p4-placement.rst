@@ -4,7 +4,8 @@ Placement that meets the trial goal (p4)
 Commit dc5a11c, ``make place`` on four threads, synthesis to placed DEF in
 about three minutes.
 
-Synthesis gave 66,848 cells and 16,509 um2 with the macros, 12,919 of the
+Synthesis gave 66,810 cells by the sign-off count (66,643 logic cells) and
+16,509 um2 with the macros, 12,919 of the
 cells being registers, which the floorplan swaps for scan flops. The outline
 is 242.46 x 124.47 um (core 240.30 x 120.15 um), 2:1, which is 62.0 %
 synthesized utilization with scan. Placement ends at 82,301 instances,

@@ -29,7 +29,7 @@ listed as such.
 | training rate, 4 records a cycle | >= 90 % | 91.0 % (`FIGURE train_pct`) | bench `workload`, 5c284c8 |
 | squash to last younger request | <= 3 cycles | 2 (`FIGURE squash_cycles`) | bench `squash`, 5c284c8 |
 | squash to end of restore | <= 37 cycles | 35 (`FIGURE restore_cycles`) | bench `squash`, 5c284c8 |
-| standard cells | 82,000 planned (estimate) | 66,848 synthesized at 16 banks | p4, dc5a11c |
+| standard cells | 82,000 planned (estimate) | 66,810 synthesized at 16 banks (66,643 logic cells) | p4, dc5a11c |
 | utilization | 63 % at RTL freeze | 62.0 % synthesized, 64.8 % placed | p4, dc5a11c |
 | SLVT share | <= 35 % of cells | 8.3 % of placed cells | p4, dc5a11c |
 | insertion delay | <= 380 ps | not built (clock tree) | |
