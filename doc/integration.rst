@@ -1,0 +1,80 @@
+Puelo-L2PF integration notes
+============================
+
+These notes are for the L2 complex that instantiates the prefetcher next to
+each core's private L2. The ports and registers are specified in the
+interface document, and the design in the specification.
+
+Connections
+-----------
+
+=============================  ==================================================
+side                           connection
+=============================  ==================================================
+west edge                      the core's four load pipes (``train_*``), its
+                               squash and retire ports (``squash_*``, ``retire_*``)
+east edge                      the L2 controller's request port (``l2req_*``) and
+                               its 64-bit command channel (``cfg_*``)
+south edge, centre             ``clk`` from the L2 complex spine
+south edge                     ``rst_n`` from the L2 complex's reset synchronizer,
+                               ``scan_en`` and the 16 scan chains
+=============================  ==================================================
+
+``rst_n`` must already be synchronous to ``clk``: the block registers it once
+and has no synchronizer of its own. ``scan_en`` must be 0 in normal
+operation, because it also opens every clock gate.
+
+What the core must keep
+-----------------------
+
+The block trusts the core's epochs. Besides program order between squashes,
+the core must keep every epoch in flight, and every squash and retire epoch,
+within 511 after the last retire epoch, keep squash and retire epochs less
+than 512 after any record presented in the previous 256 cycles, and send no
+retire younger than a squash for 40 cycles after that squash. The last two
+rules come from the protocol models (specification, Protocol models) and
+must be agreed with the core team. A record presented in the same cycle as a
+squash, or later, must belong to the correct path.
+
+Timing at the boundary
+----------------------
+
+=====================================  ==================  ==================
+port group                             input delay         output delay
+=====================================  ==================  ==================
+``train_*``                            520 ps
+``squash_*``, ``retire_*``, ``rst_n``  480 ps
+``l2req_*``                            380 ps              380 ps
+``cfg_*``                              420 ps              420 ps
+``scan_*``                             30 % of the period  30 % of the period
+=====================================  ==================  ==================
+
+The delays count from the block's mean clock arrival. Every input is driven
+by a BUFx4 and every output loaded with 5 fF. The neighbors are clocked at
+380 ps after the spine, so the block's own clock tree is built to a window
+just below 380 ps. Until the tree exists the port timing is checked with
+ideal clocks only.
+
+``l2req_ready`` and ``cfg_out_ready`` act in the cycle they are presented:
+they load the output flops and, for ``l2req_ready``, the next issue pick. The
+L2 controller may hold them low for any time. A request held on ``l2req``
+stays stable while ready is low, except that a squash may withdraw it, so
+``l2req_valid`` can fall without a transfer. The controller must not treat
+that as a protocol error.
+
+Reset
+-----
+
+The controller drives the reset of the block and must drop any reply it was
+waiting for. A command taken in the cycle whose edge first samples ``rst_n``
+low gets no reply. The command channel works from the first cycle after
+reset, and training starts after the 128-cycle sweep.
+
+Hand-off views
+--------------
+
+The GDS, LEF abstract, Liberty views, scan-inserted netlist, SPEF and the
+insertion report are made once the block is routed. Until then the
+repository builds the placed design only. The register-file macros have only
+a typical timing view, so every timing figure on their paths rests on that
+view with a 10 % derate and is an estimate.
