@@ -411,3 +411,54 @@ Decisions the plan left open
 * The retire scan reads the head every other cycle. That is twice the
   fastest rate at which a bank can fill its log, so a regular retire keeps
   the log short.
+
+Verification
+------------
+
+The reference model in ``model/`` was written from the interface document
+before the RTL and steps once a cycle from the port inputs. The top-level
+testbench checks every ``l2req`` transfer and every control reply against it,
+and checks the handshakes itself. Its twelve runs take about 2.5 s of
+simulation together.
+
+===============  ================================================================
+run              what it covers
+===============  ================================================================
+workload         four records a cycle with uniform PC hashes, retire 128 cycles
+                 behind, counters snapshot after the sweep (``train_pct``, R1, R12)
+squash           squashes with candidates in every stage, ready high and low, a
+                 full log, the double squash (R6, R9, ``squash_cycles``,
+                 ``restore_cycles``), and the walk status
+reset            reset in mid-traffic with a command and a request in the cycle
+                 ``rst_n`` falls, and an access in the first cycle after (R7)
+backpressure     ``l2req_ready`` and ``cfg_out_ready`` random and held low, and
+                 one transfer a cycle with ready high (R3), two seeds
+control          every register, error replies, settings written mid-traffic on
+                 the exact B2, B3 and S cycles of a record
+resync           the restored entry reloads its address and resumes (R2)
+filter           two 256-byte strides in one cycle (R4), a line dropped by a full
+                 queue sent later (R5)
+stream           sequential lanes on one page (S3), several missing pages
+epochs           the window at 511 (S1) and the two sequences from the protocol
+                 models at the edge of the core's rules
+retire           retire far behind, log overwrites, a retire held during a walk
+===============  ================================================================
+
+The bench also refuses a stimulus that breaks one of the core's rules, so a
+test cannot pass on inputs that the core would never send. The sign-off
+command adds coverage and mutants on these runs.
+
+Project checks that the sign-off command does not make, each shown to fail
+once on a bad input:
+
+* the four-state reset check (``make xcheck``), R8;
+* the floorplan check on the placed DEF (``make check-floorplan``), R10;
+* the flow's own stops on constraints, macros and supplies
+  (``make check-flow-selftest``);
+* the protocol models (``make model``).
+
+Still to come with the clock tree and routing: the insertion and skew report
+over every flop and macro clock pin (R11), the port check against the
+neighbors' 380 ps latency at both corners (S2), the scan shift simulation
+through every chain, and the utilization, SLVT and hold-buffer figures of
+the routed block.
