@@ -146,7 +146,8 @@ check-flow-selftest: $(RESULTS)/2_floorplan.odb
 	$(call flow_selftest_refusal,macros,overlap,overlaps)
 	$(call flow_selftest_pass,supplies)
 	$(call flow_selftest_refusal,supplies,open_supply,supply pins on no net)
-	@echo "check-flow-selftest: 3 checks passed the floorplan and refused 6 faults"
+	$(call flow_selftest_refusal,supplies,broken_grid,Check connectivity failed)
+	@echo "check-flow-selftest: 3 checks passed the floorplan and refused 7 faults"
 
 early: $(PLACED_DEF)
 	$(SIGNOFF_EARLY) $(PLACED_DEF) --out $(BUILD)/signoff/early

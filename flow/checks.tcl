@@ -71,10 +71,10 @@ proc check_macros {} {
   puts "macros: [llength $macros] fixed on the grid, inside the core, apart"
 }
 
-# Every supply pin on its net, and each supply net in one piece.
+# Every supply pin on its net, and each supply net in one piece. It connects nothing itself, so a pin that the
+# flow left open is reported, not mended.
 proc check_supplies {floorplanning} {
   set block [ord::get_db_block]
-  global_connect
 
   set open {}
   foreach inst [$block getInsts] {

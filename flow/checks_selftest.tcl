@@ -79,9 +79,6 @@ switch $fault {
 
 # supplies
 if {$fault eq "open_supply"} {
-  # The check first connects every pin that the global rules cover, so the pin stays open only once the
-  # rules are gone.
-  clear_global_connect
   foreach inst [$block getInsts] {
     set pin [$inst findITerm VDD]
     if {![[$inst getMaster] isBlock] && $pin ne "NULL" && [$pin getNet] ne "NULL"} {
@@ -90,6 +87,19 @@ if {$fault eq "open_supply"} {
   }
   $pin disconnect
   puts "planted: [$inst getName]/VDD on no net"
+}
+
+if {$fault eq "broken_grid"} {
+  set removed 0
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M5"} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  puts "planted: $removed pieces of the VDD straps on M5 removed"
 }
 
 # check

@@ -8,6 +8,9 @@ if {[string is integer -strict $violations] && $violations > 0} {
   error "placement: $violations cells placed illegally"
 }
 check_macros
+
+# supplies of the buffers that placement added
+global_connect
 check_supplies 0
 check_constraints
 
