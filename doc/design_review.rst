@@ -8,8 +8,8 @@ changed as the fix column says, and each finding has the test or run that
 shows the fix. A second reading of the plan and the requirements added the
 findings marked S. The status column says whether that test or run exists
 and passes at commit 15db4e3. Bench cases print ``CASE`` lines in the
-runs of the self-checking testbench, and the layout runs are listed in
-``runs/README.rst``.
+runs of the self-checking testbench, and the layout runs are listed in the
+table of runs.
 
 Findings
 --------

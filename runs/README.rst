@@ -64,10 +64,9 @@ are in the records. A run on RTL between two commits names the later one.
 Records
 -------
 
-* ``p1-first-placement.rst``: the first placement of the full RTL, and
-  the long paths that the RTL then fixed (p1 to p3).
-* ``p4-placement.rst``: the placement that meets the trial goal, with the
-  size of the design at 16 and 8 banks.
+* First placements of the full RTL (p1 to p3): the long paths that the RTL
+  then fixed.
+* Placement that meets the trial goal (p4).
 
 Sizes
 -----

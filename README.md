@@ -50,7 +50,7 @@ is open is listed below.
 
 | folder | contents |
 |---|---|
-| `doc/` | the specification (`spec.rst`), the port and register interface (`interface.rst`) and the design review table (`design_review.rst`) |
+| `doc/` | the specification, the port and register interface, the integration notes and the design review |
 | `rtl/` | the RTL, one module per file |
 | `macros/` | behavioural models of the three register files, with the pins of their LEF views |
 | `model/`, `tb/` | the reference model and the self-checking testbench |
@@ -64,18 +64,18 @@ is open is listed below.
 
 ## Building and testing
 
-The build needs the tools listed in `tools/README.rst`, the OpenROAD flow
+The build needs the tools listed in `tools/`, the OpenROAD flow
 scripts with the ASAP7 platform, Verilator, and the `signoff` command, which is
 the project's sign-off and must be installed. `build/` holds every result and
 can be a link to a scratch disk.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutant checks, synthesis, floorplan and placement at full size, the floorplan check and its self-test, and the early sign-off on the placed DEF |
+| `make ci` | the test command, about 22 minutes: sign-off's lock, design, bench and mutant checks, the four-state reset check, synthesis, floorplan and placement at full size, the floorplan check, the self-tests of the flow's own checks, and the early sign-off on the placed DEF |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage; each stage is redone only when its inputs change |
 | `make picture` | pictures of the placed design |
 | `make model` | the protocol models (about seven minutes, outside CI) |
-| `signoff run signoff/l2pf.toml --only design,bench` | the bench alone, about 40 s |
+| `signoff run signoff/l2pf.toml --only design,bench` | the bench alone, about 75 s with its build |
 
 ## Open items
 
