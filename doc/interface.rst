@@ -3,7 +3,7 @@ Puelo-L2PF port and register interface
 
 This is what the L2 prefetcher shows at its ports and registers, cycle by
 cycle, so that a testbench or a reference model can be written from it
-alone. The design itself is described in Puelo-L2PF specification.
+alone. The design itself is described in the Puelo-L2PF specification.
 
 Conventions
 -----------

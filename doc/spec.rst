@@ -17,7 +17,7 @@ is split into banks mapped by PC hash, and each entry also keeps a confidence
 so that a stride must repeat before it proposes.
 
 The ports, the access-type codes, the register map, the counters and every
-cycle that a testbench can see are fixed in Puelo-L2PF port and register
+cycle that a testbench can see are fixed in the Puelo-L2PF port and register
 interface. This document gives the design behind them, its sizes
 and margins, and the decisions that the plan left open.
 
