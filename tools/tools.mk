@@ -25,7 +25,7 @@ LAYOUT_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # pictures and checks of the layout
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit
 # openroad can't read the databases that laypnr saves, so scripts on them run in laypnr.
-LAYPNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT_SCRIPT_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # sign-off
 SIGNOFF_EARLY = $(SIGNOFF) run signoff/l2pf.toml -j $(THREADS) --early
