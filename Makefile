@@ -122,7 +122,7 @@ check-floorplan-selftest: $(PLACED_DEF)
 FLOW_SELFTEST := $(BUILD)/checks/flow
 flow_selftest = FLOW_SCRIPTS=$(CURDIR)/flow FUNC_SDC=$(CURDIR)/constraints/func.sdc LIB_FILES="$(SYNTH_LIBS) $(MACRO_LIBS)" \
   FLOORPLAN_ODB=$(abspath $(RESULTS))/2_floorplan.odb FAULT_DIR=$(abspath $(FLOW_SELFTEST)) CHECK=$(1) FAULT=$(2) \
-  $(LAYPNR_RUN) flow/checks_selftest.tcl > $(FLOW_SELFTEST)/$(1)-$(2).log 2>&1
+  $(LAYOUT_SCRIPT_RUN) flow/checks_selftest.tcl > $(FLOW_SELFTEST)/$(1)-$(2).log 2>&1
 
 define flow_selftest_pass
 	@$(call flow_selftest,$(1),none) || { tail -5 $(FLOW_SELFTEST)/$(1)-none.log; exit 1; }
