@@ -31,7 +31,7 @@ listed as such.
 | squash to end of restore | <= 37 cycles | 35 (`FIGURE restore_cycles`) | bench `squash`, 5c284c8 |
 | standard cells | 82,000 planned (estimate) | 66,810 synthesized at 16 banks (66,643 logic cells) | p4, dc5a11c |
 | utilization | 63 % at RTL freeze | 62.0 % synthesized, 64.8 % placed | p4, dc5a11c |
-| SLVT share | <= 35 % of cells | 8.3 % of placed cells | p4, dc5a11c |
+| SLVT share | <= 35 % of cells | 8.3 % of placed cells, counted by cell name in the placed DEF by hand (no committed script yet) | p4, dc5a11c |
 | coverage (sign-off's bar) | 90 % of lines and branches | 100 % of 804 lines, 100 % of 200 branches | coverage check, 8d33910 |
 | mutants (sign-off's bar) | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | CI checks, 8d33910 |
 | insertion delay | <= 380 ps | not built (clock tree) | |
