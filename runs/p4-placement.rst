@@ -10,7 +10,8 @@ cells being registers, which the floorplan swaps for scan flops. The outline
 is 242.46 x 124.47 um (core 240.30 x 120.15 um), 2:1, which is 62.0 %
 synthesized utilization with scan. Placement ends at 82,301 instances,
 taps, ties and repair buffers included, and 64.8 % utilization by the
-floorplan check. SLVT cells are 8.3 % of the 75,359 placed standard cells.
+floorplan check. SLVT cells are 8.3 % of the 75,359 placed standard cells,
+counted by hand from the cell names in the placed DEF.
 
 At the slow corner with ideal clocks the worst slack is -17.5 ps on a single
 endpoint, inside the trial goal of -48 ps::
