@@ -1,7 +1,7 @@
 # l2pf: synthesis, floorplan and placement on ASAP7
 
 BUILD ?= build
-THREADS ?= 4
+THREADS ?= 8
 BANKS ?= 16
 SYNTH_EFFORT ?= medium
 VARIANT ?= base
@@ -15,7 +15,7 @@ REPORTS := $(BUILD)/reports/asap7/$(TOP)/$(VARIANT)
 LOGS := $(BUILD)/logs/asap7/$(TOP)/$(VARIANT)
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place picture early check-floorplan check-floorplan-selftest check-flow-selftest model ci tools-check clean FORCE
+.PHONY: all synth floorplan place cts grt route finish picture early check-route check-route-selftest check-floorplan check-floorplan-selftest check-flow-selftest model ci tools-check clean FORCE
 all: place
 
 # stamps
@@ -76,16 +76,16 @@ FLOORPLAN_SCRIPTS := flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macr
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan: $(NETLIST) $(call config_section,floorplan) FORCE
-	$(call write_stamp,$(NETLIST) $(call config_section,floorplan) constraints/func.sdc $(FLOORPLAN_SCRIPTS))
+	$(call write_stamp,$(NETLIST) $(call config_section,floorplan) constraints/func.sdc constraints/layout.sdc $(FLOORPLAN_SCRIPTS))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	@mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	cp constraints/layout.sdc $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_RUN) do-1_synth do-floorplan
 
 # placement
-PLACE_SCRIPTS := flow/place_report.tcl flow/checks.tcl flow/layer_rc.tcl
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_report.tcl flow/checks.tcl flow/layer_rc.tcl
 PLACED_DEF := $(RESULTS)/3_place.def
 place: $(PLACED_DEF)
 
@@ -95,6 +95,47 @@ $(STAMPS)/place: $(STAMPS)/floorplan $(call config_section,placement) FORCE
 $(PLACED_DEF): $(STAMPS)/place $(RESULTS)/2_floorplan.odb
 	$(LAYOUT_RUN) do-place
 	@cat $(REPORTS)/place_summary.txt
+
+# clock tree
+CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/layer_rc.tcl constraints/layout.sdc constraints/func.sdc
+CTS_DB := $(RESULTS)/4_cts.odb
+cts: $(CTS_DB)
+
+$(STAMPS)/cts: $(STAMPS)/place $(call config_section,cts) FORCE
+	$(call write_stamp,$(STAMPS)/place $(call config_section,cts) $(CTS_SCRIPTS))
+
+$(CTS_DB): $(STAMPS)/cts $(PLACED_DEF)
+	$(LAYOUT_RUN) do-cts
+
+# routing
+# Global routing is a target of its own, since ideas are judged there before the long detailed routing.
+GRT_DB := $(RESULTS)/5_1_grt.odb
+ROUTE_DB := $(RESULTS)/5_route.odb
+grt: $(GRT_DB)
+route: $(ROUTE_DB)
+
+$(STAMPS)/route: $(STAMPS)/cts $(call config_section,route) FORCE
+	$(call write_stamp,$(STAMPS)/cts $(call config_section,route))
+
+$(GRT_DB): $(STAMPS)/route $(CTS_DB)
+	$(LAYOUT_RUN) do-5_1_grt
+
+$(ROUTE_DB): $(GRT_DB)
+	$(LAYOUT_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# fill, final report and GDS
+FINAL_DEF := $(RESULTS)/6_final.def
+FINAL_GDS := $(RESULTS)/6_final.gds
+finish: $(FINAL_GDS)
+
+$(STAMPS)/finish: $(STAMPS)/route $(call config_section,finish) FORCE
+	$(call write_stamp,$(STAMPS)/route $(call config_section,finish))
+
+$(FINAL_DEF): $(STAMPS)/finish $(ROUTE_DB)
+	$(LAYOUT_RUN) do-finish
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(LAYOUT_RUN) do-gds
 
 # picture
 PICTURE := $(REPORTS)/place_density.png
@@ -120,7 +161,7 @@ check-floorplan-selftest: $(PLACED_DEF)
 # The flow's stop checks, each on the saved floorplan as it is and then on one planted fault, which it must refuse
 # with its own message.
 FLOW_SELFTEST := $(BUILD)/checks/flow
-flow_selftest = FLOW_SCRIPTS=$(CURDIR)/flow FUNC_SDC=$(CURDIR)/constraints/func.sdc LIB_FILES="$(SYNTH_LIBS) $(MACRO_LIBS)" \
+flow_selftest = FLOW_SCRIPTS=$(CURDIR)/flow FUNC_SDC=$(CURDIR)/constraints/func.sdc LAYOUT_SDC=$(CURDIR)/constraints/layout.sdc LIB_FILES="$(SYNTH_LIBS) $(MACRO_LIBS)" \
   FLOORPLAN_ODB=$(abspath $(RESULTS))/2_floorplan.odb FAULT_DIR=$(abspath $(FLOW_SELFTEST)) CHECK=$(1) FAULT=$(2) \
   $(LAYOUT_SCRIPT_RUN) flow/checks_selftest.tcl > $(FLOW_SELFTEST)/$(1)-$(2).log 2>&1
 
@@ -148,6 +189,23 @@ check-flow-selftest: $(RESULTS)/2_floorplan.odb
 	$(call flow_selftest_refusal,supplies,open_supply,supply pins on no net)
 	$(call flow_selftest_refusal,supplies,broken_grid,Check connectivity failed)
 	@echo "check-flow-selftest: 3 checks passed the floorplan and refused 7 faults"
+
+# The routed layout against signoff/pending: a router DRC violation or a negative slack of the flow's last report
+# fails unless a row there lists it, and a listed row that is met fails too.
+ROUTE_CHECK = python3 scripts/check_route.py --drc $(REPORTS)/5_route_drc.rpt --metrics $(LOGS)/6_report.json
+check-route: $(FINAL_DEF)
+	$(ROUTE_CHECK) --pending signoff/pending
+
+# The self-test gives the check a report with one negative slack and no pending rows.
+check-route-selftest: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/checks
+	python3 -c 'import json, sys; m = json.load(open(sys.argv[1])); m["finish__timing__setup__ws"] = -1.0; json.dump(m, open(sys.argv[2], "w"))' \
+	  $(LOGS)/6_report.json $(BUILD)/checks/flow-negative.json
+	: > $(BUILD)/checks/pending-empty
+	! python3 scripts/check_route.py --drc $(REPORTS)/5_route_drc.rpt --metrics $(BUILD)/checks/flow-negative.json \
+	  --pending $(BUILD)/checks/pending-empty > $(BUILD)/checks/flow-negative.log
+	grep -q "flow_setup .*FAIL" $(BUILD)/checks/flow-negative.log
+	@echo "check_route refused a negative setup slack that no pending row lists"
 
 early: $(PLACED_DEF)
 	$(SIGNOFF_EARLY) $(PLACED_DEF) --out $(BUILD)/signoff/early

@@ -12,11 +12,11 @@ proc check_constraints {} {
 
   # The flow keeps only what matched when it first read the file, so we read the source once more to see the rest.
   with_output_to_variable reading {
-    read_sdc $::env(FUNC_SDC)
+    read_sdc $::env(LAYOUT_SDC)
   }
   if {[regexp -nocase {warning|error} $reading]} {
     puts $reading
-    error "constraints: $::env(FUNC_SDC) names objects that the netlist lacks"
+    error "constraints: $::env(LAYOUT_SDC) names objects that the netlist lacks"
   }
 }
 

@@ -9,7 +9,8 @@ export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
 
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/l2pf.v
 export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
-export SDC_FILE = $(FUNC_SDC)
+export LAYOUT_SDC = $(PROJECT_DIR)/constraints/layout.sdc
+export SDC_FILE = $(LAYOUT_SDC)
 
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
@@ -23,8 +24,10 @@ export GDS_ALLOW_EMPTY = fake.*
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 
 # The platform's list is set after this file is read, so only an override holds. Every flop that synthesis may
-# use must have a scan twin, and the plain DFFHQx4 has none.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL*
+# use must have a scan twin, and the plain DFFHQx4 has none. The weak xp cells stay out except the HB delay
+# cells, which hold repair needs at the register files.
+WEAK_CELLS = $(foreach first,A B C D F I M N O S T X,$(first)*xp*_ASAP7*)
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(WEAK_CELLS) ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL*
 
 # floorplan
 export FLOORPLAN_UTILIZATION = 0.63
@@ -58,4 +61,20 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
+
+# cts
+# Repair waits for the macro clock pins and for the constraints read again on the built tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -max_skew 40
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# route
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# finish
