@@ -85,7 +85,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(LAYOUT_RUN) do-1_synth do-floorplan
 
 # placement
-PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_report.tcl flow/checks.tcl flow/layer_rc.tcl
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/regions_release.tcl flow/place_report.tcl flow/checks.tcl flow/layer_rc.tcl
 PLACED_DEF := $(RESULTS)/3_place.def
 place: $(PLACED_DEF)
 

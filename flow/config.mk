@@ -45,8 +45,9 @@ export MACRO_EAST_CHANNEL = 6
 export MACRO_MIN_CHANNEL = 3
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 
-# Bank regions hold their own cells and let others in. Exclusive ones kept the channels for the bank alone,
-# cost 30 ps of slack at placement and would push the later clock and hold buffers out of the channels.
+# Each bank's logic at its macro pins gets an exclusive region in its channel, and its other registers an
+# inclusive one in the band beside it. Run p5 put every bank cell in one inclusive region of channel and band:
+# 9,095 nets then crossed the south row's inner edge against 8,679 tracks.
 export BANK_DENSITY = 0.6
 export BANK_REGION_GAP = 2
 export BANK_REGION_TYPE = INCLUSIVE
@@ -62,6 +63,7 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/regions_release.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 
 # cts

@@ -1,4 +1,4 @@
-# A region for each bank's logic: its channel and the stretch of the middle band beside it
+# Bank regions: a channel region for the logic at each bank's macro pins, and a band region for the rest
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -7,23 +7,124 @@ set halo [expr {round([lindex $::env(MACRO_PLACE_HALO) 0] * $dbu)}]
 set gap [expr {round($::env(BANK_REGION_GAP) * $dbu)}]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 
-# cells and macros by bank
-set cells {}
-set area {}
-set macros {}
-foreach inst [$block getInsts] {
-  if {![regexp {^g_bank\[([0-9]+)\]} [string map {\\ ""} [$inst getName]] -> bank]} {
-    continue
+proc bank_of {inst} {
+  if {[regexp {^g_bank\[([0-9]+)\]} [string map {\\ ""} [$inst getName]] -> bank]} {
+    return $bank
   }
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    dict lappend macros $bank $inst
-    continue
-  }
-  dict lappend cells $bank $inst
-  dict incr area $bank [expr {[$master getWidth] * [$master getHeight]}]
+  return ""
 }
 
+proc is_register {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match SDFH* $name] || [string match DFF* $name] || [string match ICG* $name]}]
+}
+
+proc cell_area {insts} {
+  set area 0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+  }
+  return $area
+}
+
+# Logic between a bank's macro pins and the nearest registers: the read data's compare and write-back, and the
+# logic and registers that drive the macro inputs. Only the bank's own registers count, and nets with more
+# than max_loads loads (settings, enables) are not followed.
+proc pin_logic {macros bank max_loads} {
+  set found [dict create]
+  set forward {}
+  set backward {}
+  foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {rclk wclk} || $net eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend forward $net
+      } else {
+        lappend backward $net
+      }
+    }
+  }
+
+  # read data forward
+  for {set level 0} {$level < 12 && [llength $forward]} {incr level} {
+    set next {}
+    foreach net $forward {
+      if {[llength [$net getITerms]] > $max_loads} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $found $inst] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[is_register $inst]} {
+          if {[bank_of $inst] eq $bank && ![string match ICG* [[$inst getMaster] getName]]} {
+            dict set found $inst 1
+          }
+          continue
+        }
+        dict set found $inst 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set forward $next
+  }
+
+  # macro inputs backward
+  for {set level 0} {$level < 12 && [llength $backward]} {incr level} {
+    set next {}
+    foreach net $backward {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[dict exists $found $inst] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[is_register $inst]} {
+        if {[bank_of $inst] eq $bank} {
+          dict set found $inst 1
+        }
+        continue
+      }
+      dict set found $inst 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+    set backward $next
+  }
+  return [dict keys $found]
+}
+
+# macros and named registers by bank
+# Synthesis keeps the module path only in register names, so the bank's other logic is found through its pins.
+set cells {}
+set macros {}
+foreach inst [$block getInsts] {
+  set bank [bank_of $inst]
+  if {$bank eq ""} {
+    continue
+  }
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend macros $bank $inst
+  } else {
+    dict lappend cells $bank $inst
+  }
+}
+
+set taken [dict create]
 dict for {bank members} $macros {
   # Each table faces east across its channel to the log that faces west. The channel runs the full height of
   # the row, and below the shorter log it widens out to the log's far side.
@@ -65,8 +166,34 @@ dict for {bank members} $macros {
     set east [expr {max($east, $x3 - $gap / 2)}]
   }
 
-  # band box, sized so that the bank's cells fill the region to the target density
-  set needed [expr {[dict get $area $bank] / $::env(BANK_DENSITY) - $box_area}]
+  # channel region
+  # It is exclusive, so that logic with no tie to the macros keeps out and the channel's mouth carries only
+  # the stage boundaries. The regions steer global placement alone (see regions_release.tcl).
+  set near {}
+  foreach inst [pin_logic $members $bank 16] {
+    if {![dict exists $taken $inst]} {
+      dict set taken $inst 1
+      lappend near $inst
+    }
+  }
+  set channel [odb::dbRegion_create $block bank${bank}_channel]
+  $channel setRegionType EXCLUSIVE
+  foreach box $boxes {
+    odb::dbBox_create $channel {*}$box
+  }
+  set group [odb::dbGroup_create $channel bank${bank}_channel]
+  foreach inst $near {
+    $group addInst $inst
+  }
+
+  # band region, sized so that the bank's other registers fill it to the target density
+  set rest {}
+  foreach inst [dict get $cells $bank] {
+    if {![dict exists $taken $inst]} {
+      lappend rest $inst
+    }
+  }
+  set needed [expr {[cell_area $rest] / $::env(BANK_DENSITY)}]
   set depth [expr {max(0, round($needed / double($east - $west)))}]
   if {$north} {
     set depth [expr {min($depth, $inner - $gap / 2 - $middle_y)}]
@@ -75,18 +202,16 @@ dict for {bank members} $macros {
     set depth [expr {min($depth, $middle_y - $inner - $gap / 2)}]
     set band [list $west $inner $east [expr {$inner + $depth}]]
   }
-  if {$depth > 0} {
-    lappend boxes $band
-  }
 
-  set region [odb::dbRegion_create $block bank$bank]
-  $region setRegionType $::env(BANK_REGION_TYPE)
-  foreach box $boxes {
-    odb::dbBox_create $region {*}$box
+  if {$depth > 0} {
+    set region [odb::dbRegion_create $block bank$bank]
+    $region setRegionType $::env(BANK_REGION_TYPE)
+    odb::dbBox_create $region {*}$band
+    set group [odb::dbGroup_create $region bank$bank]
+    foreach inst $rest {
+      $group addInst $inst
+    }
   }
-  set group [odb::dbGroup_create $region bank$bank]
-  foreach inst [dict get $cells $bank] {
-    $group addInst $inst
-  }
-  puts [format "regions: bank %s, %d cells in %d boxes, band %.2f um deep" $bank [llength [dict get $cells $bank]] [llength $boxes] [expr {double($depth) / $dbu}]]
+  puts [format "regions: bank %s, %d cells at the macro pins (%.0f%% of the channel), %d in a band %.2f um deep" \
+    $bank [llength $near] [expr {100.0 * [cell_area $near] / $box_area}] [llength $rest] [expr {double($depth) / $dbu}]]
 }
