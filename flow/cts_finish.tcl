@@ -2,9 +2,28 @@
 
 set block [ord::get_db_block]
 
+# A clock net that only tree buffers separate from the clock port, with no clock gate on the way.
+proc free_running {net} {
+  if {[dict exists $::free_nets $net]} {
+    return [dict get $::free_nets $net]
+  }
+  set free 0
+  if {[llength [$net getBTerms]]} {
+    set free 1
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set free [free_running [[[$driver getInst] findITerm A] getNet]]
+    }
+  }
+  dict set ::free_nets $net $free
+  return $free
+}
+set ::free_nets [dict create]
+
 # macro clock pins onto the register tree
-# Each register file goes on the leaf net of the nearest flop whose clock comes from a tree buffer, so that it is
-# clocked with the flops of its own channel.
+# Each register file goes on the leaf net of the nearest flop whose clock comes from tree buffers alone, so that
+# it is clocked with the free-running flops of its own channel and never through a clock gate.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -12,14 +31,14 @@ foreach inst [$block getInsts] {
   }
   set net [[$inst findITerm CLK] getNet]
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] || ![free_running $net]} {
     continue
   }
   lassign [$inst getLocation] x y
   lappend leaves [list $x $y $net]
 }
 if {![llength $leaves]} {
-  error "clock: no flop hangs on a tree buffer"
+  error "clock: no flop hangs on a free-running tree buffer"
 }
 
 foreach entry $::macro_clock_pins {
