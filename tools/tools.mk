@@ -40,3 +40,15 @@ tools-check:
 # simulation
 # Four-state simulation, compiled and run in one call; it exits non-zero on $error.
 SIM_RUN = $(POPPY) sim
+# Gate-level shift runs skip the cells' timing blocks; the check fills in the file list and the top.
+SCAN_SIM_RUN = $(SIM_RUN) -nospecify --threads $(THREADS) -f {files} --top {top}
+
+# equivalence
+# equiv.sh exits 0 only on a proof; a refusal is 1, and no answer, a refused input or a failed run 2 to 5.
+EQUIV_BUDGET ?= 1800
+EQUIV_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) TOP=$(TOP) BANKS=$(BANKS) THREADS=$(THREADS) \
+  RTL_FILES="$(abspath $(RTL_FILES))" LIBS="$(SYNTH_LIBS) $(MACRO_LIBS)" \
+  STAGES=$(abspath $(BUILD))/synth/stages EQUIV_BUDGET=$(EQUIV_BUDGET) \
+  $(CURDIR)/tools/equiv.sh
+# A netlist of an earlier stage, for a check before the flow has finished
+EQUIV_WRITE_NETLIST = $(LAYOUT_SCRIPT_RUN) $(CURDIR)/tools/equiv_netlist.tcl
