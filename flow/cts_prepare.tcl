@@ -27,22 +27,43 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $resized clock gates resized to their load"
 
-# macro clock pins
-# The tree builder would give the register files a tree of their own, clocked well before the flops beside them.
-# We take their clock pins off the clock here and hang them on the register tree once it stands.
-set ::macro_clock_pins {}
+# macro clock buffers
+# Each register file gets a clock buffer of its own beside its clock pins, so that the tree reaches it as one
+# more branch of the register tree and balances it with the flops. Hanging them on register leaves after the
+# tree instead (run p7) loaded one leaf with 288 fF and 614 ps of slew.
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  set pins {}
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {rclk wclk}} {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        lappend ::macro_clock_pins [list $inst [[$iterm getMTerm] getName] [$net getName]]
-        $iterm disconnect
-      }
+    if {[[$iterm getMTerm] getName] in {rclk wclk} && [$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
     }
   }
+  if {![llength $pins]} {
+    continue
+  }
+  set clock_net [[lindex $pins 0] getNet]
+  set name [$inst getName]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  set box [$inst getBBox]
+  set halo [expr {2 * [$block getDbUnitsPerMicron]}]
+  set x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $halo - [$buffer_master getWidth] : [$box xMax] + $halo}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr count
 }
-puts "clock: [llength $::macro_clock_pins] macro clock pins taken off for the tree"
+set_dont_touch [get_cells *_clock_buffer]
+puts "clock: $count register files behind clock buffers of their own"
