@@ -15,7 +15,7 @@ REPORTS := $(BUILD)/reports/asap7/$(TOP)/$(VARIANT)
 LOGS := $(BUILD)/logs/asap7/$(TOP)/$(VARIANT)
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place cts grt route finish picture early check-route check-route-selftest check-floorplan check-floorplan-selftest check-flow-selftest model ci tools-check clean FORCE
+.PHONY: all synth floorplan place cts grt route finish picture route-picture early check-route check-route-selftest check-floorplan check-floorplan-selftest check-flow-selftest scan-check scan-check-selftest equiv equiv-selftest layout-figures layout-figures-selftest check-wiring check-wiring-selftest insertion insertion-selftest handoff signoff model ci tools-check clean FORCE
 all: place
 
 # stamps
@@ -146,6 +146,14 @@ $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	$(OPENROAD_RUN) flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail $(LOGS)/picture.log; exit 1; }
 	@echo "pictures: $(REPORTS)/place.png $@"
 
+ROUTE_PICTURE := $(REPORTS)/route.png
+route-picture: $(ROUTE_PICTURE)
+
+$(ROUTE_PICTURE): $(FINAL_DEF) flow/picture_route.tcl
+	ROUTED_DEF=$(abspath $(FINAL_DEF)) PICTURE_DIR=$(abspath $(REPORTS)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD_RUN) flow/picture_route.tcl > $(LOGS)/picture_route.log 2>&1 || { tail $(LOGS)/picture_route.log; exit 1; }
+	@echo "picture: $@"
+
 # checks
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --platform $(PLATFORM_DIR) --banks $(BANKS)
 check-floorplan: $(PLACED_DEF)
@@ -157,6 +165,10 @@ check-floorplan-selftest: $(PLACED_DEF)
 	! $(FLOORPLAN_CHECK) $(BUILD)/checks/turned.def > $(BUILD)/checks/turned.log 2>&1
 	grep -q "orientation" $(BUILD)/checks/turned.log
 	@echo "check_floorplan refused the turned macro"
+	python3 scripts/check_floorplan.py --break-chain $(PLACED_DEF) $(BUILD)/checks/broken_chain.def
+	! $(FLOORPLAN_CHECK) $(BUILD)/checks/broken_chain.def > $(BUILD)/checks/broken_chain.log 2>&1
+	grep -q "lie on no chain" $(BUILD)/checks/broken_chain.log
+	@echo "check_floorplan refused the broken chain"
 
 # The flow's stop checks, each on the saved floorplan as it is and then on one planted fault, which it must refuse
 # with its own message.
@@ -190,6 +202,15 @@ check-flow-selftest: $(RESULTS)/2_floorplan.odb
 	$(call flow_selftest_refusal,supplies,broken_grid,Check connectivity failed)
 	@echo "check-flow-selftest: 3 checks passed the floorplan and refused 7 faults"
 
+# whole sign-off
+# The sign-off command on the routed layout (one run at a time: it takes about 36 GB), then the project's own
+# checks. Only SIGNOFF PASS with every check below passing is signed off.
+# The own checks run even when the command fails, and make then fails with it.
+signoff: finish
+	@status=0; $(SIGNOFF) run signoff/l2pf.toml -j 4 || status=$$?; \
+	  $(MAKE) --no-print-directory xcheck check-route equiv scan-check check-floorplan check-wiring layout-figures \
+	  insertion handoff || status=1; exit $$status
+
 # The routed layout against signoff/pending: a router DRC violation or a negative slack of the flow's last report
 # fails unless a row there lists it, and a listed row that is met fails too.
 ROUTE_CHECK = python3 scripts/check_route.py --drc $(REPORTS)/5_route_drc.rpt --metrics $(LOGS)/6_report.json
@@ -214,19 +235,135 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/objects $(STAMPS) \
 	  $(BUILD)/checks $(BUILD)/signoff/early
 
+# layout figures
+# Utilization, SLVT share, hold-buffer share of cell area and chain balance of the routed layout.
+LAYOUT_FIGURES = python3 scripts/layout_figures.py --platform $(PLATFORM_DIR)
+FIGURE_LOGS := $(LOGS)/4_1_cts.log $(LOGS)/5_1_grt.log
+
+layout-figures: $(FINAL_DEF)
+	$(LAYOUT_FIGURES) $(FINAL_DEF) --json $(REPORTS)/layout_figures.json $(addprefix --log ,$(FIGURE_LOGS))
+
+# The self-test swaps logic cells to SLVT until they make up 40 % and expects the SLVT line to fail.
+layout-figures-selftest: $(PLACED_DEF)
+	@mkdir -p $(BUILD)/checks
+	$(LAYOUT_FIGURES) --swap-slvt 0.40 $(PLACED_DEF) $(BUILD)/checks/slvt.def
+	! $(LAYOUT_FIGURES) $(BUILD)/checks/slvt.def > $(BUILD)/checks/slvt.log 2>&1
+	grep -q "^SLVT share .* FAIL" $(BUILD)/checks/slvt.log
+	@echo "layout_figures refused 40 % SLVT cells"
+
+# routing layers of the routed DEF
+check-wiring: $(FINAL_DEF)
+	$(FLOORPLAN_CHECK) --routed $(FINAL_DEF)
+
+# The self-test moves one M3 wire to M8, and in a second copy to M1, and expects the check to refuse both.
+check-wiring-selftest: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/checks
+	python3 scripts/check_floorplan.py --stray-wire M8 $(FINAL_DEF) $(BUILD)/checks/wire_m8.def
+	! $(FLOORPLAN_CHECK) --routed $(BUILD)/checks/wire_m8.def > $(BUILD)/checks/wire_m8.log 2>&1
+	grep -q "above M7" $(BUILD)/checks/wire_m8.log
+	python3 scripts/check_floorplan.py --stray-wire M1 $(FINAL_DEF) $(BUILD)/checks/wire_m1.def
+	! $(FLOORPLAN_CHECK) --routed $(BUILD)/checks/wire_m1.def > $(BUILD)/checks/wire_m1.log 2>&1
+	grep -q "on M1 leave" $(BUILD)/checks/wire_m1.log
+	@echo "check_floorplan refused a signal wire on M8 and one on M1"
+
+# clock insertion, one session a corner
+# Every flop and register-file clock pin at each corner, which is also a hand-off view. A corner that misses a
+# limit leaves its report as .txt.new and stops make.
+INSERTION := $(REPORTS)/insertion
+insertion_run = CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(2) FUNC_SDC=$(CURDIR)/constraints/func.sdc \
+  INSERTION_REPORT=$(abspath $(INSERTION))/$(1).txt.new $(LAYOUT_SCRIPT_RUN) flow/insertion_report.tcl
+insertion: $(foreach corner,slow fast typical,$(INSERTION)/$(corner).txt)
+
+$(INSERTION)/%.txt: $(FINAL_DEF) flow/insertion_report.tcl flow/corner_libs.tcl constraints/func.sdc
+	@mkdir -p $(INSERTION)
+	$(call insertion_run,$*,$(abspath $(RESULTS))/6_final.odb) > $(INSERTION)/$*.log 2>&1 \
+	  || { tail -5 $(INSERTION)/$*.log; exit 1; }
+	mv $@.new $@
+	@grep "^insertion" $(INSERTION)/$*.log
+
+# The self-test hands the clock-tree database, which has no routing, to the report and expects a refusal.
+insertion-selftest: $(CTS_DB)
+	@mkdir -p $(INSERTION)
+	! $(call insertion_run,slow,$(abspath $(CTS_DB))) > $(INSERTION)/unrouted.log 2>&1
+	grep -q "holds no routing" $(INSERTION)/unrouted.log
+	@echo "insertion_report refused a database without routing"
+
+# hand-off views
+# GDS, netlist and constraints as the flow wrote them, the LEF abstract, and the timing view and parasitics of
+# each corner, written in a session of its own so that no corner's delays reach another's view.
+HANDOFF := $(BUILD)/handoff
+handoff_run = CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(abspath $(RESULTS))/6_final.odb \
+  FUNC_SDC=$(CURDIR)/constraints/func.sdc HANDOFF_DIR=$(abspath $(HANDOFF)) $(LAYOUT_SCRIPT_RUN) flow/handoff_views.tcl
+handoff: $(FINAL_GDS) insertion $(foreach corner,slow fast typical,$(HANDOFF)/l2pf_$(corner).lib)
+	cp $(FINAL_GDS) $(HANDOFF)/l2pf.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/l2pf.v
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	cp $(INSERTION)/slow.txt $(HANDOFF)/insertion_slow.txt
+	cp $(INSERTION)/fast.txt $(HANDOFF)/insertion_fast.txt
+	cp $(INSERTION)/typical.txt $(HANDOFF)/insertion_typical.txt
+	@ls $(HANDOFF)
+
+$(HANDOFF)/l2pf_%.lib: $(FINAL_DEF) flow/handoff_views.tcl flow/corner_libs.tcl constraints/func.sdc
+	@mkdir -p $(HANDOFF)
+	$(call handoff_run,$*) > $(HANDOFF)/$*.log 2>&1 || { tail -5 $(HANDOFF)/$*.log; exit 1; }
+
+# equivalence
+# The flow's last netlist against the RTL, with scan held off. The self-test plants one wrong gate in a copy of
+# a netlist that has just passed, and expects a refusal.
+EQUIV_NETLIST ?= $(RESULTS)/6_final.v
+EQUIV_DIR ?= $(BUILD)/equiv
+equiv: $(EQUIV_NETLIST)
+	$(EQUIV_RUN) $(abspath $(EQUIV_NETLIST)) $(EQUIV_DIR)/netlist
+	@echo "equiv: $(EQUIV_NETLIST) is equal to the RTL"
+
+equiv-selftest: equiv
+	@$(EQUIV_RUN) $(abspath $(EQUIV_NETLIST)) $(EQUIV_DIR)/fault --plant-fault; status=$$?; \
+	  test $$status -eq 1 || { echo "equiv-selftest: exit $$status, where a refusal (1) was due"; exit 1; }
+	@echo "equiv-selftest: the netlist with a planted fault was refused"
+
+# scan shift check
+# Every chain is traced from its scan input to its scan output, then all 16 shift a random pattern at once in
+# the four-state simulator with the kit's cell models.
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_WORK := $(BUILD)/checks/scan
+SCAN_OPTIONS = --platform $(PLATFORM_DIR) $(foreach model,$(wildcard macros/fakeregfile_*.v),--macro $(model))
+SCAN_CHECK = python3 scripts/scan_shift.py check $(SCAN_OPTIONS) --sim "$(SCAN_SIM_RUN)"
+
+scan-check: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_WORK)
+	@$(SCAN_CHECK) --work $(SCAN_WORK)/netlist $(SCAN_NETLIST) > $(SCAN_WORK)/scan.log 2>&1; \
+	  status=$$?; cat $(SCAN_WORK)/scan.log; exit $$status
+
+# The self-test swaps the scan inputs of two flops of chain 0, which the trace must refuse, and ties one flop's
+# clock low, which only the simulation can see.
+scan-check-selftest: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_WORK)/bad
+	python3 scripts/scan_shift.py plant swap-si $(SCAN_OPTIONS) $(SCAN_NETLIST) $(SCAN_WORK)/bad/swapped.v
+	! $(SCAN_CHECK) --work $(SCAN_WORK)/bad/swapped $(SCAN_WORK)/bad/swapped.v > $(SCAN_WORK)/bad/swapped.log 2>&1
+	grep -q "^SCAN FAIL chain trace found .* on no chain" $(SCAN_WORK)/bad/swapped.log
+	python3 scripts/scan_shift.py plant stop-clock $(SCAN_OPTIONS) $(SCAN_NETLIST) $(SCAN_WORK)/bad/stopped.v
+	! $(SCAN_CHECK) --work $(SCAN_WORK)/bad/stopped $(SCAN_WORK)/bad/stopped.v > $(SCAN_WORK)/bad/stopped.log 2>&1
+	grep -q "^SCAN FAIL .* chain 0 .* unknown" $(SCAN_WORK)/bad/stopped.log
+	@echo "scan-check refused swapped scan inputs and a stopped clock"
+
 # protocol models
 # The squash recovery models run outside CI: they take about seven minutes on four threads.
 model:
 	$(MAKE) -C protocol BUILD=$(abspath $(BUILD))/protocol THREADS=$(THREADS) model broken stale
 
 # continuous integration
-# The sign-off command's function checks on the RTL and bench, then the flow at full size as far as it goes, the
-# early sign-off on the placed design and the floorplan check. Anything that fails stops the run.
-CI_CHECKS ?= lock,design,bench,mutants
+# The sign-off command's function checks on the RTL and bench, then the flow at full size through detailed
+# routing and the GDS, the route check against signoff/pending, the equivalence of the routed netlist, the scan
+# shift through every chain, the floorplan and scan check, the early sign-off on the placed DEF, and the
+# self-test of each check of our own. Anything that fails stops the run.
+CI_CHECKS ?= lock,design,bench,mutants,coverage
+CI_TARGETS := xcheck xcheck-selftest finish check-route check-route-selftest equiv equiv-selftest \
+  scan-check scan-check-selftest check-floorplan check-floorplan-selftest check-wiring check-wiring-selftest \
+  layout-figures layout-figures-selftest insertion insertion-selftest check-flow-selftest early
 ci: tools-check
 	$(SIGNOFF) run signoff/l2pf.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
-	$(MAKE) --no-print-directory xcheck xcheck-selftest place check-floorplan check-floorplan-selftest check-flow-selftest early
-	@echo "ci: 8 passed, 0 failed"
+	$(MAKE) --no-print-directory $(CI_TARGETS)
+	@echo "ci: $(words tools-check function $(CI_TARGETS)) passed, 0 failed"
 
 # four-state reset check
 # With every register unknown at the start, no control output may stay unknown once reset has acted, and
