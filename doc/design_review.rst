@@ -7,7 +7,7 @@ budgets. Each finding below came with a concrete failing case. The plan was
 changed as the fix column says, and each finding has the test or run that
 shows the fix. A second reading of the plan and the requirements added the
 findings marked S. The status column says whether that test or run exists
-and passes at commit 15db4e3. Bench cases print ``CASE`` lines in the
+and passes, for the layout as of run p8. Bench cases print ``CASE`` lines in the
 runs of the self-checking testbench, and the layout runs are listed in the
 table of runs.
 
@@ -118,7 +118,9 @@ Findings
        logic, and each bank takes a region of the middle band at about 60 %.
        The outline is sized with scan flops.
      - placed trial floorplan, its density map and the floorplan check
-     - placed (p4), floorplan check passes; channels are the densest places
+     - routed (p8), floorplan check passes. The channel now holds only the
+       logic at the macro pins, in an exclusive region, because a region of
+       channel and band together overflowed at global route (p5)
    * - R11
      - ICGx1 takes 42 to 90 ps into its load at the slow corner, so flops
        behind a gate balanced at the gate's pin arrive 58 to 80 ps late.
@@ -126,7 +128,8 @@ Findings
      - The tree's sinks are flops and macro clock pins, and gates sit inside
        the tree sized to their load.
      - insertion and skew report over every flop and macro clock pin
-     - not built yet (clock tree)
+     - passes (p8): 332.8 to 377.9 ps at the slow corner, skew 45.1 ps with
+       the register-file pins included
    * - R12
      - 91.0 % over 4,872 of 5,000 cycles reads 88.7 % when the 128-cycle sweep
        is counted.
@@ -153,7 +156,8 @@ Findings
        also checked against clocks with the neighbors' 380 ps latency at both
        corners.
      - clock-tree run and the port check against the neighbors' latency
-     - not built yet (clock tree)
+     - tree built (p8), mean arrival 357.4 ps at the slow corner; the port
+       check against the neighbors' 380 ps is not written yet
    * - S3
      - A copy loop loads lines 0 to 3 of a page on lanes 0 to 3, then 4 to 7.
        If the lowest lane sets the last line, no record is ever adjacent, so

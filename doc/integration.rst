@@ -52,8 +52,10 @@ port group                             input delay         output delay
 The delays count from the block's mean clock arrival. Every input is driven
 by a BUFx4 and every output loaded with 5 fF. The neighbors are clocked at
 380 ps after the spine, so the block's own clock tree is built to a window
-just below 380 ps. Until the tree exists the port timing is checked with
-ideal clocks only.
+just below 380 ps. In run p8 the tree reaches every flop and register-file
+clock pin 332.8 to 377.9 ps after the clock port at the slow corner (mean
+357.4 ps) and 184.6 to 206.5 ps at the fast corner. The port paths have not
+yet been timed against the neighbors' own 380 ps.
 
 ``l2req_ready`` and ``cfg_out_ready`` act in the cycle they are presented:
 they load the output flops and, for ``l2req_ready``, the next issue pick. The
@@ -73,8 +75,21 @@ reset, and training starts after the 128-cycle sweep.
 Hand-off views
 --------------
 
-The GDS, LEF abstract, Liberty views, scan-inserted netlist, SPEF and the
-insertion report are made once the block is routed. Until then the
-repository builds the placed design only. The register-file macros have only
-a typical timing view, so every timing figure on their paths rests on that
+``make handoff`` collects them in ``build/handoff``: the GDS, the LEF
+abstract, the scan-inserted netlist, both modes' constraints, and for each of
+the slow, fast and typical corners a Liberty view, its SPEF and the insertion
+report over every flop and register-file clock pin. Each corner's view is
+written in a session of its own, from the functional constraints without
+their driving cells, so that no corner's delays leak into another view and
+no driver is counted into the arcs. The register-file macros have only a
+typical timing view, so every timing figure on their paths rests on that
 view with a 10 % derate and is an estimate.
+
+Scan
+----
+
+The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` with 807 or 808
+flops each, with ``scan_en`` high and the clock running. Each stage inverts,
+so a chain of odd length (chains 7 to 15) gives its pattern back inverted.
+The chain order is fixed by placement, so it is read from the hand-off
+netlist and not given here.

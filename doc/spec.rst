@@ -329,11 +329,18 @@ included, at RTL freeze.
   flipped (MY) so that its pins face east, and its log macro stays R0 with
   pins facing west, so both face one channel that holds the bank's
   read-modify-write, bypass and log-write logic.
-* The rest of each bank (input flops, walk and retire control, candidate
-  address) takes a region of the middle band next to its channel at about
-  60 % density. The middle band also carries the training bus from the
-  crossbar, the candidate bus back to the merge, the stream tracker and the
-  merge.
+* The logic between a bank's macro pins and the nearest registers (the read
+  data's compare and write-back, and the logic and registers that drive the
+  macro inputs) is found by tracing the macro pins' nets, about 790 cells a
+  bank, and placed in an exclusive region in the channel, which it fills to
+  about a third. The bank's other registers (input flops, walk and retire
+  control, candidate address) take an inclusive region of the middle band
+  next to its channel at about 60 % density. Only the stage boundaries then
+  cross the channel's mouth. The regions steer global placement and are
+  released after it, so that repair, clock and hold buffers can still be
+  placed beside the macros. The middle band also carries the training bus
+  from the crossbar, the candidate bus back to the merge, the stream tracker
+  and the merge.
 * East end: the filter and queue macros, then the ``l2req`` and ``cfg`` flops
   at the east edge (184 pins). The clock enters at mid-south, and the scan
   ports and ``rst_n`` sit on the south edge.
@@ -355,9 +362,29 @@ shift the input budgets by the difference. We therefore build the tree to a
 window just below 380 ps and check the port paths against the neighbors'
 380 ps latency as well.
 
-Scan replaces every flop with a scan flop and stitches 16 chains by location,
-balanced within 10 %. The ASAP7 scan flop has only an inverted output, so the
-chains invert, and shift tests allow for it.
+The tree is built as follows. Each register file gets a clock buffer of its
+own beside its clock pins before the tree is built, so that the tree reaches
+it as one more branch of the register tree and balances it with the flops
+around it. Each clock gate is sized to the registers behind it (ICGx1 up to
+8, ICGx2 up to 16, ICGx3 up to 32, ICGx4 up to 64, ICGx5 above), and the
+tree builder balances the gated branches against the free ones with a skew
+limit of 40 ps of its own. Clock wires are estimated on M5. After the tree
+the constraints are read again, so that the port budgets count from the
+tree's mean arrival, and setup and hold are repaired with the tree in place.
+Hold repair runs at the fast corner with a 10 ps margin and may use the HB
+delay cells.
+
+Scan replaces every flop with a scan flop after the floorplan and stitches
+16 chains by location after the first global placement. The flops are cut
+into 16 vertical strips of equal count (807 or 808 flops), and each chain
+runs north through its strip's west half and back south through its east
+half, so that both ends lie near the south edge. No chain ends on a flop
+that takes its data straight from an input port. ``scan_en`` reaches the
+flops through a buffer tree. The layout's constraints leave ``scan_en``
+free, so the flow sees the shift paths and repairs their hold too, while
+sign-off holds it in each mode. The ASAP7 scan flop has only an inverted
+output, so a chain of odd length gives its pattern back inverted, and the
+shift check allows for it.
 
 Power
 -----
@@ -449,16 +476,38 @@ test cannot pass on inputs that the core would never send. The sign-off
 command adds coverage and mutants on these runs.
 
 Project checks that the sign-off command does not make, each shown to fail
-once on a bad input:
+once on a bad input by its own self-test target:
 
-* the four-state reset check (``make xcheck``), R8;
-* the floorplan check on the placed DEF (``make check-floorplan``), R10;
-* the flow's own stops on constraints, macros and supplies
-  (``make check-flow-selftest``);
-* the protocol models (``make model``).
+=======================  =============================================================
+check                    what it holds
+=======================  =============================================================
+``xcheck``               four-state reset simulation: no control output unknown after
+                         reset, gated registers read back their reset values (R8)
+``check-floorplan``      placed DEF: utilization, keep-outs, pin sides, macro rows and
+                         orientation, routing layers in the settings, 16 chains traced
+                         and balanced within 10 % (R10)
+``check-wiring``         routed DEF: no signal wire above M7, none on M1 beyond pins
+``check-flow-selftest``  the flow's own stops on constraints, macros and supplies
+``check-route``          router DRC count and the flow's last slack against
+                         ``signoff/pending``
+``equiv``                the flow's last netlist equal to the RTL, ``scan_en`` at 0
+``scan-check``           every chain traced, then a pattern shifted through all 16 in
+                         a four-state gate-level simulation, inverted where a chain's
+                         length is odd
+``layout-figures``       utilization, SLVT share of cells, hold-buffer share of cell
+                         area, chain lengths and balance
+``insertion``            clock arrival at every flop and register-file clock pin at
+                         the slow, fast and typical corners, one session a corner,
+                         with insertion and skew (R11, and a hand-off view)
+``make model``           the protocol models, outside CI
+=======================  =============================================================
 
-Still to come with the clock tree and routing: the insertion and skew report
-over every flop and macro clock pin (R11), the port check against the
-neighbors' 380 ps latency at both corners (S2), the scan shift simulation
-through every chain, and the utilization, SLVT and hold-buffer figures of
-the routed block.
+Hold buffers are the cells that hold repair names ``hold`` and a number.
+The HB delay cells that port buffering and rebuffering also use are not
+counted as hold buffers. The insertion report measures arrival at the
+register files' clock pins. Their Liberty views give no clock delay inside
+the macro, so none is added.
+
+Still to come: the port check against the neighbors' 380 ps latency at both
+corners (S2). Flat timing across a hierarchy does not apply, because the
+block is one level.

@@ -12,4 +12,4 @@ read_def $::env(ROUTED_DEF)
 
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
 set plain [list -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false}]
-save_image -resolution [expr {$height / 450}] {*}$plain $::env(PICTURE_DIR)/route.png
+save_image -resolution [expr {$height / 300}] {*}$plain $::env(PICTURE_DIR)/route.png

@@ -3,9 +3,13 @@ Runs
 
 One row for each run of the flow or the sign-off command that decided
 something. Slack is at the slow corner (setup) and the fast corner (hold),
-in ps, before the clock tree unless the stage says otherwise. Cells are the
-placed instances, taps, ties and repair buffers included; synthesis cells
-are in the records. A run on RTL between two commits names the later one.
+in ps: before the clock tree for placement runs, at global route for a run
+that stopped in routing, and at the flow's final report for a run that
+reached the GDS. Overflow is the tracks that global routing left over
+capacity, and DRC the violations that detailed routing left. Cells are the
+standard-cell instances without fill, taps, ties and repair buffers
+included; synthesis cells are in the records. A run on RTL between two
+commits names the later one. Runs p5 to p8 ran on eight threads.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +64,46 @@ are in the records. A run on RTL between two commits names the later one.
      - not run
      - 18,697
      - 82,301
+   * - p5
+     - 1caf3e7
+     - detailed routing, stopped with unrouted nets
+     - -284.2
+     - -26,731
+     - -5.6
+     - 34,504
+     - 1,619
+     - 19,729
+     - 92,348
+   * - p6
+     - d8af0a4
+     - GDS
+     - +11.9
+     - 0
+     - -7.2
+     - 505
+     - 0
+     - 19,359
+     - 89,937
+   * - p7
+     - 5918c9b
+     - GDS
+     - -64.9
+     - -829
+     - -67.0
+     - 484
+     - 0
+     - not kept
+     - not kept
+   * - p8
+     - 4ccb04d
+     - GDS, whole sign-off
+     - -5.5
+     - -41
+     - +9.9
+     - 773
+     - 0
+     - 19,434
+     - 90,168
 
 Records
 -------
@@ -67,6 +111,9 @@ Records
 * First placements of the full RTL (p1 to p3): the long paths that the RTL
   then fixed.
 * Placement that meets the trial goal (p4).
+* First routes: the channel's mouth (p5, p6).
+* Register-file clocks on the tree (p7, p8).
+* First whole sign-off run (p8).
 
 Sizes
 -----
