@@ -314,13 +314,16 @@ total at 63 % utilization              27,576      core about 235 x 117 um
 
 The plan's estimate of 82,000 cells was high. The first synthesis at 16
 banks gave 60,836 cells, and the timing fixes that followed brought it to
-66,810 cells (run p4, 66,643 logic cells), with 8,976 um2 of standard cells before scan and
-about 10,370 um2 once every flop is a scan flop. Sixteen is the largest bank
-count, so it stays, and the design is neither padded nor cut. The trial
-outline is 242.46 x 124.47 um (core 240.30 x 120.15 um), which gives 62 %
-with scan, because the two macro rows and the east column set the core's
-height and width. The outline is fixed from the synthesized area, scan
-included, at RTL freeze.
+66,810 cells (run p4, 66,643 logic cells), with 8,976 um2 of standard cells
+before scan and 10,352.9 um2 once every flop is a scan flop. Sixteen is the
+largest bank count, so it stays, and the design is neither padded nor cut.
+
+The outline is fixed at RTL freeze from the frozen RTL's synthesized area.
+The standard cells with scan and the 7,533.1 um2 of macros need 28,391 um2
+at 63 %, which is 238.3 x 119.1 um at 2:1. Whole rows, and a row count that
+keeps the tallest macro on the track grid, give a core of 240.30 x 120.15 um
+(445 rows, 28,872 um2, 61.9 %) and a die of 242.46 x 124.47 um
+(30,179 um2).
 
 * West strip: the 366 west pins (training, squash, retire) and the T0 flops,
   then the crossbar.

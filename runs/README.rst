@@ -105,6 +105,10 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - 19,434
      - 90,168
 
+``signoff.csv`` holds the main figures of the latest whole sign-off run. The
+sign-off command writes it when run with ``--record`` (run p8, commit
+c4c163a), and its ``record`` check compares later runs with it.
+
 Records
 -------
 

@@ -51,8 +51,16 @@ The four failures:
    279.5 mW of workload power. Listed in ``signoff/pending``.
 
 ``record``
-   ``runs/signoff.csv`` had no row yet. The run that follows this record
-   writes it with ``--record``.
+   ``runs/signoff.csv`` had no row yet.
+
+A second whole run on the same layout (commit c4c163a, 70.7 minutes), with
+the ``[[allow]]`` above, the pending list and ``--record``, wrote the main
+figures to ``runs/signoff.csv``::
+
+   SIGNOFF OPEN l2pf (not signed off): 26 passed; open: ir, slack; not applicable:
+   frozen, antenna, rebuilt, levels, faults, record
+
+Its slack and drop figures equal the first run's.
 
 The project's own checks on the same layout all pass: scan shift through
 all 16 chains, equivalence, floorplan and wiring, layout figures

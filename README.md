@@ -18,7 +18,8 @@ routed on M2 to M7. The picture is made by `flow/picture_route.tcl` (`make
 route-picture`) and copied here.
 
 The design is not signed off. The whole sign-off run on run p8 ends in
-SIGNOFF FAIL, and every miss stands in `signoff/pending` with its figure.
+SIGNOFF OPEN: 26 checks pass, and setup at the slow corner and the static IR
+drop miss. Both misses stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
@@ -49,7 +50,7 @@ with a 10 % derate and is an estimate.
 | squash to end of restore | <= 37 cycles | 35 (`FIGURE restore_cycles`) | sign-off `bench`, p8 |
 | coverage (sign-off's bar) | 90 % of lines and branches | 100 % of lines and branches | sign-off `coverage`, p8 |
 | standard cells | 82,000 planned (estimate) | 66,810 synthesized (66,643 logic cells), 83,226 routed without taps and fill | synthesis, p8 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL; the misses are listed in `signoff/pending` | sign-off run on p8 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed, `ir` and `slack` open and listed in `signoff/pending` | whole sign-off run with `--record` on p8, commit c4c163a |
 
 Hold buffers are the cells that hold repair inserts and names `hold` with a
 number. Flat timing across a hierarchy does not apply: the block is one
@@ -96,13 +97,15 @@ The build needs the tools listed in `tools/`, the OpenROAD flow scripts with
 the ASAP7 platform, OpenROAD, KLayout, Verilator, and the `signoff` command,
 which is the project's sign-off and must be installed. `build/` holds every
 result and can be a link to a scratch disk. Flow stages run on eight threads
-(`THREADS`), and their results repeat exactly at a fixed thread count.
+(`THREADS`), and their results repeat exactly at a fixed thread count: CI's
+run from a clean clone at commit c4c163a gave run p8's slack to the
+picosecond.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures and insertion checks with their self-tests, and the early sign-off on the placed DEF |
+| `make ci` | the test command, about 23 minutes on eight threads: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures and insertion checks with their self-tests, and the early sign-off on the placed DEF |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stage by stage; each stage is redone only when its inputs change |
-| `make signoff` | the flow, the whole sign-off run (about an hour and 36 GB), then the project's own checks and the hand-off views |
+| `make signoff` | the flow, the whole sign-off run (about 70 minutes with four jobs; one such run at a time), then the project's own checks and the hand-off views |
 | `make handoff` | GDS, LEF abstract, netlist, constraints, and the Liberty view, SPEF and insertion report of each corner |
 | `make picture`, `make route-picture` | pictures of the placed and the routed design |
 | `make model` | the protocol models (about seven minutes, outside CI) |
