@@ -149,9 +149,9 @@ $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 ROUTE_PICTURE := $(REPORTS)/route.png
 route-picture: $(ROUTE_PICTURE)
 
-$(ROUTE_PICTURE): $(FINAL_DEF) flow/picture_route.tcl
+$(ROUTE_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	ROUTED_DEF=$(abspath $(FINAL_DEF)) PICTURE_DIR=$(abspath $(REPORTS)) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(OPENROAD_RUN) flow/picture_route.tcl > $(LOGS)/picture_route.log 2>&1 || { tail $(LOGS)/picture_route.log; exit 1; }
+	$(OPENROAD_RUN) flow/picture.tcl > $(LOGS)/picture_route.log 2>&1 || { tail $(LOGS)/picture_route.log; exit 1; }
 	@echo "picture: $@"
 
 # checks

@@ -14,7 +14,7 @@ slow corner) with 38 register-file macros.
 The routed layout of run p8 (commit 4ccb04d): the stride-table and log macros
 stand in two rows along the north and south edges, each bank's pair facing
 its channel, with the filter and queue macros at the east end. Signals are
-routed on M2 to M7. The picture is made by `flow/picture_route.tcl` (`make
+routed on M2 to M7. The picture is made by `flow/picture.tcl` (`make
 route-picture`) and copied here.
 
 The design is not signed off. The whole sign-off run on run p8 ends in
