@@ -37,18 +37,19 @@ with a 10 % derate and is an estimate.
 | uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | sign-off `sdc`, p8 |
 | port budgets | 520, 480, 380, 420 ps | in the SDC, from the tree's mean arrival | sign-off `sdc`, p8 |
 | insertion delay | <= 380 ps to every flop and SRAM clock pin, slow corner | 332.8 to 377.9 ps (mean 357.4 ps) | `make insertion`, p8 |
-| skew | <= 60 ps, macro pins included | 45.1 ps slow, 21.8 ps fast, 29.0 ps typical | `make insertion`, p8 |
+| skew | <= 60 ps, macro pins included | 45.1 ps slow, 21.8 ps fast, 29.0 ps typical; sign-off reads 38.0 ps clock skew and 10.1 ps at the port registers | `make insertion`, sign-off `clocks`, p8 |
 | hold buffers | < 7 % of cell area | 2.81 % (4,952 cells, 328 of 11,698 um2) | `make layout-figures`, p8 |
 | SLVT share | <= 35 % of cells | 12.8 % (10,645 of 83,226 cells) | `make layout-figures`, p8 |
 | utilization | 63 % at RTL freeze | 61.9 % synthesized with scan, 67.3 % routed | outline and `make layout-figures`, p8 |
 | static IR drop | <= 2 % per rail | 5.31 % VDD, 5.31 % VSS, at the east-most log macros | sign-off `ir`, p8 |
 | scan | 16 chains, balanced within 10 % | 16 chains of 807 and 808 flops, shift simulated through all | `make scan-check`, p8 |
-| routing | M1 to M7 signals, M8 and M9 power | no signal above M7, router and sign-off DRC clean | `make check-wiring`, sign-off `routing`, p8 |
+| routing | M1 to M7 signals, M8 and M9 power | no signal above M7, no router violation, sign-off `drc` passes (its deck on 65 of 325 windows) | `make check-wiring`, sign-off `routing` and `drc`, p8 |
 | equivalence | routed netlist equal to the RTL | proven with `scan_en` at 0 | `make equiv` and sign-off `equiv`, p8 |
 | training rate, 4 records a cycle | >= 90 % | 91.0 % (`FIGURE train_pct`) | sign-off `bench`, p8 |
 | squash to last younger request | <= 3 cycles | 2 (`FIGURE squash_cycles`) | sign-off `bench`, p8 |
 | squash to end of restore | <= 37 cycles | 35 (`FIGURE restore_cycles`) | sign-off `bench`, p8 |
-| coverage (sign-off's bar) | 90 % of lines and branches | 100 % of lines and branches | sign-off `coverage`, p8 |
+| coverage (sign-off's bar) | 90 % of lines and branches | 100 % of 804 lines and of 200 branches | sign-off `coverage`, p8 |
+| mutants (sign-off's bar) | 26 of 30, 14 of 20 in control | 100 %, 100 % in control | sign-off `mutants`, p8 |
 | standard cells | 82,000 planned (estimate) | 66,810 synthesized (66,643 logic cells), 83,226 routed without taps and fill | synthesis, p8 |
 | sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed, `ir` and `slack` open and listed in `signoff/pending` | whole sign-off run with `--record` on p8, commit c4c163a |
 
