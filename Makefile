@@ -15,7 +15,7 @@ REPORTS := $(BUILD)/reports/asap7/$(TOP)/$(VARIANT)
 LOGS := $(BUILD)/logs/asap7/$(TOP)/$(VARIANT)
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place cts grt route finish picture route-picture early check-route check-route-selftest check-floorplan check-floorplan-selftest check-flow-selftest scan-check scan-check-selftest equiv equiv-selftest layout-figures layout-figures-selftest check-wiring check-wiring-selftest insertion insertion-selftest handoff signoff model ci tools-check clean FORCE
+.PHONY: all synth floorplan place cts grt route finish picture route-picture early check-route check-route-selftest check-floorplan check-floorplan-selftest check-flow-selftest scan-check scan-check-selftest equiv equiv-selftest layout-figures layout-figures-selftest check-wiring check-wiring-selftest insertion insertion-selftest port-check port-check-selftest handoff signoff model ci tools-check clean FORCE
 all: place
 
 # stamps
@@ -209,7 +209,7 @@ check-flow-selftest: $(RESULTS)/2_floorplan.odb
 signoff: finish
 	@status=0; $(SIGNOFF) run signoff/l2pf.toml -j 4 || status=$$?; \
 	  $(MAKE) --no-print-directory xcheck check-route equiv scan-check check-floorplan check-wiring layout-figures \
-	  insertion handoff || status=1; exit $$status
+	  insertion port-check handoff || status=1; exit $$status
 
 # The routed layout against signoff/pending: a router DRC violation or a negative slack of the flow's last report
 # fails unless a row there lists it, and a listed row that is met fails too.
@@ -271,22 +271,71 @@ check-wiring-selftest: $(FINAL_DEF)
 # limit leaves its report as .txt.new and stops make.
 INSERTION := $(REPORTS)/insertion
 insertion_run = CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(2) FUNC_SDC=$(CURDIR)/constraints/func.sdc \
-  INSERTION_REPORT=$(abspath $(INSERTION))/$(1).txt.new $(LAYOUT_SCRIPT_RUN) flow/insertion_report.tcl
+  INSERTION_REPORT=$(abspath $(3)) $(LAYOUT_SCRIPT_RUN) flow/insertion_report.tcl
 insertion: $(foreach corner,slow fast typical,$(INSERTION)/$(corner).txt)
 
 $(INSERTION)/%.txt: $(FINAL_DEF) flow/insertion_report.tcl flow/corner_libs.tcl constraints/func.sdc
 	@mkdir -p $(INSERTION)
-	$(call insertion_run,$*,$(abspath $(RESULTS))/6_final.odb) > $(INSERTION)/$*.log 2>&1 \
+	$(call insertion_run,$*,$(abspath $(RESULTS))/6_final.odb,$@.new) > $(INSERTION)/$*.log 2>&1 \
 	  || { tail -5 $(INSERTION)/$*.log; exit 1; }
 	mv $@.new $@
 	@grep "^insertion" $(INSERTION)/$*.log
 
-# The self-test hands the clock-tree database, which has no routing, to the report and expects a refusal.
-insertion-selftest: $(CTS_DB)
-	@mkdir -p $(INSERTION)
-	! $(call insertion_run,slow,$(abspath $(CTS_DB))) > $(INSERTION)/unrouted.log 2>&1
+# The self-test hands the clock-tree database, which has no routing, to the report and expects a refusal. Then
+# it asks the routed layout for a slow window of 360 to 380 ps, which the tree's early sinks miss.
+INSERTION_FAULTS := $(BUILD)/checks/insertion
+insertion-selftest: $(CTS_DB) $(FINAL_DEF)
+	@mkdir -p $(INSERTION) $(INSERTION_FAULTS)
+	! $(call insertion_run,slow,$(abspath $(CTS_DB)),$(INSERTION)/slow.txt.new) > $(INSERTION)/unrouted.log 2>&1
 	grep -q "holds no routing" $(INSERTION)/unrouted.log
 	@echo "insertion_report refused a database without routing"
+	! INSERTION_WINDOW="360 380" $(call insertion_run,slow,$(abspath $(RESULTS))/6_final.odb,$(INSERTION_FAULTS)/narrow.txt) \
+	  > $(INSERTION_FAULTS)/narrow.log 2>&1
+	grep -q "^insertion: all .* 360-380 .* FAIL" $(INSERTION_FAULTS)/narrow.log
+	grep -q "^insertion slow: FAIL" $(INSERTION_FAULTS)/narrow.log
+	@echo "insertion_report refused sinks outside a window of 360 to 380 ps"
+
+# port paths against the neighbours' clock, one session a mode and corner
+# The neighbours clock their registers at the slow corner's insertion cap, and at the fast corner at that cap
+# scaled by this block's own insertion, so the sessions read the insertion reports. Each session writes its
+# report whatever the slack, and check_ports.py judges all four against signoff/pending.
+PORTS := $(REPORTS)/ports
+PORT_CASES := func_slow func_fast shift_slow shift_fast
+port_run = MODE=$(1) CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(abspath $(RESULTS))/6_final.odb \
+  SDC=$(CURDIR)/constraints/$(1).sdc INSERTION_DIR=$(abspath $(3)) PORT_REPORT=$(abspath $(4)) \
+  $(LAYOUT_SCRIPT_RUN) flow/port_check.tcl
+PORT_CHECK = python3 scripts/check_ports.py
+port-check: $(foreach case,$(PORT_CASES),$(PORTS)/$(case).txt)
+	$(PORT_CHECK) --pending signoff/pending $^
+
+$(PORTS)/%.txt: $(INSERTION)/slow.txt $(INSERTION)/fast.txt flow/port_check.tcl flow/corner_libs.tcl \
+  constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(PORTS)
+	$(call port_run,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(INSERTION),$@.new) > $(PORTS)/$*.log 2>&1 \
+	  || { tail -5 $(PORTS)/$*.log; exit 1; }
+	mv $@.new $@
+	@grep "^port $(subst _, ,$*):" $(PORTS)/$*.log
+
+# The self-test first runs a session without insertion reports, which must stop it. Then it plants a fast
+# report whose mean insertion is twice the slow one, so that the neighbours clock 760 ps late at the fast
+# corner, and expects the check to fail with no pending row.
+PORT_FAULTS := $(BUILD)/checks/ports
+port-check-selftest: $(INSERTION)/slow.txt $(INSERTION)/fast.txt
+	@rm -rf $(PORT_FAULTS)
+	@mkdir -p $(PORT_FAULTS)/no-insertion $(PORT_FAULTS)/late
+	! $(call port_run,func,fast,$(PORT_FAULTS)/no-insertion,$(PORT_FAULTS)/no-insertion/func_fast.txt) \
+	  > $(PORT_FAULTS)/no-insertion.log 2>&1
+	grep -q "no insertion report" $(PORT_FAULTS)/no-insertion.log
+	@echo "port_check refused to run without the insertion reports"
+	cp $(INSERTION)/slow.txt $(PORT_FAULTS)/late/slow.txt
+	$(PORT_CHECK) --plant-late $(INSERTION)/slow.txt $(INSERTION)/fast.txt $(PORT_FAULTS)/late/fast.txt
+	ln -s $(abspath $(INSERTION))/insertion_fast.spef $(PORT_FAULTS)/late/insertion_fast.spef
+	$(call port_run,func,fast,$(PORT_FAULTS)/late,$(PORT_FAULTS)/late/func_fast.txt) > $(PORT_FAULTS)/late.log 2>&1
+	grep -q "^port func fast: MISS, .* neighbours at 760.0 ps" $(PORT_FAULTS)/late.log
+	: > $(PORT_FAULTS)/pending-empty
+	! $(PORT_CHECK) --pending $(PORT_FAULTS)/pending-empty $(PORT_FAULTS)/late/func_fast.txt > $(PORT_FAULTS)/late-check.log
+	grep -q "^port_neighbour .*: FAIL$$" $(PORT_FAULTS)/late-check.log
+	@echo "check_ports refused ports timed against neighbours 760 ps late"
 
 # hand-off views
 # GDS, netlist and constraints as the flow wrote them, the LEF abstract, and the timing view and parasitics of
@@ -359,7 +408,8 @@ model:
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_TARGETS := xcheck xcheck-selftest finish check-route check-route-selftest equiv equiv-selftest \
   scan-check scan-check-selftest check-floorplan check-floorplan-selftest check-wiring check-wiring-selftest \
-  layout-figures layout-figures-selftest insertion insertion-selftest check-flow-selftest early
+  layout-figures layout-figures-selftest insertion insertion-selftest port-check port-check-selftest \
+  check-flow-selftest early
 ci: tools-check
 	$(SIGNOFF) run signoff/l2pf.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
 	$(MAKE) --no-print-directory $(CI_TARGETS)

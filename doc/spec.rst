@@ -355,15 +355,49 @@ Clock and test
 
 The clock feeds one balanced tree whose sinks are every flop and every macro
 clock pin. Clock gates sit inside the tree, sized to their load, so gated and
-free flops are balanced at their own clock pins. Insertion is at most 380 ps
-at the slow corner and skew at most 60 ps, macro pins included.
+free flops are balanced at their own clock pins. Every sink must arrive
+inside the window of its corner, and skew is at most 60 ps, macro pins
+included. Arrival here is the latest arrival of the rising edge, with the
+functional constraints' derates and extracted wires.
 
-The core-side and L2-controller neighbors are balanced to 380 ps. The
-port budgets count from this block's mean clock arrival, so a tree much
-shorter than 380 ps would make the outputs change early at the neighbors and
-shift the input budgets by the difference. We therefore build the tree to a
-window just below 380 ps and check the port paths against the neighbors'
-380 ps latency as well.
+=======  ==========  ======================
+corner   window      run p10
+=======  ==========  ======================
+slow     300-380 ps  314.6-356.1 ps
+fast     155-215 ps  165.3-197.1 ps
+typical  210-280 ps  220.3-255.1 ps
+=======  ==========  ======================
+
+The upper edge at the slow corner is the insertion cap of 380 ps. The fast
+and typical windows are the slow one scaled by the ratio of mean insertions
+(0.54 and 0.70 in run p10), widened by a few ps.
+
+The core-side and L2-controller neighbors are balanced to 380 ps at the slow
+corner. The port budgets count from this block's mean clock arrival, so a
+tree much shorter than 380 ps would make the outputs change early at the
+neighbors and shift the input budgets by the difference. We therefore hold
+the tree to the window and also time every port path against a virtual
+clock of the neighbors. It has the period, waveform and uncertainty of
+``clk``, and every port delay keeps its value but counts from this clock.
+Its source latency is 380 ps at the slow corner. At the fast corner it is
+380 ps times the ratio of this block's mean insertion at the fast corner to
+that at the slow corner, as the insertion reports give them, because both
+trees are built from the kit's clock buffers and wires. For run p10 that is
+380 x 180.2 / 336.0 = 203.8 ps. The check covers both modes at both corners,
+and a negative slack fails it.
+
+The window's lower edge is set by output hold at the fast corner. An output
+flop launches at its own clock arrival and the neighbor captures at its
+latency, so the outputs lose hold as this tree gets shorter than the
+neighbors'. At the fast corner that loss is the corner ratio times the gap at
+the slow corner, about 0.54 ps for each ps. In run p10 the tree's slow mean
+is 336 ps and the worst output hold against the neighbors is 11.4 ps at the
+fast corner (``scan_out``), so the mean may drop by about 20 ps more. With
+the tree's spread of about 40 ps that puts the earliest sink near 300 ps at
+the slow corner. A short tree costs input setup in the same way, because
+inputs launch at the neighbors' latency and are captured at this block's own
+arrival. The worst input setup against the neighbors in run p10 is 15.1 ps
+(``l2req_ready`` to the queue's register file).
 
 The tree is built as follows. Each register file gets a clock buffer of its
 own beside its clock pins before the tree is built, so that the tree reaches
@@ -501,7 +535,11 @@ check                    what it holds
                          area, chain lengths and balance
 ``insertion``            clock arrival at every flop and register-file clock pin at
                          the slow, fast and typical corners, one session a corner,
-                         with insertion and skew (R11, and a hand-off view)
+                         against the corner's window and the skew limit (R11, and a
+                         hand-off view)
+``port-check``           every port path of both modes at the slow and fast corners
+                         against the neighbors' clock, worst setup and hold by port
+                         group, against ``signoff/pending`` (S2)
 ``make model``           the protocol models, outside CI
 =======================  =============================================================
 
@@ -511,6 +549,5 @@ counted as hold buffers. The insertion report measures arrival at the
 register files' clock pins. Their Liberty views give no clock delay inside
 the macro, so none is added.
 
-Still to come: the port check against the neighbors' 380 ps latency at both
-corners (S2). Flat timing across a hierarchy does not apply, because the
-block is one level.
+Flat timing across a hierarchy does not apply, because the block is one
+level.

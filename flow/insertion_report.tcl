@@ -3,6 +3,25 @@
 set corner $::env(CORNER)
 set started [clock milliseconds]
 
+# limits
+# Every sink must arrive inside its corner's window, in ps. The slow window ends at the specification's cap.
+set windows {slow {300 380} fast {155 215} typical {210 280}}
+set skew_limit 60.0
+if {![dict exists $windows $corner]} {
+  error "insertion: no window for corner '$corner'"
+}
+set window [dict get $windows $corner]
+set window_origin ""
+if {[info exists ::env(INSERTION_WINDOW)]} {
+  set window $::env(INSERTION_WINDOW)
+  set window_origin ", set by INSERTION_WINDOW"
+}
+lassign $window window_low window_high
+if {[llength $window] != 2 || ![string is double -strict $window_low] || ![string is double -strict $window_high] \
+    || $window_low >= $window_high} {
+  error "insertion: the window '$window' is not two rising numbers"
+}
+
 # libraries
 # The register files have a typical view only, which the constraints derate by 10 % either way.
 source [file dirname [info script]]/corner_libs.tcl
@@ -122,8 +141,6 @@ foreach kind {flop macro} pins [list $flops $macro_pins] {
 }
 
 # figures
-set insertion_limit [expr {$corner eq "slow" ? 380.0 : ""}]
-set skew_limit 60.0
 proc spread {rows} {
   set times [lmap row $rows {lindex $row 0}]
   if {![llength $times]} {
@@ -146,10 +163,13 @@ foreach {group members} $groups {
     continue
   }
   lassign $figures count least most mean skew
-  set ok [expr {$skew <= $skew_limit && ($insertion_limit eq "" || $most <= $insertion_limit)}]
+  set outside [llength [lmap row $members {
+    expr {[lindex $row 0] < $window_low || [lindex $row 0] > $window_high ? 1 : [continue]}
+  }]]
+  set ok [expr {$skew <= $skew_limit && !$outside}]
   set passed [expr {$passed && $ok}]
-  lappend summary [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %10s %11.0f   %s" $group $count $least $most $mean $skew \
-    [expr {$insertion_limit eq "" ? "none" : [format %.0f $insertion_limit]}] $skew_limit [expr {$ok ? "PASS" : "FAIL"}]]
+  lappend summary [format "%-8s %6d %8.1f %8.1f %8.1f %8.1f %9s %8d %11.0f   %s" $group $count $least $most $mean $skew \
+    [format %.0f-%.0f $window_low $window_high] $outside $skew_limit [expr {$ok ? "PASS" : "FAIL"}]]
 }
 set verdict [expr {$passed ? "PASS" : "FAIL"}]
 
@@ -161,9 +181,11 @@ puts $report "database     [file tail $::env(LAYOUT_ODB)]"
 puts $report "constraints  [file tail $::env(FUNC_SDC)] with its derates, clocks propagated"
 puts $report "parasitics   $parasitics"
 puts $report "arrival      rising edge of $clock_name, latest, in ps"
-puts $report "limits       insertion at most 380 ps at the slow corner, skew at most 60 ps, macro pins included"
+puts $report [format "limits       every sink from %.0f to %.0f ps%s, skew at most %.0f ps, macro pins included" \
+  $window_low $window_high $window_origin $skew_limit]
 puts $report ""
-set header [format "%-8s %6s %8s %8s %8s %8s %10s %11s   %s" group pins min max mean skew "max limit" "skew limit" result]
+set header [format "%-8s %6s %8s %8s %8s %8s %9s %8s %11s   %s" group pins min max mean skew window outside "skew limit" \
+  result]
 puts $report $header
 puts $report [string repeat - [string length $header]]
 foreach line $summary {
