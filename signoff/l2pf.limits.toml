@@ -77,3 +77,8 @@ max = 3
 [[goal]]
 figure = "bench_restore_cycles"
 max = 37
+
+# outline at RTL freeze: 63% utilization gives a 242.46 x 124.47 um die
+[[goal]]
+figure = "die_area_um2"
+max = 30179
