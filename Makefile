@@ -15,7 +15,7 @@ REPORTS := $(BUILD)/reports/asap7/$(TOP)/$(VARIANT)
 LOGS := $(BUILD)/logs/asap7/$(TOP)/$(VARIANT)
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place cts grt route finish picture route-picture early check-route check-route-selftest check-floorplan check-floorplan-selftest check-flow-selftest scan-check scan-check-selftest equiv equiv-selftest layout-figures layout-figures-selftest check-wiring check-wiring-selftest insertion insertion-selftest port-check port-check-selftest handoff signoff model ci tools-check clean FORCE
+.PHONY: all synth floorplan place cts grt route finish picture route-picture early check-route check-route-selftest check-floorplan check-floorplan-selftest check-flow-selftest scan-check scan-check-selftest equiv equiv-selftest layout-figures layout-figures-selftest check-wiring check-wiring-selftest insertion insertion-selftest port-check port-check-selftest macro-libs macro-libs-selftest handoff signoff model ci tools-check clean FORCE
 all: place
 
 # stamps
@@ -202,11 +202,26 @@ check-flow-selftest: $(RESULTS)/2_floorplan.odb
 	$(call flow_selftest_refusal,supplies,broken_grid,Check connectivity failed)
 	@echo "check-flow-selftest: 3 checks passed the floorplan and refused 7 faults"
 
+# register-file views for sign-off
+# The kit's views without their placeholder power, so that the power and drop analysis counts each register
+# file at the specification's figure alone. Timing is the kit's.
+MACRO_SIGNOFF_LIBS := $(foreach macro,$(REGISTER_FILES),$(BUILD)/macros/$(macro).lib)
+macro-libs: $(MACRO_SIGNOFF_LIBS)
+
+$(BUILD)/macros/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/macro_lib.py
+	@mkdir -p $(BUILD)/macros
+	python3 scripts/macro_lib.py $< $@
+
+# The self-test hands it a view with its power groups already gone and expects a refusal.
+macro-libs-selftest: $(MACRO_SIGNOFF_LIBS)
+	! python3 scripts/macro_lib.py $(BUILD)/macros/fakeregfile_32x46.lib $(BUILD)/macros/unpowered.lib.new
+	@echo "macro_lib refused a view without power groups"
+
 # whole sign-off
 # The sign-off command on the routed layout (one run at a time: it takes about 36 GB), then the project's own
 # checks. Only SIGNOFF PASS with every check below passing is signed off.
 # The own checks run even when the command fails, and make then fails with it.
-signoff: finish
+signoff: finish macro-libs
 	@status=0; $(SIGNOFF) run signoff/l2pf.toml -j 4 || status=$$?; \
 	  $(MAKE) --no-print-directory xcheck check-route equiv scan-check check-floorplan check-wiring layout-figures \
 	  insertion port-check handoff || status=1; exit $$status
@@ -228,7 +243,7 @@ check-route-selftest: $(FINAL_DEF)
 	grep -q "flow_setup .*FAIL" $(BUILD)/checks/flow-negative.log
 	@echo "check_route refused a negative setup slack that no pending row lists"
 
-early: $(PLACED_DEF)
+early: $(PLACED_DEF) macro-libs
 	$(SIGNOFF_EARLY) $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 clean:
@@ -409,8 +424,8 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_TARGETS := xcheck xcheck-selftest finish check-route check-route-selftest equiv equiv-selftest \
   scan-check scan-check-selftest check-floorplan check-floorplan-selftest check-wiring check-wiring-selftest \
   layout-figures layout-figures-selftest insertion insertion-selftest port-check port-check-selftest \
-  check-flow-selftest early
-ci: tools-check
+  macro-libs-selftest check-flow-selftest early
+ci: tools-check macro-libs
 	$(SIGNOFF) run signoff/l2pf.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
 	$(MAKE) --no-print-directory $(CI_TARGETS)
 	@echo "ci: $(words tools-check function $(CI_TARGETS)) passed, 0 failed"

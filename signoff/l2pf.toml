@@ -15,16 +15,21 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The kit's register-file views with their placeholder power taken out (scripts/macro_lib.py), so that each macro
+# counts with the specification's power alone in the power and drop analysis.
 [[macro]]
 name = "fakeregfile_128x64"
+lib = "build/macros/fakeregfile_128x64.lib"
 model = ["macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeregfile_32x46"
+lib = "build/macros/fakeregfile_32x46.lib"
 model = ["macros/fakeregfile_32x46.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lib = "build/macros/fakeregfile_64x64.lib"
 model = ["macros/fakeregfile_64x64.v"]
 
 [[inserted]]
