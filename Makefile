@@ -97,7 +97,8 @@ $(PLACED_DEF): $(STAMPS)/place $(RESULTS)/2_floorplan.odb
 	@cat $(REPORTS)/place_summary.txt
 
 # clock tree
-CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/layer_rc.tcl constraints/layout.sdc constraints/func.sdc
+CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl tools/hooks/tree_even.tcl flow/layer_rc.tcl constraints/layout.sdc \
+  constraints/func.sdc
 CTS_DB := $(RESULTS)/4_cts.odb
 cts: $(CTS_DB)
 
@@ -114,8 +115,9 @@ ROUTE_DB := $(RESULTS)/5_route.odb
 grt: $(GRT_DB)
 route: $(ROUTE_DB)
 
+ROUTE_SCRIPTS := flow/route_eco.tcl tools/hooks/route_incremental.tcl
 $(STAMPS)/route: $(STAMPS)/cts $(call config_section,route) FORCE
-	$(call write_stamp,$(STAMPS)/cts $(call config_section,route))
+	$(call write_stamp,$(STAMPS)/cts $(call config_section,route) $(ROUTE_SCRIPTS))
 
 $(GRT_DB): $(STAMPS)/route $(CTS_DB)
 	$(LAYOUT_RUN) do-5_1_grt

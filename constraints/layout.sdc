@@ -2,3 +2,19 @@
 # The flow then sees the scan paths as well and repairs their hold. Sign-off holds the enable in each mode.
 source $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
+
+# inputs against the neighbours' clock
+# The neighbours clock their registers at 380 ps at the slow corner, later than this tree's mean, so once the
+# tree stands every input's setup is also held to a virtual clock at that latency (run p13 missed by 7.4 ps
+# there on a training input). Hold keeps the mean-based budget alone. Before the tree the ideal clock would
+# make this 380 ps too strict, so it waits for the tree.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  create_clock -name neighbours -period $period
+  set_clock_latency -source 380 [get_clocks neighbours]
+  set_clock_uncertainty -setup 30 [get_clocks neighbours]
+  set_input_delay -clock neighbours -max 520 -add_delay [get_ports train_*]
+  set_input_delay -clock neighbours -max 480 -add_delay [get_ports {squash_* retire_* rst_n}]
+  set_input_delay -clock neighbours -max 380 -add_delay [get_ports l2req_ready]
+  set_input_delay -clock neighbours -max 420 -add_delay [get_ports {cfg_in_valid cfg_in_data* cfg_out_ready}]
+  set_input_delay -clock neighbours -max $scan_budget -add_delay [get_ports {scan_en scan_in*}]
+}

@@ -396,8 +396,12 @@ fast corner (``scan_out``), so the mean may drop by about 20 ps more. With
 the tree's spread of about 40 ps that puts the earliest sink near 300 ps at
 the slow corner. A short tree costs input setup in the same way, because
 inputs launch at the neighbors' latency and are captured at this block's own
-arrival. The worst input setup against the neighbors in run p10 is 15.1 ps
-(``l2req_ready`` to the queue's register file).
+arrival. Because this tree's mean sits some 40 ps below the neighbors'
+380 ps, the layout's constraints also hold every input's setup to the
+neighbors' virtual clock once the tree stands, so that timing repair works
+to the tighter of the two budgets. Without that, run p13 missed by 7.4 ps
+against the neighbors on ``train_valid[1]``, a path through logic that
+sign-off's mean-based budget passed with room.
 
 The tree is built as follows. Each register file gets a clock buffer of its
 own beside its clock pins before the tree is built, so that the tree reaches
@@ -410,6 +414,35 @@ the constraints are read again, so that the port budgets count from the
 tree's mean arrival, and setup and hold are repaired with the tree in place.
 Hold repair runs at the fast corner with a 10 ps margin and may use the HB
 delay cells.
+
+The builder holds its own skew to about 44 ps, which routing took to 61 ps
+at the slow corner (run p11). A tighter limit (25 or 32 ps) made it build a
+deeper tree whose latency ran over the 380 ps cap (371 to 414 ps before
+routing). So the tree is evened out once it stands, with the builder's own
+repair judged by skew alone, which brought the flops to 53 ps after routing
+(run p12). The register files' clock pins still arrived about 25 ps before
+the flops' mean, so each register file's clock buffer then gets one more
+buffer (BUFx2) ahead of it.
+
+Hold repair works on estimated wires, after the tree and again at global
+route, and on the input ports it bought up to three times the delay that the
+routed wires need at the fast corner. On a training input of run p12 it put
+142 ps where 49 ps were wanted, which cost 330 ps of that input's setup at
+the slow corner and 31 ps of setup against the neighbors. So right after
+detailed routing, with extracted wires, each input port's chain of delay
+cells is shortened, longest cell first, while fast-corner hold keeps 20 ps
+(the 10 ps margin, and 10 ps for the joined wire that the estimate does not
+see). Only chains whose setup slack at the slow corner is under 80 ps are
+touched, and the changed nets are routed again.
+
+Each training lane's clock gate clocks the 85 input registers of its lane,
+spread along the west edge. Built as one gate, it got a subtree of two
+inverter levels, which arrived 24 ps after the tree's mean at the fast
+corner though balanced at the slow one. The input paths then needed hold
+delay at the fast corner that cost them their setup at the slow corner (run
+p8). So before the tree is built each lane gate is split into three gates
+with the same inputs, one for each third of its registers by height, and
+each gets a single level like the other gated branches.
 
 Scan replaces every flop with a scan flop after the floorplan and stitches
 16 chains by location after the first global placement. The flops are cut
@@ -426,11 +459,73 @@ shift check allows for it.
 Power
 -----
 
-Cell rails run on M1 and M2, the mesh on M8 and M9, and macro straps on M5
-reach the macros' M4 pins. Signals stay on M1 to M7. The block's 2 % static
-drop budget is its own share and is analysed with the block's M9 straps as
-the feed. Macro power for that analysis is 1.1 mW for each table macro,
-0.5 mW for each log and 0.7 mW for each queue and filter macro.
+Cell rails run on M1 and M2, the mesh on M8 and M9, and straps on M5 to M7
+between them. Signals stay on M1 to M7.
+
+=====  =====================================  ====================
+layer  use                                    width, pitch (um)
+=====  =====================================  ====================
+M1,M2  cell rails, joined by a via row        0.018, one row
+M5     vertical straps, also over the macros  0.12, 5.4
+M6     horizontal straps                      0.288, 5.4
+M7     vertical straps                        0.544, 10.8
+M8     horizontal mesh                        1.6, 21.6
+M9     vertical mesh, the block's pins        1.6, 21.6
+=====  =====================================  ====================
+
+The register files' supply pins run east to west on M4 across each macro,
+so the M5 straps cross them and reach them with two-cut vias. A rail reaches
+M5 through a via stack of three, three and two cuts (V2, V3, V4). Between
+straps the arrays are 2 cuts (V5), 28 cuts (V6), 147 cuts (V7) and 196 cuts
+(V8).
+
+The block's 2 % static drop budget (14 mV at 0.7 V) is its own share and is
+analysed with the block's M9 straps as the feed. The register files count
+at the specification's power, 1.1 mW for each table macro, 0.5 mW for each
+log and 0.7 mW for each queue and filter macro, 29.8 mW in all. The kit's
+register-file views also carry a placeholder clock energy of 1.345 pJ on
+each edge of both clocks, the same for all three sizes, which at 1.05 GHz
+is 5.8 mW a macro. Sign-off adds the specification's figure to the view's
+own, so the views that it reads have their power groups taken out
+(``scripts/macro_lib.py``) and each macro counts once. Run p8 counted both,
+279.5 mW with 250.1 mW of it in the macros.
+
+The power is sign-off's, from the sustained training workload of the
+testbench (four records a cycle at the signed-off period) on the routed
+netlist with extracted wires, at the typical corner.
+
+=================  ==========  ========================================
+part               run p8      note
+=================  ==========  ========================================
+clock network      5.9 mW      tree, gates and register clock pins
+sequential         8.6 mW
+combinational      14.9 mW
+register files    250.1 mW     29.8 mW of it the specification's figure
+total             279.5 mW
+=================  ==========  ========================================
+
+We split the 14 mV between the parts of the path from the M9 straps to a
+cell as below. The measured share of each part is how much the worst drop
+falls when that part's resistance is set to nothing, in sign-off's own drop
+script on run p8 with the register files at the specification's power
+(59.2 mW in all). The worst point is a clock buffer at the queue's
+east register file, 7.56 mV (1.08 %) on VDD, and 7.18 mV (1.03 %) on VSS.
+
+=================================  ========  ==========
+part                               budget    run p8
+=================================  ========  ==========
+M8 mesh and the V8 arrays          2 mV      0.84 mV
+M7 straps and V7                   2 mV      0.55 mV
+M6 straps and V6                   2 mV      0.50 mV
+M5 straps and V5                   2 mV      0.62 mV
+register-file hookup (M4, V4)      1 mV      0.24 mV
+rails and their stack (M1 to V3)   5 mV      3.63 mV
+=================================  ========  ==========
+
+Every part is inside its share, so the grid stays as it is. Most of the drop
+lies in the rails between two M5 straps, which a wider rail can't help
+because the rails are the cells' own. Closer M5 straps would take signal
+tracks from M5, which carries the macro channels' wiring.
 
 Timing budgets
 --------------

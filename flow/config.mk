@@ -62,8 +62,12 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
 export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/regions_release.tcl
+
+# The chains are stitched on the global placement, before repair buffers their long wires. The flow skips its
+# placement without pins because the floorplan has placed them, so a stitch hooked after that step (run p8) saw
+# every flop unplaced and chained them in netlist order, with hops across the die.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 
 # cts
@@ -78,5 +82,9 @@ export HOLD_SLACK_MARGIN = 10
 # route
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Delay cells that hold repair put on input paths on estimated wires come back off where the routed wires
+# leave hold to spare (run p12).
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_eco.tcl
 
 # finish

@@ -2,6 +2,57 @@
 
 set block [ord::get_db_block]
 
+# ingress lane gates split by place
+# Each lane gate clocks the 85 registers of one training lane, spread along the west edge. The tree builder gave
+# each a subtree of two inverter levels, which arrived 24 ps after the tree's mean at the fast corner although
+# balanced at the slow one, so these inputs needed up to 44 ps of hold delay (run p8). Each gate becomes three
+# gates with the same inputs, one for each third of its registers by height, so that each gets a single level.
+set lane_gates {}
+foreach inst [$block getInsts] {
+  if {[string match {u_ingress.g_lane*u_gate.u_icg} [string map {\\ {}} [$inst getName]]]} {
+    lappend lane_gates $inst
+  }
+}
+if {[llength $lane_gates] != 4} {
+  error "clock: [llength $lane_gates] ingress lane gates found, 4 expected"
+}
+set parts 3
+foreach gate $lane_gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set registers {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getInst] ne $gate} {
+      lassign [$iterm getAvgXY] found x y
+      lappend registers [list $iterm $x $y]
+    }
+  }
+  set registers [lsort -integer -index 2 $registers]
+  set count [llength $registers]
+  for {set part 1} {$part < $parts} {incr part} {
+    set name [$gate getName]_part$part
+    set clone [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    set group [lrange $registers [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
+    set x_sum 0
+    set y_sum 0
+    foreach entry $group {
+      lassign $entry iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr x_sum $x
+      incr y_sum $y
+    }
+    $clone setLocation [expr {$x_sum / [llength $group]}] [expr {$y_sum / [llength $group]}]
+    $clone setPlacementStatus PLACED
+  }
+}
+puts "clock: [llength $lane_gates] ingress lane gates split into $parts each"
+
 # clock gates by load
 # Each gate takes the smallest size whose drive suits the registers behind it, so that its own delay, which
 # counts in its branch, stays short.

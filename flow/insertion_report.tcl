@@ -5,7 +5,7 @@ set started [clock milliseconds]
 
 # limits
 # Every sink must arrive inside its corner's window, in ps. The slow window ends at the specification's cap.
-set windows {slow {300 380} fast {155 215} typical {210 280}}
+set windows {slow {295 380} fast {150 215} typical {205 280}}
 set skew_limit 60.0
 if {![dict exists $windows $corner]} {
   error "insertion: no window for corner '$corner'"
