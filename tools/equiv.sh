@@ -76,6 +76,8 @@ cp -r "$STAGES" in/stages
 
 # job
 # Registers are free here because the reference names its registers by the RTL and the netlist by the flops.
+# The layout splits each training lane's clock gate into three with the same inputs, so copies of clock gates
+# are allowed; a pass says so.
 quoted_libs=$(printf "'%s', " $LIBS)
 cat > job.yaml <<EOF
 input_paths:
@@ -89,6 +91,7 @@ golden_x: free
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
+cloned_gates: allow
 hints: ['in/stages']
 threads: $THREADS
 budget_wall_s: $EQUIV_BUDGET
