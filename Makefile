@@ -221,10 +221,12 @@ macro-libs-selftest: $(MACRO_SIGNOFF_LIBS)
 
 # whole sign-off
 # The sign-off command on the routed layout (one run at a time: it takes about 36 GB), then the project's own
-# checks. Only SIGNOFF PASS with every check below passing is signed off.
+# checks. Only SIGNOFF PASS with every check below passing is signed off. SIGNOFF_FLAGS=--record has the run
+# write runs/signoff.csv.
 # The own checks run even when the command fails, and make then fails with it.
+SIGNOFF_FLAGS ?=
 signoff: finish macro-libs
-	@status=0; $(SIGNOFF) run signoff/l2pf.toml -j 4 || status=$$?; \
+	@status=0; $(SIGNOFF) run signoff/l2pf.toml -j 4 $(SIGNOFF_FLAGS) || status=$$?; \
 	  $(MAKE) --no-print-directory xcheck check-route equiv scan-check check-floorplan check-wiring layout-figures \
 	  insertion port-check handoff || status=1; exit $$status
 

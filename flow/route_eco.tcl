@@ -1,4 +1,4 @@
-# After detailed routing: delay cells taken back off input paths
+# After detailed routing: buffers on bare outputs, delay cells taken back off input paths
 
 # Hold repair runs on estimated wires, twice (after the tree and at global route), and on the input ports it
 # bought up to three times the delay that the routed wires need at the fast corner: 142 ps where 49 were
@@ -40,6 +40,36 @@ proc buffer_chain {port} {
 
 source [file dirname [info script]]/../tools/hooks/route_incremental.tcl
 incremental_route_begin
+
+# output ports without a buffer
+# The scan chains are stitched after the ports were buffered, and a chain's last flop drives functional logic
+# too, so a scan output whose port had no buffer from synthesis's constant met that logic directly (four in
+# run p15). Each such port gets a buffer of its own beside its pin.
+set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$port getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] \
+      && [llength [$net getITerms]] == 1} {
+    continue
+  }
+  set name [string map {[ _ ] _} [$port getName]]_buffer
+  set port_net [odb::dbNet_create $block ${name}_net]
+  set buffer [odb::dbInst_create $block $port_master $name]
+  [$buffer findITerm A] connect $net
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm Y] connect $port_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "route_eco: $port_buffers output ports given a buffer"
 set removed {}
 set resized 0
 set chains 0
