@@ -59,6 +59,13 @@ awk -v top="$TOP" -v port="$scan_out" '
     }
   }' "$netlist" > in/netlist.v
 
+# copies of clock gates
+# The layout splits each training lane's clock gate into three; the copies are folded back into their gate
+# where the netlist shows the same enable, clock and test enable, and refused otherwise.
+python3 "$(dirname "$(realpath "$0")")/merge_gate_copies.py" in/netlist.v in/netlist_merged.v \
+  || { echo "equiv: the copies of clock gates could not be folded"; exit 5; }
+mv in/netlist_merged.v in/netlist.v
+
 # planted fault for the self-test
 if [[ $plant_fault == --plant-fault ]]; then
   awk '
@@ -76,8 +83,6 @@ cp -r "$STAGES" in/stages
 
 # job
 # Registers are free here because the reference names its registers by the RTL and the netlist by the flops.
-# The layout splits each training lane's clock gate into three with the same inputs, so copies of clock gates
-# are allowed; a pass says so.
 quoted_libs=$(printf "'%s', " $LIBS)
 cat > job.yaml <<EOF
 input_paths:
@@ -91,7 +96,6 @@ golden_x: free
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
-cloned_gates: allow
 hints: ['in/stages']
 threads: $THREADS
 budget_wall_s: $EQUIV_BUDGET
