@@ -51,37 +51,35 @@ port group                             input delay         output delay
 
 The delays count from the block's mean clock arrival. Every input is driven
 by a BUFx4 and every output loaded with 5 fF. The neighbors are clocked at
-380 ps after the spine, so the block's own clock tree is built to a window
-of 320 to 380 ps at the slow corner. In run p8 the tree reaches every flop
-and register-file clock pin 332.8 to 377.9 ps after the clock port at the
-slow corner (mean 357.4 ps) and 184.6 to 206.5 ps at the fast corner.
+380 ps after the spine. The block's own tree is held to a window of 295 to
+380 ps at the slow corner (150 to 215 ps fast, 205 to 280 ps typical). In run
+p18 it reaches every flop and register-file clock pin 308.8 to 360.1 ps after
+the clock port at the slow corner (mean 336.3 ps), 155.8 to 197.3 ps at the
+fast corner and 211.2 to 252.3 ps at the typical one.
 
 The port paths are also timed against the neighbors' own clock, with the
 delays above counted from a latency of 380 ps at the slow corner and
-208.1 ps at the fast corner (the specification, Clock and test). In run p8
+201.0 ps at the fast corner (the specification, Clock and test). In run p18
 the functional mode gives these worst slacks in ps.
 
 ======================================  =====  =====  =====  =====
 port group and direction                setup  hold   setup  hold
                                         slow   slow   fast   fast
 ======================================  =====  =====  =====  =====
-``train_*`` in                          -31.9  188.8  197.9  97.5
-``squash_*``, ``retire_*``, ``rst_n``   5.1    139.3  230.7  84.8
-``l2req_ready`` in                      94.9   160.9  306.9  75.4
-``l2req_*`` out                         267.5  75.0   424.5  26.7
-``cfg_*`` in                            88.0   131.8  289.3  58.0
-``cfg_*`` out                           262.2  74.9   401.2  25.7
-``scan_*`` in                           224.6  119.8  444.5  59.1
-``scan_out*``                           218.4  61.0   453.5  23.7
+``train_*`` in                          12.3   146.2  198.2  61.1
+``squash_*``, ``retire_*``, ``rst_n``   32.2   173.4  220.8  73.4
+``l2req_ready`` in                      40.8   182.9  270.0  85.7
+``l2req_*`` out                         292.2  64.1   437.3  19.5
+``cfg_*`` in                            63.7   190.0  277.8  84.4
+``cfg_*`` out                           306.1  49.4   418.3  13.2
+``scan_*`` in                           231.6  157.5  452.0  68.8
+``scan_out*``                           378.1  59.0   510.2  22.8
 ======================================  =====  =====  =====  =====
 
 No path runs straight from an input to an output. Every output meets hold
-by at least 23.7 ps at the fast corner, so the L2 controller never sees
-``l2req`` change before it captures. The training inputs miss setup at the
-slow corner by up to 31.9 ps at 168 endpoints. They include the input paths
-of the open setup miss, which lose another 21 ps here because the neighbors
-launch at 380 ps, where the budget counted from a sink at 358.8 ps. Shift
-mode meets setup by more than 6.5 ns, and its hold slacks equal those above.
+by at least 13.2 ps at the fast corner, so the L2 controller never sees ``l2req`` change before it captures. Shift
+mode meets setup by more than 6.5 ns, and its hold slacks equal those
+above.
 
 ``l2req_ready`` and ``cfg_out_ready`` act in the cycle they are presented:
 they load the output flops and, for ``l2req_ready``, the next issue pick. The

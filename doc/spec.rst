@@ -361,16 +361,16 @@ included. Arrival here is the latest arrival of the rising edge, with the
 functional constraints' derates and extracted wires.
 
 =======  ==========  ======================
-corner   window      run p10
+corner   window      run p18
 =======  ==========  ======================
-slow     300-380 ps  314.6-356.1 ps
-fast     155-215 ps  165.3-197.1 ps
-typical  210-280 ps  220.3-255.1 ps
+slow     295-380 ps  308.8-360.1 ps
+fast     150-215 ps  155.8-197.3 ps
+typical  205-280 ps  211.2-252.3 ps
 =======  ==========  ======================
 
 The upper edge at the slow corner is the insertion cap of 380 ps. The fast
 and typical windows are the slow one scaled by the ratio of mean insertions
-(0.54 and 0.70 in run p10), widened by a few ps.
+(0.53 and 0.70 in run p18), widened by a few ps.
 
 The core-side and L2-controller neighbors are balanced to 380 ps at the slow
 corner. The port budgets count from this block's mean clock arrival, so a
@@ -382,22 +382,22 @@ clock of the neighbors. It has the period, waveform and uncertainty of
 Its source latency is 380 ps at the slow corner. At the fast corner it is
 380 ps times the ratio of this block's mean insertion at the fast corner to
 that at the slow corner, as the insertion reports give them, because both
-trees are built from the kit's clock buffers and wires. For run p10 that is
-380 x 180.2 / 336.0 = 203.8 ps. The check covers both modes at both corners,
+trees are built from the kit's clock buffers and wires. For run p18 that is
+380 x 177.9 / 336.3 = 201.0 ps. The check covers both modes at both corners,
 and a negative slack fails it.
 
 The window's lower edge is set by output hold at the fast corner. An output
 flop launches at its own clock arrival and the neighbor captures at its
 latency, so the outputs lose hold as this tree gets shorter than the
 neighbors'. At the fast corner that loss is the corner ratio times the gap at
-the slow corner, about 0.54 ps for each ps. In run p10 the tree's slow mean
-is 336 ps and the worst output hold against the neighbors is 11.4 ps at the
-fast corner (``scan_out``), so the mean may drop by about 20 ps more. With
-the tree's spread of about 40 ps that puts the earliest sink near 300 ps at
-the slow corner. A short tree costs input setup in the same way, because
-inputs launch at the neighbors' latency and are captured at this block's own
-arrival. Because this tree's mean sits some 40 ps below the neighbors'
-380 ps, the layout's constraints also hold every input's setup to the
+the slow corner, about 0.53 ps for each ps. In run p18 the tree's slow mean
+is 336.3 ps and the worst output hold against the neighbors is 13.2 ps at
+the fast corner (the ``cfg`` outputs), so the whole tree could come about
+25 ps earlier. A lower edge of 295 ps at the slow corner, 14 ps under the
+earliest sink of p18, keeps about half of that in hand. A short tree
+costs input setup in the same way, because inputs launch at the neighbors'
+latency and are captured at this block's own arrival. Because this tree's
+mean sits some 40 ps below the neighbors' 380 ps, the layout's constraints also hold every input's setup to the
 neighbors' virtual clock once the tree stands, so that timing repair works
 to the tighter of the two budgets. Without that, run p13 missed by 7.4 ps
 against the neighbors on ``train_valid[1]``, a path through logic that
@@ -492,17 +492,18 @@ own, so the views that it reads have their power groups taken out
 
 The power is sign-off's, from the sustained training workload of the
 testbench (four records a cycle at the signed-off period) on the routed
-netlist with extracted wires, at the typical corner.
+netlist with extracted wires, at the typical corner. Run p8 counted the
+register files twice; run p18 counts them at the specification's figure.
 
-=================  ==========  ========================================
-part               run p8      note
-=================  ==========  ========================================
-clock network      5.9 mW      tree, gates and register clock pins
-sequential         8.6 mW
-combinational      14.9 mW
-register files    250.1 mW     29.8 mW of it the specification's figure
-total             279.5 mW
-=================  ==========  ========================================
+=================  ==========  ==========  ========================================
+part               run p8      run p18     note
+=================  ==========  ==========  ========================================
+clock network      5.9 mW      5.7 mW      tree, gates and register clock pins
+sequential         8.6 mW      8.7 mW
+combinational      14.9 mW     14.0 mW
+register files     250.1 mW    30.0 mW     the specification's 29.8 mW, and their pins
+total              279.5 mW    58.4 mW
+=================  ==========  ==========  ========================================
 
 We split the 14 mV between the parts of the path from the M9 straps to a
 cell as below. The measured share of each part is how much the worst drop
@@ -522,7 +523,8 @@ register-file hookup (M4, V4)      1 mV      0.24 mV
 rails and their stack (M1 to V3)   5 mV      3.63 mV
 =================================  ========  ==========
 
-Every part is inside its share, so the grid stays as it is. Most of the drop
+Every part is inside its share, so the grid stays as it is. The whole
+sign-off run on p18 reads 1.17 % (8.2 mV) on VDD and 1.15 % on VSS. Most of the drop
 lies in the rails between two M5 straps, which a wider rail can't help
 because the rails are the cells' own. Closer M5 straps would take signal
 tracks from M5, which carries the macro channels' wiring.

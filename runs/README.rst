@@ -104,10 +104,111 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - 0
      - 19,434
      - 90,168
+   * - p9
+     - trial before 264ffab
+     - GDS
+     - +10.0
+     - 0
+     - +10.1
+     - 595
+     - 0
+     - 19,408
+     - 89,890
+   * - p10
+     - trial before 264ffab
+     - GDS, sign-off timing
+     - +26.6
+     - 0
+     - +9.6
+     - 800
+     - 0
+     - 19,394
+     - 88,985
+   * - p11
+     - trial before 264ffab
+     - GDS
+     - +37.1
+     - 0
+     - +9.6
+     - 444
+     - 0
+     - 19,211
+     - 87,417
+   * - p12
+     - trial before 264ffab
+     - GDS
+     - +18.2
+     - 0
+     - +10.4
+     - 471
+     - 0
+     - 19,256
+     - 88,519
+   * - p13
+     - trial before 264ffab
+     - GDS
+     - +23.7
+     - 0
+     - +10.4
+     - 471
+     - 0
+     - 19,231
+     - 88,251
+   * - p14
+     - trial before 264ffab
+     - GDS
+     - +12.3
+     - 0
+     - +9.7
+     - 368
+     - 0
+     - 19,185
+     - 87,638
+   * - p15
+     - 264ffab
+     - GDS, whole sign-off
+     - +12.3
+     - 0
+     - +9.7
+     - 368
+     - 0
+     - 19,185
+     - 87,638
+   * - p16
+     - trial before 3781048
+     - GDS
+     - +12.3
+     - 0
+     - +9.7
+     - 368
+     - 0
+     - 19,186
+     - 87,647
+   * - p17
+     - trial, rejected
+     - GDS
+     - +17.5
+     - 0
+     - +7.8
+     - 545
+     - 0
+     - 19,331
+     - 89,365
+   * - p18
+     - 005f9ce
+     - GDS, whole sign-off from a clean checkout
+     - +12.3
+     - 0
+     - +9.7
+     - 368
+     - 0
+     - 19,186
+     - 87,647
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run. The
-sign-off command writes it when run with ``--record`` (run p8, commit
-c4c163a), and its ``record`` check compares later runs with it.
+sign-off command writes it when run with ``--record`` (run p18, commit
+005f9ce, SIGNOFF PASS), and its ``record`` check compares later runs with
+it.
 
 Records
 -------
@@ -118,6 +219,7 @@ Records
 * First routes: the channel's mouth (p5, p6).
 * Register-file clocks on the tree (p7, p8).
 * First whole sign-off run (p8).
+* Closure: training inputs, drop, the tree and the chains (p9 to p18).
 
 Sizes
 -----

@@ -11,47 +11,52 @@ slow corner) with 38 register-file macros.
 
 ![Routed layout](doc/images/route.png)
 
-The routed layout of run p8 (commit 4ccb04d): the stride-table and log macros
-stand in two rows along the north and south edges, each bank's pair facing
-its channel, with the filter and queue macros at the east end. Signals are
-routed on M2 to M7. The picture is made by `flow/picture.tcl` (`make
-route-picture`) and copied here.
+The routed layout of run p18 (commit 005f9ce): the stride-table and log
+macros stand in two rows along the north and south edges, each bank's pair
+facing its channel, with the filter and queue macros at the east end.
+Signals are routed on M2 to M7. The picture is made by `flow/picture.tcl`
+(`make route-picture`) and copied here.
 
-The design is not signed off. The whole sign-off run on run p8 ends in
-SIGNOFF OPEN: 26 checks pass, and setup at the slow corner and the static IR
-drop miss. Both misses stand in `signoff/pending` with their figures.
+The design is signed off. `make signoff` from a clean checkout of commit
+005f9ce (run p18) ends the sign-off command with SIGNOFF PASS (28 checks
+passed, 6 not applicable), and every check of the project's own that it runs
+afterwards passes. `signoff/pending` is empty.
 
 ## Targets and results
 
-Figures are from run p8 (commit 4ccb04d) unless the row says otherwise.
-Sign-off figures come from the whole sign-off run on p8's routed layout; the
-other layout figures come from the project's own checks on the same layout.
-Every timing figure on a register file's path rests on its typical-only view
-with a 10 % derate and is an estimate.
+Figures are from run p18 (commit 005f9ce), `make signoff` from a clean
+checkout, unless the row says otherwise. Sign-off figures come from its
+whole sign-off run, the other layout figures from the project's own checks
+that it ran on the same layout. Every timing figure on a register file's path rests on its
+typical-only view with a 10 % derate and is an estimate, and so do the power
+and drop figures, which take the register files at the specification's
+power.
 
 | target | specification | result | source |
 |---|---|---|---|
-| clock, slow corner | 952 ps, setup slack >= 0 | -5.4 ps on 18 of 29,337 endpoints (`train_*` to the T0 flops), TNS -44 ps | sign-off `slack`, p8 |
-| hold, fast corner | >= 0 | met in both modes at both corners | sign-off `slack`, p8 |
-| scan shift | 100 MHz | met (mode `shift`, both corners) | sign-off `slack`, p8 |
-| uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | sign-off `sdc`, p8 |
-| port budgets | 520, 480, 380, 420 ps | in the SDC, from the tree's mean arrival | sign-off `sdc`, p8 |
-| insertion delay | <= 380 ps to every flop and SRAM clock pin, slow corner | 332.8 to 377.9 ps (mean 357.4 ps) | `make insertion`, p8 |
-| skew | <= 60 ps, macro pins included | 45.1 ps slow, 21.8 ps fast, 29.0 ps typical; sign-off reads 38.0 ps clock skew and 10.1 ps at the port registers | `make insertion`, sign-off `clocks`, p8 |
-| hold buffers | < 7 % of cell area | 2.81 % (4,952 cells, 328 of 11,698 um2) | `make layout-figures`, p8 |
-| SLVT share | <= 35 % of cells | 12.8 % (10,645 of 83,226 cells) | `make layout-figures`, p8 |
-| utilization | 63 % at RTL freeze | 61.9 % synthesized with scan, 67.3 % routed | outline and `make layout-figures`, p8 |
-| static IR drop | <= 2 % per rail | 5.31 % VDD, 5.31 % VSS, at the east-most log macros | sign-off `ir`, p8 |
-| scan | 16 chains, balanced within 10 % | 16 chains of 807 and 808 flops, shift simulated through all | `make scan-check`, p8 |
-| routing | M1 to M7 signals, M8 and M9 power | no signal above M7, no router violation, sign-off `drc` passes (its deck on 65 of 325 windows) | `make check-wiring`, sign-off `routing` and `drc`, p8 |
-| equivalence | routed netlist equal to the RTL | proven with `scan_en` at 0 | `make equiv` and sign-off `equiv`, p8 |
-| training rate, 4 records a cycle | >= 90 % | 91.0 % (`FIGURE train_pct`) | sign-off `bench`, p8 |
-| squash to last younger request | <= 3 cycles | 2 (`FIGURE squash_cycles`) | sign-off `bench`, p8 |
-| squash to end of restore | <= 37 cycles | 35 (`FIGURE restore_cycles`) | sign-off `bench`, p8 |
-| coverage (sign-off's bar) | 90 % of lines and branches | 100 % of 804 lines and of 200 branches | sign-off `coverage`, p8 |
-| mutants (sign-off's bar) | 26 of 30, 14 of 20 in control | 100 %, 100 % in control | sign-off `mutants`, p8 |
-| standard cells | 82,000 planned (estimate) | 66,810 synthesized (66,643 logic cells), 83,226 routed without taps and fill | synthesis, p8 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed, `ir` and `slack` open and listed in `signoff/pending` | whole sign-off run with `--record` on p8, commit c4c163a |
+| clock, slow corner | 952 ps, setup slack >= 0 | met, +42.3 ps worst in mode `func` | sign-off `slack`, p18 |
+| hold, fast corner | >= 0 | met, +9.5 ps worst, both modes at both corners | sign-off `slack`, p18 |
+| scan shift | 100 MHz | met (mode `shift`, both corners) | sign-off `slack`, p18 |
+| uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | sign-off `sdc`, p18 |
+| port budgets | 520, 480, 380, 420 ps | in the SDC, from the tree's mean arrival; also met against the neighbors' 380 ps clock, worst setup 12.3 ps and hold 13.2 ps | sign-off `sdc`, `make port-check`, p18 |
+| insertion delay | <= 380 ps to every flop and SRAM clock pin, slow corner | 308.8 to 360.1 ps (mean 336.3 ps), inside the window of 295 to 380 ps | `make insertion`, p18 |
+| skew | <= 60 ps, macro pins included | 51.2 ps slow, 41.5 ps fast, 41.1 ps typical; sign-off reads 49.5 ps clock skew and 18.3 ps at the port registers (limit 47.6 ps) | `make insertion`, sign-off `clocks`, p18 |
+| hold buffers | < 7 % of cell area | 2.09 % (3,690 cells, 239.1 of 11,450.3 um2) | `make layout-figures`, p18 |
+| SLVT share | <= 35 % of cells | 14.8 % (11,906 of 80,705 cells) | `make layout-figures`, p18 |
+| utilization | 63 % at RTL freeze | 61.9 % synthesized with scan, 66.5 % routed | outline and `make layout-figures`, p18 |
+| static IR drop | <= 2 % per rail | 1.17 % VDD (8.2 mV), 1.15 % VSS (8.0 mV) | sign-off `ir`, p18 |
+| power | (workload) | 58.4 mW on the sustained training workload at TT: clock 5.7, sequential 8.7, combinational 14.0, register files 30.0 mW | sign-off `power`, p18 |
+| scan | 16 chains, balanced within 10 % | 16 chains of 807 and 808 flops, shift simulated through all. The new stitch order left 553 buffers and inverters between flops after the tree, against 1,781 in p8 (counted on the placement of trial p11) | `make scan-check`, p18 |
+| routing | M1 to M7 signals, M8 and M9 power | no signal above M7, no router violation, sign-off `drc` passes (its deck on 65 of 325 windows) | `make check-wiring`, sign-off `routing` and `drc`, p18 |
+| equivalence | routed netlist equal to the RTL | proven with `scan_en` at 0, after the copies of the lane clock gates are folded back into their gates | `make equiv` and sign-off `equiv`, p18 |
+| training rate, 4 records a cycle | >= 90 % | 91.0 % (`FIGURE train_pct`) | sign-off `bench`, p18 |
+| squash to last younger request | <= 3 cycles | 2 (`FIGURE squash_cycles`) | sign-off `bench`, p18 |
+| squash to end of restore | <= 37 cycles | 35 (`FIGURE restore_cycles`) | sign-off `bench`, p18 |
+| coverage (sign-off's bar) | 90 % of lines and branches | 100 % of 804 lines and of 200 branches | sign-off `coverage`, p18 |
+| mutants (sign-off's bar) | 26 of 30, 14 of 20 in control | 100 % (30 of 30), 100 % in control (20 of 20) | sign-off `mutants`, p18 |
+| outline | die at most 30,179 um2 | 242.46 x 124.47 um, 30,179 um2 | sign-off `placement`, p18 |
+| standard cells | 82,000 planned (estimate) | 66,810 synthesized (66,643 logic cells), 80,705 routed without taps and fill | synthesis, p18 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed, 6 not applicable | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, p18, commit 005f9ce |
 
 Hold buffers are the cells that hold repair inserts and names `hold` with a
 number. Flat timing across a hierarchy does not apply: the block is one
@@ -98,30 +103,45 @@ The build needs the tools listed in `tools/`, the OpenROAD flow scripts with
 the ASAP7 platform, OpenROAD, KLayout, Verilator, and the `signoff` command,
 which is the project's sign-off and must be installed. `build/` holds every
 result and can be a link to a scratch disk. Flow stages run on eight threads
-(`THREADS`), and their results repeat exactly at a fixed thread count: CI's
-run from a clean clone at commit c4c163a gave run p8's slack to the
+(`THREADS`), and their results repeat exactly at a fixed thread count: the
+clean-checkout run p18 gave the same flow figures as p15 and p16 to the
 picosecond.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, about 23 minutes on eight threads: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures and insertion checks with their self-tests, and the early sign-off on the placed DEF |
+| `make ci` | the test command, about 23 minutes on eight threads: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, and the early sign-off on the placed DEF |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stage by stage; each stage is redone only when its inputs change |
-| `make signoff` | the flow, the whole sign-off run (about 70 minutes with four jobs; one such run at a time), then the project's own checks and the hand-off views |
+| `make signoff` | the flow, the whole sign-off run (about 50 minutes with four jobs; one such run at a time), then the project's own checks and the hand-off views; 64 minutes in all for p18. `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make port-check` | every port path of both modes against the neighbors' 380 ps clock, at the slow and fast corners |
 | `make handoff` | GDS, LEF abstract, netlist, constraints, and the Liberty view, SPEF and insertion report of each corner |
 | `make picture`, `make route-picture` | pictures of the placed and the routed design |
 | `make model` | the protocol models (about seven minutes, outside CI) |
 
-## Open items
+## Open items and weak points
 
-- Setup at the slow corner misses by 5.4 ps on training inputs: hold repair
-  at the fast corner put up to five HB delay cells (about 290 ps at the slow
-  corner) on those input paths, inside a 402 ps budget.
-- Static IR drop is 5.3 % on both rails against 2 %, worst at the log macros
-  of the east-most banks.
-- The port paths have not been timed against the neighbors' own 380 ps
-  clock latency (review finding S2).
-- Insertion at the slow corner is 377.9 ps, 2 ps inside the 380 ps limit.
-- Scan chains 10, 13 and 15 carry 526, 345 and 233 buffers and inverters
-  between their flops, most of them hold buffers on the shift paths.
 - Two rules on retire epochs that the protocol models needed must be agreed
   with the core (see the specification, Protocol models).
+- Metal density fill is not inserted: the flow's density-fill step is off.
+  Filler and decap cells are placed. Fill is left to the chip.
+- Sign-off's DRC deck ran on 65 of the die's 325 windows, as the command drew
+  them, and passed there; 58,213 markers in 14 rules that stock blocks break
+  too are not judged by it.
+- Power and drop take the register files at the specification's power: the
+  kit's views carry a placeholder clock energy, which the sign-off views drop
+  (`scripts/macro_lib.py`). Paths through the register files rest on their
+  typical-only timing views.
+- The clock tree's latency moves with the placement from run to run (slow
+  corner means from 318 to 357 ps in runs p8 to p17). The insertion report
+  holds every run to its window, and the port check against the neighbors
+  guards what the window is for.
+- Hold repair on estimated wires overshoots on input ports; the step after
+  detailed routing takes the surplus back on extracted wires.
+- Hold cells on scan shift paths rose from 128 to 185 with the new stitch
+  order (counted after the tree on trial p11's placement), because the
+  shorter hops cover less skew between clock-gate branches.
+- CI (`make ci` from a clean clone) has not yet run on the final commit; its
+  self-tests were run by hand on trial p16's layout, where each refused its
+  planted fault.
+- The equivalence check folds the layout's copies of the lane clock gates
+  back into their gates before it compares (`tools/`), after proving from
+  the netlist that they share enable, clock and test enable.
