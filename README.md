@@ -103,9 +103,9 @@ The build needs the tools listed in `tools/`, the OpenROAD flow scripts with
 the ASAP7 platform, OpenROAD, KLayout, Verilator, and the `signoff` command,
 which is the project's sign-off and must be installed. `build/` holds every
 result and can be a link to a scratch disk. Flow stages run on eight threads
-(`THREADS`), and their results repeat exactly at a fixed thread count: the
-clean-checkout run p18 gave the same flow figures as p15 and p16 to the
-picosecond.
+(`THREADS`), and their results repeat: the clean-checkout run p18 gave the
+flow's final setup and hold slack (+12.2777 and +9.72177 ps) and cell count
+of trial p16 exactly.
 
 | command | what it does |
 |---|---|
