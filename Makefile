@@ -15,7 +15,7 @@ REPORTS := $(BUILD)/reports/asap7/$(TOP)/$(VARIANT)
 LOGS := $(BUILD)/logs/asap7/$(TOP)/$(VARIANT)
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place cts grt route finish picture route-picture early check-route check-route-selftest check-floorplan check-floorplan-selftest check-flow-selftest scan-check scan-check-selftest equiv equiv-selftest layout-figures layout-figures-selftest check-wiring check-wiring-selftest insertion insertion-selftest port-check port-check-selftest macro-libs macro-libs-selftest handoff signoff model ci tools-check clean FORCE
+.PHONY: all synth floorplan place cts grt route finish picture route-picture early check-route check-route-selftest check-floorplan check-floorplan-selftest check-flow-selftest scan-check scan-check-selftest equiv equiv-selftest layout-figures layout-figures-selftest check-wiring check-wiring-selftest insertion insertion-selftest port-check port-check-selftest macro-libs macro-libs-selftest handoff release-views pin-order pin-order-check pin-order-check-selftest signoff model ci tools-check clean FORCE
 all: place
 
 # stamps
@@ -357,23 +357,83 @@ port-check-selftest: $(INSERTION)/slow.txt $(INSERTION)/fast.txt
 	@echo "check_ports refused ports timed against neighbours 760 ps late"
 
 # hand-off views
-# GDS, netlist and constraints as the flow wrote them, the LEF abstract, and the timing view and parasitics of
-# each corner, written in a session of its own so that no corner's delays reach another's view.
+# GDS, netlist and insertion reports as the flow wrote them; the LEF abstract, and the timing view and parasitics
+# of each corner, written in a session of its own so that no corner's delays reach another's view; each mode's
+# constraints with the port budgets resolved on the routed tree; and the scan chains for test.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_MODES := func shift
 handoff_run = CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(abspath $(RESULTS))/6_final.odb \
   FUNC_SDC=$(CURDIR)/constraints/func.sdc HANDOFF_DIR=$(abspath $(HANDOFF)) $(LAYOUT_SCRIPT_RUN) flow/handoff_views.tcl
-handoff: $(FINAL_GDS) insertion $(foreach corner,slow fast typical,$(HANDOFF)/l2pf_$(corner).lib)
-	cp $(FINAL_GDS) $(HANDOFF)/l2pf.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/l2pf.v
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-	cp $(INSERTION)/slow.txt $(HANDOFF)/insertion_slow.txt
-	cp $(INSERTION)/fast.txt $(HANDOFF)/insertion_fast.txt
-	cp $(INSERTION)/typical.txt $(HANDOFF)/insertion_typical.txt
-	@ls $(HANDOFF)
+handoff_sdc_run = MODE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(abspath $(RESULTS))/6_final.odb \
+  SLOW_SPEF=$(abspath $(HANDOFF))/l2pf_slow.spef SDC=$(CURDIR)/constraints/$(1).sdc \
+  HANDOFF_SDC=$(abspath $(HANDOFF))/l2pf_$(1).sdc $(LAYOUT_SCRIPT_RUN) flow/handoff_sdc.tcl
+HANDOFF_FILES := $(HANDOFF)/l2pf.gds $(HANDOFF)/l2pf.v $(HANDOFF)/l2pf_scan.txt $(HANDOFF)/l2pf_clock_tree.txt \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/l2pf_$(corner).lib $(HANDOFF)/insertion_$(corner).txt) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/l2pf_$(mode).sdc)
+handoff: $(HANDOFF_FILES)
+	@ls -l $(HANDOFF)
 
 $(HANDOFF)/l2pf_%.lib: $(FINAL_DEF) flow/handoff_views.tcl flow/corner_libs.tcl constraints/func.sdc
 	@mkdir -p $(HANDOFF)
 	$(call handoff_run,$*) > $(HANDOFF)/$*.log 2>&1 || { tail -5 $(HANDOFF)/$*.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF)/$*.log
+
+# The slow corner's session writes the abstract too.
+$(HANDOFF)/l2pf.lef: $(HANDOFF)/l2pf_slow.lib
+	@test -f $@
+
+$(HANDOFF)/l2pf_%.sdc: $(HANDOFF)/l2pf_slow.lib constraints/%.sdc flow/handoff_sdc.tcl flow/corner_libs.tcl
+	$(call handoff_sdc_run,$*) > $(HANDOFF)/sdc_$*.log 2>&1 || { tail -5 $(HANDOFF)/sdc_$*.log; exit 1; }
+	@grep "^handoff:" $(HANDOFF)/sdc_$*.log
+
+$(HANDOFF)/l2pf.gds: $(FINAL_GDS)
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/l2pf.v: $(RESULTS)/6_final.v $(FINAL_DEF)
+	@mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.v $@
+
+$(HANDOFF)/insertion_%.txt: $(INSERTION)/%.txt
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/l2pf_scan.txt: $(RESULTS)/6_final.v $(FINAL_DEF) scripts/scan_shift.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/scan_shift.py describe $(SCAN_OPTIONS) $(RESULTS)/6_final.v $@
+
+$(HANDOFF)/l2pf_clock_tree.txt: $(FINAL_DEF) flow/clock_tree_summary.tcl
+	@mkdir -p $(HANDOFF)
+	LAYOUT_ODB=$(abspath $(RESULTS))/6_final.odb TREE_REPORT=$(abspath $@) $(LAYOUT_SCRIPT_RUN) flow/clock_tree_summary.tcl \
+	  > $(HANDOFF)/clock_tree.log 2>&1 || { tail -5 $(HANDOFF)/clock_tree.log; exit 1; }
+	@grep "^clock tree:" $(HANDOFF)/clock_tree.log
+
+# committed views
+# The LEF abstract and the Liberty views are committed at a release, and sign-off compares them with the ones
+# that make builds ([[rebuilt]] in signoff/l2pf.toml). The pin-order table of the integration notes is generated
+# from the committed abstract.
+COMMITTED_VIEWS := views/l2pf.lef $(foreach corner,$(HANDOFF_CORNERS),views/l2pf_$(corner).lib)
+release-views: $(HANDOFF)/l2pf.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/l2pf_$(corner).lib)
+	@mkdir -p views
+	cp $^ views/
+	python3 scripts/pin_order.py views/l2pf.lef doc/pin_order.rst
+
+pin-order:
+	python3 scripts/pin_order.py views/l2pf.lef doc/pin_order.rst
+
+pin-order-check:
+	python3 scripts/pin_order.py --check views/l2pf.lef doc/pin_order.rst
+
+# The self-test swaps two rows of the table and expects the check to see it.
+pin-order-check-selftest:
+	@mkdir -p $(BUILD)/checks
+	awk '/train_valid\[1\]/ { held = $$0; next } { print } held && /train_type\[5:9\]/ { print held; held = "" }' \
+	  doc/pin_order.rst > $(BUILD)/checks/pin_order_swapped.rst
+	! cmp -s doc/pin_order.rst $(BUILD)/checks/pin_order_swapped.rst
+	! python3 scripts/pin_order.py --check views/l2pf.lef $(BUILD)/checks/pin_order_swapped.rst > $(BUILD)/checks/pin_order.log
+	grep -q "differs from the table" $(BUILD)/checks/pin_order.log
+	@echo "pin_order refused a table with two rows swapped"
 
 # equivalence
 # The flow's last netlist against the RTL, with scan held off. The self-test plants one wrong gate in a copy of

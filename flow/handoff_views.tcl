@@ -6,10 +6,70 @@ set out $::env(HANDOFF_DIR)
 source [file dirname [info script]]/corner_libs.tcl
 read_corner_libs $::env(PLATFORM_DIR) $corner
 read_db $::env(LAYOUT_ODB)
+set block [ord::get_db_block]
 
-# The abstract is the same at every corner, so the slow session writes it.
+# Replace the tool's first line of a written view with our own, since the view is committed at a release.
+proc retitle {path title} {
+  set source [open $path]
+  set text [read $source]
+  close $source
+  set first [string first \n $text]
+  if {![string match "*generated-by:*" [string range $text 0 $first]]} {
+    error "handoff: $path does not begin with the expected title line"
+  }
+  set sink [open $path w]
+  puts -nonewline $sink "$title[string range $text $first end]"
+  close $sink
+}
+
+# abstract
+# The abstract is the same at every corner, so the slow session writes it. The tool's obstructions cover every
+# layer up to M9, over the supply pins too, so they are written again: M1 to M7 closed over the whole outline,
+# because the block's own signals fill them, and on M8 the block's straps, which the top must not cross. M9 holds
+# only the supply pins.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/l2pf.lef
+  set raw $out/l2pf.raw.lef
+  write_abstract_lef -bloat_occupied_layers $raw
+  set units [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set outline [format "%g %g %g %g" [expr {double([$die xMin]) / $units}] [expr {double([$die yMin]) / $units}] \
+    [expr {double([$die xMax]) / $units}] [expr {double([$die yMax]) / $units}]]
+  set obstructions "  OBS\n"
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    append obstructions "    LAYER $layer ;\n      RECT  $outline ;\n"
+  }
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M8"} continue
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {![llength $straps]} {
+    error "handoff: no M8 straps in the layout"
+  }
+  append obstructions "    LAYER M8 ;\n"
+  foreach strap [lsort -integer -index 1 [lsort -unique $straps]] {
+    append obstructions "      RECT  [join [lmap value $strap {format %g [expr {double($value) / $units}]}]] ;\n"
+  }
+  append obstructions "  END\n"
+
+  set source [open $raw]
+  set text [read $source]
+  close $source
+  if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text span]} {
+    error "handoff: no OBS section in the written abstract"
+  }
+  set text [string replace $text [lindex $span 0]+1 [lindex $span 1] $obstructions]
+  set sink [open $out/l2pf.lef w]
+  puts -nonewline $sink $text
+  close $sink
+  file delete $raw
+  retitle $out/l2pf.lef "# LEF abstract of l2pf, written by make handoff from the routed layout"
+  puts "handoff: l2pf.lef written, [llength [lsort -unique $straps]] M8 straps as obstructions"
 }
 
 # constraints
@@ -36,5 +96,6 @@ write_spef $out/l2pf_$corner.spef
 read_spef $out/l2pf_$corner.spef
 
 write_timing_model -library_name l2pf_$corner $out/l2pf_$corner.lib
+retitle $out/l2pf_$corner.lib "/* Liberty view of l2pf at the $corner corner, written by make handoff from the routed layout */"
 file delete $filtered
 puts "handoff: l2pf_$corner.lib written"

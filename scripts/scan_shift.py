@@ -315,7 +315,7 @@ class Trace:
 
         heads = {}
         successors = {}
-        path_cells = {}
+        path_cells = self.path_cells = {}
         for flop in flops:
             pins = self.netlist.instances[flop].pins
             if len(pins.get("SI", [])) != 1:
@@ -651,6 +651,44 @@ def check(args):
     print(f"SCAN PASS {CHAINS} chains of {min(lengths)} to {max(lengths)} flops, {sum(lengths)} flops")
 
 
+def describe(args):
+    if not os.path.isfile(args.netlist):
+        raise CheckError(f"no netlist at {args.netlist}")
+    macros = [os.path.abspath(path) for path in args.macros if os.path.isfile(path)]
+    if len(macros) != len(args.macros) or not macros:
+        raise CheckError(f"macro models missing among {args.macros}")
+    netlist = Netlist(args.netlist)
+    trace = Trace(netlist, read_models(model_files(args.platform) + macros), args.scan_in, args.scan_out, args.scan_en)
+    if trace.errors:
+        raise CheckError(f"chain trace found {len(trace.errors)} faults, the first: {trace.errors[0]}")
+
+    # A stage inverts, since each flop's QN drives the next scan input, and so does each inverter between stages.
+    # The polarity column gives the value that a flop holds against the bit shifted in at scan_in.
+    lines = [f"Scan chains of l2pf, written by make handoff from the routed netlist {os.path.basename(args.netlist)}",
+             "",
+             f"Shift with {args.scan_en} at 1 and {args.clock} running at up to 100 MHz. The first flop listed is the one",
+             f"next to {args.scan_in}, and a chain's last flop drives its {args.scan_out} bit. The polarity column says",
+             f"whether a flop holds a bit as it entered at {args.scan_in} or its complement.",
+             "",
+             "chain  scan_in       scan_out       length  inverting cells  scan_out against scan_in",
+             "-" * 82]
+    for chain, traced in enumerate(trace.chains):
+        polarity = "inverted" if traced["invert"] else "true"
+        lines.append(f"{chain:5d}  {args.scan_in + f'[{chain}]':12s}  {args.scan_out + f'[{chain}]':13s}  "
+                     f"{traced['length']:6d}  {traced['inverters']:15d}  {polarity}")
+    for chain, traced in enumerate(trace.chains):
+        lines += ["", f"chain {chain}: {args.scan_in}[{chain}] to {args.scan_out}[{chain}], {traced['length']} flops",
+                  "position  polarity  flop"]
+        inversions = 0
+        for position, flop in enumerate(traced["flops"]):
+            inversions += trace.path_cells[flop][0] + (position > 0)
+            lines.append(f"{position:8d}  {'inverted' if inversions % 2 else 'true':8s}  {flop}")
+    with open(args.output, "w") as output:
+        output.write("\n".join(lines) + "\n")
+    lengths = [chain["length"] for chain in trace.chains]
+    print(f"scan description: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {args.output}")
+
+
 def main():
     common = argparse.ArgumentParser(add_help=False)
     common.add_argument("--platform", required=True, help="ASAP7 platform folder of the flow")
@@ -676,10 +714,14 @@ def main():
     plant_parser.add_argument("netlist")
     plant_parser.add_argument("output")
 
+    describe_parser = commands.add_parser("describe", parents=[common], help="write the chains' description for test")
+    describe_parser.add_argument("netlist")
+    describe_parser.add_argument("output")
+
     args = parser.parse_args()
-    prefix = "plant failed:" if args.command == "plant" else "SCAN FAIL"
+    prefix = {"plant": "plant failed:", "describe": "describe failed:"}.get(args.command, "SCAN FAIL")
     try:
-        plant(args) if args.command == "plant" else check(args)
+        {"plant": plant, "describe": describe, "check": check}[args.command](args)
     except CheckError as error:
         print(f"{prefix} {error}")
         return 1

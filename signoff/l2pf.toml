@@ -45,3 +45,12 @@ what = "unread_input"
 names = ["cfg_in_data[4]", "cfg_in_data[5]", "cfg_in_data[6]", "cfg_in_data[7]", "cfg_in_data[12]", "cfg_in_data[13]", "cfg_in_data[14]", "cfg_in_data[15]", "cfg_in_data[16]", "cfg_in_data[17]", "cfg_in_data[18]", "cfg_in_data[19]", "cfg_in_data[20]", "cfg_in_data[21]", "cfg_in_data[22]", "cfg_in_data[23]", "cfg_in_data[24]", "cfg_in_data[25]", "cfg_in_data[26]", "cfg_in_data[27]", "cfg_in_data[28]", "cfg_in_data[29]", "cfg_in_data[30]", "cfg_in_data[31]", "cfg_in_data[44]", "cfg_in_data[45]", "cfg_in_data[46]", "cfg_in_data[47]", "cfg_in_data[56]", "cfg_in_data[57]", "cfg_in_data[58]", "cfg_in_data[59]", "cfg_in_data[60]", "cfg_in_data[61]"]
 reason = "unused bits of the command packet, which the interface specification says are ignored"
 
+
+# hand-off views committed at a release, equal to the ones that make handoff builds
+[[rebuilt]]
+committed = "views/l2pf.lef"
+built = "build/handoff/l2pf.lef"
+
+[[rebuilt]]
+committed = "views/l2pf_*.lib"
+built = "build/handoff/l2pf_*.lib"
