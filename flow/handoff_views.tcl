@@ -8,8 +8,9 @@ read_corner_libs $::env(PLATFORM_DIR) $corner
 read_db $::env(LAYOUT_ODB)
 set block [ord::get_db_block]
 
-# Replace the tool's first line of a written view with our own, since the view is committed at a release.
-proc retitle {path title} {
+# Replace the tool's first line of a written view with our own, since the view is committed at a release, and
+# any comment of the tool's own with ours.
+proc retitle {path title {comments {}}} {
   set source [open $path]
   set text [read $source]
   close $source
@@ -17,8 +18,15 @@ proc retitle {path title} {
   if {![string match "*generated-by:*" [string range $text 0 $first]]} {
     error "handoff: $path does not begin with the expected title line"
   }
+  set text "$title[string range $text $first end]"
+  foreach {old new} $comments {
+    if {[string first $old $text] < 0} {
+      error "handoff: $path lacks the comment '$old'"
+    }
+    set text [string map [list $old $new] $text]
+  }
   set sink [open $path w]
-  puts -nonewline $sink "$title[string range $text $first end]"
+  puts -nonewline $sink $text
   close $sink
 }
 
@@ -96,6 +104,8 @@ write_spef $out/l2pf_$corner.spef
 read_spef $out/l2pf_$corner.spef
 
 write_timing_model -library_name l2pf_$corner $out/l2pf_$corner.lib
-retitle $out/l2pf_$corner.lib "/* Liberty view of l2pf at the $corner corner, written by make handoff from the routed layout */"
+retitle $out/l2pf_$corner.lib "/* Liberty view of l2pf at the $corner corner, written by make handoff from the routed layout */" \
+  [list "/* Early times stand in the groups with an sdf_cond. */" \
+    "/* Each clock-to-output arc comes twice: the group with an sdf_cond holds the earliest delays, for hold. */"]
 file delete $filtered
 puts "handoff: l2pf_$corner.lib written"
