@@ -15,7 +15,7 @@ REPORTS := $(BUILD)/reports/asap7/$(TOP)/$(VARIANT)
 LOGS := $(BUILD)/logs/asap7/$(TOP)/$(VARIANT)
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place cts grt route finish picture route-picture early check-route check-route-selftest check-floorplan check-floorplan-selftest check-flow-selftest scan-check scan-check-selftest equiv equiv-selftest layout-figures layout-figures-selftest check-wiring check-wiring-selftest insertion insertion-selftest port-check port-check-selftest macro-libs macro-libs-selftest handoff release-views pin-order pin-order-check pin-order-check-selftest signoff model ci tools-check clean FORCE
+.PHONY: all synth floorplan place cts grt route finish picture route-picture early check-route check-route-selftest check-floorplan check-floorplan-selftest check-flow-selftest scan-check scan-check-selftest equiv equiv-selftest layout-figures layout-figures-selftest check-wiring check-wiring-selftest insertion insertion-selftest port-check port-check-selftest port-mean macro-libs macro-libs-selftest handoff release-views pin-order pin-order-check pin-order-check-selftest signoff model ci tools-check clean FORCE
 all: place
 
 # stamps
@@ -334,6 +334,17 @@ $(PORTS)/%.txt: $(INSERTION)/slow.txt $(INSERTION)/fast.txt flow/port_check.tcl 
 	  || { tail -5 $(PORTS)/$*.log; exit 1; }
 	mv $@.new $@
 	@grep "^port $(subst _, ,$*):" $(PORTS)/$*.log
+
+# The same paths against this block's own mean arrival, as sign-off times them, for the integration notes.
+port-mean: $(foreach case,$(PORT_CASES),$(PORTS)/$(case)_mean.txt)
+
+$(PORTS)/%_mean.txt: $(INSERTION)/slow.txt $(INSERTION)/fast.txt flow/port_check.tcl flow/corner_libs.tcl \
+  constraints/func.sdc constraints/shift.sdc
+	@mkdir -p $(PORTS)
+	PORT_AGAINST=mean $(call port_run,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(INSERTION),$@.new) \
+	  > $(PORTS)/$*_mean.log 2>&1 || { tail -5 $(PORTS)/$*_mean.log; exit 1; }
+	mv $@.new $@
+	@grep "^port $(subst _, ,$*) against" $(PORTS)/$*_mean.log
 
 # The self-test first runs a session without insertion reports, which must stop it. Then it plants a fast
 # report whose mean insertion is twice the slow one, so that the neighbours clock 760 ps late at the fast

@@ -5,8 +5,13 @@ set corner $::env(CORNER)
 set insertion_dir $::env(INSERTION_DIR)
 set started [clock milliseconds]
 
-# The neighbours are balanced to the insertion cap of the slow corner.
+# The neighbours are balanced to the insertion cap of the slow corner. PORT_AGAINST=mean times the same paths
+# against this block's own mean arrival, as sign-off does, for the integration notes.
 set neighbour_slow 380.0
+set against [expr {[info exists ::env(PORT_AGAINST)] ? $::env(PORT_AGAINST) : "neighbours"}]
+if {$against ni {neighbours mean}} {
+  error "port check: PORT_AGAINST is '$against', where neighbours or mean is expected"
+}
 
 # port groups
 # Every data port must fall in exactly one group, so that a new port cannot drop out of the figures.
@@ -134,7 +139,12 @@ set replaced 0
 foreach line [split $text \n] {
   puts $file $line
   if {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $line]} {
-    puts $file {proc at_mean_arrival {clock} { ::port_check::neighbour_clock $clock }}
+    if {$against eq "neighbours"} {
+      puts $file {proc at_mean_arrival {clock} { ::port_check::neighbour_clock $clock }}
+    } else {
+      puts $file {rename at_mean_arrival ::port_check::at_mean_arrival}
+      puts $file {proc at_mean_arrival {clock} { set ::port_check::reference [get_name [get_clocks $clock]]; ::port_check::at_mean_arrival $clock }}
+    }
     incr replaced
   }
 }
@@ -152,11 +162,14 @@ set clock_name $::port_check::reference
 if {$clock_name eq ""} {
   error "port check: [file tail $::env(SDC)] never calls at_mean_arrival, so no port delay counts from the neighbours"
 }
+set port_clock_name [expr {$against eq "neighbours" ? "neighbours" : $clock_name}]
 foreach side {setup hold} {
   if {![dict exists $::port_check::uncertainty $clock_name $side]} {
     error "port check: $clock_name has no $side uncertainty to copy"
   }
-  set_clock_uncertainty -$side [dict get $::port_check::uncertainty $clock_name $side] [get_clocks neighbours]
+  if {$against eq "neighbours"} {
+    set_clock_uncertainty -$side [dict get $::port_check::uncertainty $clock_name $side] [get_clocks neighbours]
+  }
 }
 foreach clock [all_clocks] {
   if {![get_property $clock is_virtual]} {
@@ -225,7 +238,7 @@ foreach row $rows {
   foreach side {setup hold} {
     set found [worst $side $kind {*}[lrange $row 2 end]]
     dict set figures $side $found
-    if {[llength $found] && [lindex $found 2] ne "neighbours"} {
+    if {[llength $found] && [lindex $found 2] ne $port_clock_name} {
       lappend port_clock_faults "the worst $side path of $group $kind is timed by [lindex $found 2]"
     }
   }
@@ -270,17 +283,29 @@ foreach side {setup hold} {
 set verdict [expr {$passed ? "PASS" : "MISS"}]
 set summary [format "port %s %s: %s, setup %.1f ps (%s), hold %.1f ps (%s), neighbours at %.1f ps" $mode $corner \
   $verdict {*}[dict get $worst setup] {*}[dict get $worst hold] $latency]
+if {$against eq "mean"} {
+  set summary [format "port %s %s against the mean arrival: %s, setup %.1f ps (%s), hold %.1f ps (%s)" $mode $corner \
+    $verdict {*}[dict get $worst setup] {*}[dict get $worst hold]]
+}
 
 # report
 set report [open $::env(PORT_REPORT) w]
-puts $report "Port paths of [$block getName] against the neighbours' clock, mode $mode, corner $corner"
-puts $report ""
-puts $report "database     [file tail $::env(LAYOUT_ODB)]"
-puts $report "constraints  [file tail $::env(SDC)], every port delay counted from the virtual clock neighbours"
-puts $report "parasitics   $parasitics"
-puts $report [format "neighbours   source latency %.1f ps = %.0f ps x %.1f / %.1f (own mean insertion at %s and slow)" \
-  $latency $neighbour_slow $own_mean $slow_mean $corner]
-puts $report "             period, waveform and uncertainty as $clock_name"
+if {$against eq "neighbours"} {
+  puts $report "Port paths of [$block getName] against the neighbours' clock, mode $mode, corner $corner"
+  puts $report ""
+  puts $report "database     [file tail $::env(LAYOUT_ODB)]"
+  puts $report "constraints  [file tail $::env(SDC)], every port delay counted from the virtual clock neighbours"
+  puts $report "parasitics   $parasitics"
+  puts $report [format "neighbours   source latency %.1f ps = %.0f ps x %.1f / %.1f (own mean insertion at %s and slow)" \
+    $latency $neighbour_slow $own_mean $slow_mean $corner]
+  puts $report "             period, waveform and uncertainty as $clock_name"
+} else {
+  puts $report "Port paths of [$block getName] against its own mean clock arrival, mode $mode, corner $corner"
+  puts $report ""
+  puts $report "database     [file tail $::env(LAYOUT_ODB)]"
+  puts $report "constraints  [file tail $::env(SDC)], every port delay counted from $clock_name at the mean arrival"
+  puts $report "parasitics   $parasitics"
+}
 puts $report "slack        worst of each kind of path in ps, misses = endpoints with negative slack"
 puts $report ""
 set header [format "%-24s %-8s %9s %7s %9s %7s   %s" group paths setup misses hold misses result]
