@@ -15,7 +15,7 @@ REPORTS := $(BUILD)/reports/asap7/$(TOP)/$(VARIANT)
 LOGS := $(BUILD)/logs/asap7/$(TOP)/$(VARIANT)
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place cts grt route finish picture route-picture early check-route check-route-selftest check-floorplan check-floorplan-selftest check-flow-selftest scan-check scan-check-selftest equiv equiv-selftest layout-figures layout-figures-selftest check-wiring check-wiring-selftest insertion insertion-selftest port-check port-check-selftest port-mean macro-libs macro-libs-selftest handoff release-views pin-order pin-order-check pin-order-check-selftest signoff model ci tools-check clean FORCE
+.PHONY: all synth floorplan place cts grt route finish picture route-picture early check-route check-route-selftest check-floorplan check-floorplan-selftest check-flow-selftest scan-check scan-check-selftest equiv equiv-selftest layout-figures layout-figures-selftest check-wiring check-wiring-selftest insertion insertion-selftest port-check port-check-selftest port-mean macro-libs macro-libs-selftest handoff handoff-check handoff-check-selftest release-views pin-order pin-order-check pin-order-check-selftest signoff model ci tools-check clean FORCE
 all: place
 
 # stamps
@@ -382,7 +382,7 @@ handoff_sdc_run = MODE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(abspath $(
 HANDOFF_FILES := $(HANDOFF)/l2pf.gds $(HANDOFF)/l2pf.v $(HANDOFF)/l2pf_scan.txt $(HANDOFF)/l2pf_clock_tree.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/l2pf_$(corner).lib $(HANDOFF)/insertion_$(corner).txt) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/l2pf_$(mode).sdc)
-handoff: $(HANDOFF_FILES)
+handoff: handoff-check
 	@ls -l $(HANDOFF)
 
 $(HANDOFF)/l2pf_%.lib: $(FINAL_DEF) flow/handoff_views.tcl flow/corner_libs.tcl constraints/func.sdc
@@ -419,6 +419,39 @@ $(HANDOFF)/l2pf_clock_tree.txt: $(FINAL_DEF) flow/clock_tree_summary.tcl
 	LAYOUT_ODB=$(abspath $(RESULTS))/6_final.odb TREE_REPORT=$(abspath $@) $(LAYOUT_SCRIPT_RUN) flow/clock_tree_summary.tcl \
 	  > $(HANDOFF)/clock_tree.log 2>&1 || { tail -5 $(HANDOFF)/clock_tree.log; exit 1; }
 	@grep "^clock tree:" $(HANDOFF)/clock_tree.log
+
+# view check
+# The LEF abstract, the timing view and the insertion report of each corner against the routed DEF and netlist.
+VIEWS_CHECK = python3 scripts/check_views.py check --def $(FINAL_DEF) --netlist $(RESULTS)/6_final.v \
+  --platform $(PLATFORM_DIR) $(foreach model,$(wildcard macros/fakeregfile_*.v),--macro $(model)) \
+  $(foreach lib,$(MACRO_LIBS),--macro-lib $(lib))
+views_check = $(VIEWS_CHECK) --lef $(1) --corner slow $(2) $(3) \
+  $(foreach corner,fast typical,--corner $(corner) $(HANDOFF)/l2pf_$(corner).lib $(HANDOFF)/insertion_$(corner).txt)
+VIEWS_PLANT = python3 scripts/check_views.py plant
+VIEWS_FAULTS := $(BUILD)/checks/views
+
+handoff-check: $(HANDOFF_FILES)
+	$(call views_check,$(HANDOFF)/l2pf.lef,$(HANDOFF)/l2pf_slow.lib,$(HANDOFF)/insertion_slow.txt)
+
+# The self-test plants a LEF with one pin moved by a track, a Liberty view without one input's setup and hold
+# arcs, and an insertion report without one register-file clock pin, and expects each to be refused.
+handoff-check-selftest: $(HANDOFF_FILES)
+	@mkdir -p $(VIEWS_FAULTS)
+	$(VIEWS_PLANT) moved-pin --pin l2req_ready --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  $(HANDOFF)/l2pf.lef $(VIEWS_FAULTS)/moved_pin.lef
+	! $(call views_check,$(VIEWS_FAULTS)/moved_pin.lef,$(HANDOFF)/l2pf_slow.lib,$(HANDOFF)/insertion_slow.txt) \
+	  > $(VIEWS_FAULTS)/moved_pin.log 2>&1
+	grep -q "^lef pins: FAIL, layer or rectangles differ: l2req_ready;" $(VIEWS_FAULTS)/moved_pin.log
+	$(VIEWS_PLANT) no-arcs --pin retire_valid $(HANDOFF)/l2pf_slow.lib $(VIEWS_FAULTS)/no_arcs.lib
+	! $(call views_check,$(HANDOFF)/l2pf.lef,$(VIEWS_FAULTS)/no_arcs.lib,$(HANDOFF)/insertion_slow.txt) \
+	  > $(VIEWS_FAULTS)/no_arcs.log 2>&1
+	grep -q "^lib slow inputs: FAIL, no setup_rising or hold_rising arc from clk: retire_valid" \
+	  $(VIEWS_FAULTS)/no_arcs.log
+	$(VIEWS_PLANT) lost-sink $(HANDOFF)/insertion_slow.txt $(VIEWS_FAULTS)/lost_sink.txt
+	! $(call views_check,$(HANDOFF)/l2pf.lef,$(HANDOFF)/l2pf_slow.lib,$(VIEWS_FAULTS)/lost_sink.txt) \
+	  > $(VIEWS_FAULTS)/lost_sink.log 2>&1
+	grep -q "^insertion slow sinks: FAIL, 1 missing from the report: [^;]*/[rw]clk;" $(VIEWS_FAULTS)/lost_sink.log
+	@echo "check_views refused a moved LEF pin, an input without setup and hold arcs and a lost register-file pin"
 
 # committed views
 # The LEF abstract and the Liberty views are committed at a release, and sign-off compares them with the ones

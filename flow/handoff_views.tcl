@@ -82,16 +82,23 @@ if {$corner eq "slow"} {
 
 # constraints
 # The view is written without the constraints' driving cells, because a driver would be counted into every arc
-# of the model, and the integration's own drivers take its place.
+# of the model, and the integration's own drivers take its place. The scan enable is left free, so that the
+# view holds the arcs of both modes and scan_en gets its own.
 set source [open $::env(FUNC_SDC)]
 set text [read $source]
 close $source
 set filtered [file join $out l2pf_$corner.view.sdc]
 set sink [open $filtered w]
+set dropped 0
 foreach line [split $text \n] {
-  if {![string match "set_driving_cell *" $line]} {
+  if {[string match "set_driving_cell *" $line] || [string match "set_case_analysis * scan_en*" $line]} {
+    incr dropped
+  } else {
     puts $sink $line
   }
+}
+if {$dropped != 2} {
+  error "handoff: expected one driving cell and one case analysis on scan_en in the constraints, found $dropped lines"
 }
 close $sink
 set ::clock_tree_built 1
