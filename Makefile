@@ -228,7 +228,7 @@ SIGNOFF_FLAGS ?=
 signoff: finish macro-libs
 	@status=0; $(SIGNOFF) run signoff/l2pf.toml -j 4 $(SIGNOFF_FLAGS) || status=$$?; \
 	  $(MAKE) --no-print-directory xcheck check-route equiv scan-check check-floorplan check-wiring layout-figures \
-	  insertion port-check handoff || status=1; exit $$status
+	  insertion port-check port-mean handoff pin-order-check || status=1; exit $$status
 
 # The routed layout against signoff/pending: a router DRC violation or a negative slack of the flow's last report
 # fails unless a row there lists it, and a listed row that is met fails too.
@@ -529,17 +529,20 @@ model:
 # continuous integration
 # The sign-off command's function checks on the RTL and bench, then the flow at full size through detailed
 # routing and the GDS, the route check against signoff/pending, the equivalence of the routed netlist, the scan
-# shift through every chain, the floorplan and scan check, the early sign-off on the placed DEF, and the
-# self-test of each check of our own. Anything that fails stops the run.
+# shift through every chain, the floorplan and scan check, the early sign-off on the placed DEF, the hand-off
+# views with their check, sign-off's comparison of the committed views with the built ones, and the self-test
+# of each check of our own. Anything that fails stops the run.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_TARGETS := xcheck xcheck-selftest finish check-route check-route-selftest equiv equiv-selftest \
   scan-check scan-check-selftest check-floorplan check-floorplan-selftest check-wiring check-wiring-selftest \
   layout-figures layout-figures-selftest insertion insertion-selftest port-check port-check-selftest \
-  macro-libs-selftest check-flow-selftest early
+  macro-libs-selftest check-flow-selftest early handoff handoff-check-selftest pin-order-check \
+  pin-order-check-selftest
 ci: tools-check macro-libs
 	$(SIGNOFF) run signoff/l2pf.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
 	$(MAKE) --no-print-directory $(CI_TARGETS)
-	@echo "ci: $(words tools-check function $(CI_TARGETS)) passed, 0 failed"
+	$(SIGNOFF) run signoff/l2pf.toml -j $(THREADS) --only rebuilt --out $(BUILD)/signoff/rebuilt
+	@echo "ci: $(words tools-check function $(CI_TARGETS) rebuilt) passed, 0 failed"
 
 # four-state reset check
 # With every register unknown at the start, no control output may stay unknown once reset has acted, and

@@ -1,40 +1,147 @@
 Puelo-L2PF integration notes
 ============================
 
-These notes are for the L2 complex that instantiates the prefetcher next to
-each core's private L2. The ports and registers are specified in the
-interface document, and the design in the specification.
+These notes are for the L2 complex that places the prefetcher next to each
+core's private L2. The block is one flat macro, ``l2pf``, of 242.46 x
+124.47 um, with one clock, ``clk``, one synchronous reset and 16 scan
+chains. Its ports and registers are specified in the Puelo-L2PF port and
+register interface, and the design in the Puelo-L2PF specification. Every
+figure here comes from the release build (see the README, Release 1.0),
+whose layout is that of run p18.
 
-Connections
------------
+Hand-off views
+--------------
 
-=============================  ==================================================
-side                           connection
-=============================  ==================================================
-west edge                      the core's four load pipes (``train_*``), its
-                               squash and retire ports (``squash_*``, ``retire_*``)
-east edge                      the L2 controller's request port (``l2req_*``) and
-                               its 64-bit command channel (``cfg_*``)
-south edge, centre             ``clk`` from the L2 complex spine
-south edge                     ``rst_n`` from the L2 complex's reset synchronizer,
-                               ``scan_en`` and the 16 scan chains
-=============================  ==================================================
+``make handoff`` writes the views into ``build/handoff`` from the final
+routed database. The LEF abstract and the three Liberty views are also
+committed under ``views/``, and sign-off checks that they equal the ones
+that make builds.
 
-``rst_n`` must already be synchronous to ``clk``: the block registers it once
-and has no synchronizer of its own. ``scan_en`` must be 0 in normal
-operation, because it also opens every clock gate.
+===========================  ===================================================
+file                         contents
+===========================  ===================================================
+``l2pf.gds``                 the merged layout, standard cells included
+``l2pf.lef``                 the abstract: size, pins, supply pins, obstructions
+``l2pf_slow.lib``,           timing views at the slow (SS, 0.63 V, 100 C), fast
+``l2pf_fast.lib``,           and typical corners, one session a corner
+``l2pf_typical.lib``
+``l2pf_slow.spef`` ...       parasitics of each corner
+``l2pf.v``                   the routed netlist with scan
+``l2pf_func.sdc``,           the constraints of each mode, with the port budgets
+``l2pf_shift.sdc``           resolved on the routed tree
+``l2pf_scan.txt``            the scan chains: ends, length, order, polarity
+``insertion_slow.txt`` ...   clock insertion of every flop and register-file
+                             clock pin at each corner, with its window and skew
+``l2pf_clock_tree.txt``      the clock tree's levels and cells
+===========================  ===================================================
 
-What the core must keep
------------------------
+``make handoff-check`` holds the views to each other: the LEF's pins
+against the routed DEF's, a Liberty arc for every port at each corner, and
+the insertion reports against every clock sink of the netlist.
 
-The block trusts the core's epochs. Besides program order between squashes,
-the core must keep every epoch in flight, and every squash and retire epoch,
-within 511 after the last retire epoch, keep squash and retire epochs less
-than 512 after any record presented in the previous 256 cycles, and send no
-retire younger than a squash for 40 cycles after that squash. The last two
-rules come from the protocol models (specification, Protocol models) and
-must be agreed with the core team. A record presented in the same cycle as a
-squash, or later, must belong to the correct path.
+The Liberty views are written from the functional constraints without their
+driving cells, so that no driver is counted into the arcs, and each corner
+in a layout session of its own, so that no corner's delays reach another
+corner's view. Each clock-to-output arc is given twice, and the group with
+an ``sdf_cond`` holds the earliest delays, which hold checks at the top use.
+
+The GDS holds the register files as empty cells named as in their LEF views
+(``fakeregfile_128x64``, ``fakeregfile_32x46`` and ``fakeregfile_64x64``),
+because the kit has no layout for them. The chip's merge must put the
+register files' own layouts in under those names. Their timing views are
+typical-only, so every figure on a register file's path is an estimate.
+
+Outline, pins and layers
+------------------------
+
+=================================  ============================================
+item                               value
+=================================  ============================================
+outline                            242.46 x 124.47 um, 2:1, origin lower left
+core                               inset 1.08 um west and east, 2.43 um south
+                                   and 1.89 um north
+signal pins                        M4 on the west and east edges, M5 on the
+                                   south edge, 0.024 um wide, 0.084 um deep
+supply pins                        ``VDD`` and ``VSS`` on M9, 1.6 um straps
+                                   from y = 2.151 to 122.319 um, 21.6 um
+                                   apart (``VSS`` from x = 2.28 um, ``VDD``
+                                   from x = 5.48 um)
+obstructions                       M1 to M7 over the whole outline, and the
+                                   block's 12 M8 straps (1.6 um, 21.6 um apart)
+layers the block uses              M1 to M7 for signals, M5 to M9 for the grid
+=================================  ============================================
+
+The top must route nothing across the block on M1 to M7 and must not cross
+the M8 straps, which the abstract lists. It reaches the signal pins from
+outside the outline on their own layer. The block needs no keep-out of its
+own around the outline, because its rows stop inside the core's inset, so
+the top's cells may abut it. Every register file inside has a 1 um keep-out,
+which the abstract covers.
+
+Metal density fill is not inserted in the block on any layer. Filler and
+decap cells are placed in every row. Fill is left to the chip, which must
+fill the block's area with the merged GDS in place.
+
+The pins lie as follows, generated from the committed LEF.
+
+.. include:: pin_order.rst
+
+Supplies and drop
+-----------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. The top joins
+them on M9 over the block's straps listed above. The block's static drop
+was analysed with those straps as ideal sources, on the sustained training
+workload at the typical corner.
+
+======================  ===================================================
+figure                  value
+======================  ===================================================
+block power             58.4 mW (clock network 5.7, sequential 8.7,
+                        combinational 14.0, register files 30.0 mW)
+block's own drop        1.17 % (8.2 mV) on ``VDD``, 1.15 % on ``VSS``
+left for the top        0.83 % (5.8 mV) on each rail, within the
+                        specification's 2 %
+======================  ===================================================
+
+The specification's 2 % holds for the whole path from the bumps, and the
+drops of the two levels add, so the top must keep its own drop to the
+block's M9 straps within the 0.83 % that is left. The power and drop take
+the register files at the specification's power (1.1, 0.5 and 0.7 mW a
+macro), so they are estimates.
+
+Clock
+-----
+
+``clk`` enters at the middle of the south edge (x = 121.212 um, M5) and
+runs on one wire to the root buffer at the centre of the block. Its pin
+presents 10.1 fF at the slow corner, and its largest allowed slew is
+308 ps. The block was built and signed off with a BUFx4 driving the pin,
+which gives an edge of a few tens of ps there.
+
+The tree reaches every flop and register-file clock pin within a window at
+each corner. The insertion reports count from the input of that BUFx4 with
+the late derate. The Liberty views give the tree's earliest and latest path
+from the pin itself as a function of the slew at the pin, without derate,
+so the top's own tree can be balanced against them.
+
+========  ==========  =====================  ==============================
+corner    window      insertion report       Liberty clock-tree path from
+                      (p18, from BUFx4)      the pin, slew 0 to 40 ps
+========  ==========  =====================  ==============================
+slow      295-380 ps  308.8-360.1 ps         244.6-323.6 ps
+fast      150-215 ps  155.8-197.3 ps         129.9-185.4 ps
+typical   205-280 ps  211.2-252.3 ps         172.5-233.0 ps
+========  ==========  =====================  ==============================
+
+Skew over all sinks is 51.2 ps at the slow corner, 41.5 ps fast and 41.1 ps
+typical, within the specification's 60 ps. The clock network takes 5.7 mW on
+the workload (typical corner, estimate).
+
+The neighbors are clocked at 380 ps after the spine at the slow corner, and
+the block's tree is held below that. The top should deliver ``clk`` to the
+pin with a slew of 40 ps or less. Each 10 ps of extra slew at the pin adds
+about 3 ps of insertion at the slow corner.
 
 Timing at the boundary
 ----------------------
@@ -50,17 +157,28 @@ port group                             input delay         output delay
 =====================================  ==================  ==================
 
 The delays count from the block's mean clock arrival. Every input is driven
-by a BUFx4 and every output loaded with 5 fF. The neighbors are clocked at
-380 ps after the spine. The block's own tree is held to a window of 295 to
-380 ps at the slow corner (150 to 215 ps fast, 205 to 280 ps typical). In run
-p18 it reaches every flop and register-file clock pin 308.8 to 360.1 ps after
-the clock port at the slow corner (mean 336.3 ps), 155.8 to 197.3 ps at the
-fast corner and 211.2 to 252.3 ps at the typical one.
+by a BUFx4 and every output loaded with 5 fF. With those, the worst slacks of
+the functional mode in run p18, in ps, are as follows (``make port-mean``).
+
+======================================  =====  =====  =====  =====
+port group and direction                setup  hold   setup  hold
+                                        slow   slow   fast   fast
+======================================  =====  =====  =====  =====
+``train_*`` in                          57.4   56.3   221.7  14.0
+``squash_*``, ``retire_*``, ``rst_n``   77.3   83.5   244.2  26.2
+``l2req_ready`` in                      85.9   93.0   293.4  38.5
+``l2req_*`` out                         213.6  120.5  395.1  47.9
+``cfg_*`` in                            108.8  100.1  301.2  37.3
+``cfg_*`` out                           227.5  105.8  376.1  41.6
+``scan_*`` in                           276.7  67.7   475.4  21.7
+``scan_out*``                           299.5  115.4  468.0  53.2
+======================================  =====  =====  =====  =====
 
 The port paths are also timed against the neighbors' own clock, with the
-delays above counted from a latency of 380 ps at the slow corner and
-201.0 ps at the fast corner (the specification, Clock and test). In run p18
-the functional mode gives these worst slacks in ps.
+same delays counted from a latency of 380 ps at the slow corner and
+201.0 ps at the fast corner (the specification, Clock and test). In run
+p18 the functional mode gives these worst slacks in ps (``make
+port-check``).
 
 ======================================  =====  =====  =====  =====
 port group and direction                setup  hold   setup  hold
@@ -77,9 +195,9 @@ port group and direction                setup  hold   setup  hold
 ======================================  =====  =====  =====  =====
 
 No path runs straight from an input to an output. Every output meets hold
-by at least 13.2 ps at the fast corner, so the L2 controller never sees ``l2req`` change before it captures. Shift
-mode meets setup by more than 6.5 ns, and its hold slacks equal those
-above.
+against the neighbors by at least 13.2 ps at the fast corner, so the L2
+controller never sees ``l2req`` change before it captures. Shift mode meets
+setup by more than 6.5 ns, and its hold slacks equal those above.
 
 ``l2req_ready`` and ``cfg_out_ready`` act in the cycle they are presented:
 they load the output flops and, for ``l2req_ready``, the next issue pick. The
@@ -91,29 +209,43 @@ that as a protocol error.
 Reset
 -----
 
-The controller drives the reset of the block and must drop any reply it was
-waiting for. A command taken in the cycle whose edge first samples ``rst_n``
-low gets no reply. The command channel works from the first cycle after
-reset, and training starts after the 128-cycle sweep.
+``rst_n`` comes from the L2 complex's reset synchronizer and must already be
+synchronous to ``clk``, because the block registers it once and has no
+synchronizer of its own. The controller drives the reset of the block and
+must drop any reply it was waiting for. A command taken in the cycle whose
+edge first samples ``rst_n`` low gets no reply. The command channel works
+from the first cycle after reset, and training starts after the 128-cycle
+sweep.
 
-Hand-off views
---------------
+What the core must keep
+-----------------------
 
-``make handoff`` collects them in ``build/handoff``: the GDS, the LEF
-abstract, the scan-inserted netlist, both modes' constraints, and for each of
-the slow, fast and typical corners a Liberty view, its SPEF and the insertion
-report over every flop and register-file clock pin. Each corner's view is
-written in a session of its own, from the functional constraints without
-their driving cells, so that no corner's delays leak into another view and
-no driver is counted into the arcs. The register-file macros have only a
-typical timing view, so every timing figure on their paths rests on that
-view with a 10 % derate and is an estimate.
+The block trusts the core's epochs. Besides program order between squashes,
+the core must keep every epoch in flight, and every squash and retire epoch,
+within 511 after the last retire epoch. Two further rules come from the
+protocol models (specification, Protocol models) and must be agreed with
+the core team:
+
+* squash and retire epochs stay less than 512 after any record presented in
+  the previous 256 cycles, and
+* no retire younger than a squash is sent for 40 cycles after that squash.
+
+A record presented in the same cycle as a squash, or later, must belong to
+the correct path.
 
 Scan
 ----
 
-The 16 chains run from ``scan_in[c]`` to ``scan_out[c]`` with 807 or 808
-flops each, with ``scan_en`` high and the clock running. Each stage inverts,
-so a chain of odd length (chains 7 to 15) gives its pattern back inverted.
-The chain order is fixed by placement, so it is read from the hand-off
-netlist and not given here.
+Shift runs at up to 100 MHz with ``scan_en`` at 1, which also opens every
+clock gate. ``scan_en`` must be 0 in normal operation. The 16 chains run
+from ``scan_in[c]`` to ``scan_out[c]``, with 808 flops in chains 0 to 6 and
+807 in chains 7 to 15. The ASAP7 scan flop has only an inverted output, so
+every stage inverts, and chains 7 to 15 give their pattern back inverted.
+``l2pf_scan.txt`` lists each chain's flops in shift order, with the value
+that each flop holds against the bit shifted in, read from the routed
+netlist. The chain order follows the placement, so it changes with any new
+layout.
+
+In shift mode the scan ports keep the budgets of 30 % of the 10 ns period,
+and the block meets setup by 6.6 ns at the slow corner and hold by 9.5 ps at
+the fast corner. Capture uses the functional clock with ``scan_en`` at 0.
