@@ -385,7 +385,7 @@ HANDOFF_FILES := $(HANDOFF)/l2pf.gds $(HANDOFF)/l2pf.v $(HANDOFF)/l2pf_scan.txt 
 handoff: handoff-check
 	@ls -l $(HANDOFF)
 
-$(HANDOFF)/l2pf_%.lib: $(FINAL_DEF) flow/handoff_views.tcl flow/corner_libs.tcl constraints/func.sdc
+$(HANDOFF)/l2pf_%.lib: $(FINAL_DEF) flow/handoff_views.tcl tools/hooks/view_titles.tcl flow/corner_libs.tcl constraints/func.sdc
 	@mkdir -p $(HANDOFF)
 	$(call handoff_run,$*) > $(HANDOFF)/$*.log 2>&1 || { tail -5 $(HANDOFF)/$*.log; exit 1; }
 	@grep "^handoff:" $(HANDOFF)/$*.log

@@ -8,27 +8,8 @@ read_corner_libs $::env(PLATFORM_DIR) $corner
 read_db $::env(LAYOUT_ODB)
 set block [ord::get_db_block]
 
-# Replace the tool's first line of a written view with our own, since the view is committed at a release, and
-# any comment of the tool's own with ours.
-proc retitle {path title {comments {}}} {
-  set source [open $path]
-  set text [read $source]
-  close $source
-  set first [string first \n $text]
-  if {![string match "*generated-by:*" [string range $text 0 $first]]} {
-    error "handoff: $path does not begin with the expected title line"
-  }
-  set text "$title[string range $text $first end]"
-  foreach {old new} $comments {
-    if {[string first $old $text] < 0} {
-      error "handoff: $path lacks the comment '$old'"
-    }
-    set text [string map [list $old $new] $text]
-  }
-  set sink [open $path w]
-  puts -nonewline $sink $text
-  close $sink
-}
+# The tool's own title lines and comments are replaced before the views are committed.
+source [file dirname [info script]]/../tools/hooks/view_titles.tcl
 
 # abstract
 # The abstract is the same at every corner, so the slow session writes it. The tool's obstructions cover every
@@ -76,7 +57,7 @@ if {$corner eq "slow"} {
   puts -nonewline $sink $text
   close $sink
   file delete $raw
-  retitle $out/l2pf.lef "# LEF abstract of l2pf, written by make handoff from the routed layout"
+  retitle_lef $out/l2pf.lef "LEF abstract of l2pf, written by make handoff from the routed layout"
   puts "handoff: l2pf.lef written, [llength [lsort -unique $straps]] M8 straps as obstructions"
 }
 
@@ -111,8 +92,7 @@ write_spef $out/l2pf_$corner.spef
 read_spef $out/l2pf_$corner.spef
 
 write_timing_model -library_name l2pf_$corner $out/l2pf_$corner.lib
-retitle $out/l2pf_$corner.lib "/* Liberty view of l2pf at the $corner corner, written by make handoff from the routed layout */" \
-  [list "/* Early times stand in the groups with an sdf_cond. */" \
-    "/* Each clock-to-output arc comes twice: the group with an sdf_cond holds the earliest delays, for hold. */"]
+retitle_liberty $out/l2pf_$corner.lib "Liberty view of l2pf at the $corner corner, written by make handoff from the routed layout" \
+  "Each clock-to-output arc comes twice: the group with an sdf_cond holds the earliest delays, for hold."
 file delete $filtered
 puts "handoff: l2pf_$corner.lib written"
