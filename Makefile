@@ -15,7 +15,7 @@ REPORTS := $(BUILD)/reports/asap7/$(TOP)/$(VARIANT)
 LOGS := $(BUILD)/logs/asap7/$(TOP)/$(VARIANT)
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place cts grt route finish picture route-picture early check-route check-route-selftest check-floorplan check-floorplan-selftest check-flow-selftest scan-check scan-check-selftest equiv equiv-selftest layout-figures layout-figures-selftest check-wiring check-wiring-selftest insertion insertion-selftest port-check port-check-selftest port-mean macro-libs macro-libs-selftest handoff handoff-check handoff-check-selftest release-views pin-order pin-order-check pin-order-check-selftest signoff model ci tools-check clean FORCE
+.PHONY: all synth floorplan place cts grt route finish picture route-picture early check-route check-route-selftest check-floorplan check-floorplan-selftest check-flow-selftest scan-check scan-check-selftest equiv equiv-selftest layout-figures layout-figures-selftest check-wiring check-wiring-selftest insertion insertion-selftest port-check port-check-selftest port-mean macro-libs macro-libs-selftest handoff handoff-check handoff-check-selftest view-compare view-compare-selftest release-views pin-order pin-order-check pin-order-check-selftest signoff model ci tools-check clean FORCE
 all: place
 
 # stamps
@@ -382,10 +382,10 @@ handoff_sdc_run = MODE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(abspath $(
 HANDOFF_FILES := $(HANDOFF)/l2pf.gds $(HANDOFF)/l2pf.v $(HANDOFF)/l2pf_scan.txt $(HANDOFF)/l2pf_clock_tree.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/l2pf_$(corner).lib $(HANDOFF)/insertion_$(corner).txt) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/l2pf_$(mode).sdc)
-handoff: handoff-check
+handoff: handoff-check view-compare
 	@ls -l $(HANDOFF)
 
-$(HANDOFF)/l2pf_%.lib: $(FINAL_DEF) flow/handoff_views.tcl tools/hooks/view_titles.tcl flow/corner_libs.tcl constraints/func.sdc
+$(HANDOFF)/l2pf_%.lib: $(FINAL_DEF) flow/handoff_views.tcl tools/hooks/view_edits.tcl flow/corner_libs.tcl constraints/func.sdc
 	@mkdir -p $(HANDOFF)
 	$(call handoff_run,$*) > $(HANDOFF)/$*.log 2>&1 || { tail -5 $(HANDOFF)/$*.log; exit 1; }
 	@grep "^handoff:" $(HANDOFF)/$*.log
@@ -452,6 +452,40 @@ handoff-check-selftest: $(HANDOFF_FILES)
 	  > $(VIEWS_FAULTS)/lost_sink.log 2>&1
 	grep -q "^insertion slow sinks: FAIL, 1 missing from the report: [^;]*/[rw]clk;" $(VIEWS_FAULTS)/lost_sink.log
 	@echo "check_views refused a moved LEF pin, an input without setup and hold arcs and a lost register-file pin"
+
+# views against the routed block
+# A handful of ports of each corner's view, read into a wrapper, are timed beside the routed block under the same
+# plain constraints, one session a side, and must agree within 2 ps. Each corner writes its table whatever the
+# differences, and view-compare judges all three.
+VIEW_DIR ?= $(HANDOFF)
+VIEW_COMPARE ?= $(REPORTS)/view_compare
+view_compare_run = SIDE=$(1) CORNER=$(2) VIEW_DIR=$(abspath $(3)) COMPARE_DIR=$(abspath $(4)) COMPARE_TABLE=$(abspath $(5)) \
+  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(abspath $(RESULTS))/6_final.odb FUNC_SDC=$(CURDIR)/constraints/func.sdc \
+  $(LAYOUT_SCRIPT_RUN) flow/view_compare.tcl
+view-compare: $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_COMPARE)/$(corner).txt)
+	@cat $^
+	@! grep -L "^view compare [a-z]*: PASS" $^ | grep .
+	@echo "view-compare: every corner within its limit"
+
+$(VIEW_COMPARE)/%.txt: $(VIEW_DIR)/l2pf_%.lib flow/view_compare.tcl flow/corner_libs.tcl constraints/func.sdc
+	@mkdir -p $(VIEW_COMPARE)
+	@rm -f $(VIEW_COMPARE)/block_$*.txt $@.new
+	$(call view_compare_run,block,$*,$(VIEW_DIR),$(VIEW_COMPARE)) > $(VIEW_COMPARE)/block_$*.log 2>&1 \
+	  || { tail -5 $(VIEW_COMPARE)/block_$*.log; exit 1; }
+	$(call view_compare_run,model,$*,$(VIEW_DIR),$(VIEW_COMPARE),$@.new) > $(VIEW_COMPARE)/model_$*.log 2>&1 \
+	  || { tail -5 $(VIEW_COMPARE)/model_$*.log; exit 1; }
+	mv $@.new $@
+
+# The self-test hands the fast view to the slow comparison and expects a refusal.
+VIEW_FAULTS := $(BUILD)/checks/view_compare
+view-compare-selftest: $(VIEW_COMPARE)/slow.txt $(VIEW_DIR)/l2pf_fast.lib
+	@rm -rf $(VIEW_FAULTS)
+	@mkdir -p $(VIEW_FAULTS)
+	cp $(VIEW_DIR)/l2pf_fast.lib $(VIEW_FAULTS)/l2pf_slow.lib
+	cp $(VIEW_COMPARE)/block_slow.txt $(VIEW_FAULTS)/
+	$(call view_compare_run,model,slow,$(VIEW_FAULTS),$(VIEW_FAULTS),$(VIEW_FAULTS)/slow.txt) > $(VIEW_FAULTS)/model_slow.log 2>&1
+	grep -q "^view compare slow: FAIL" $(VIEW_FAULTS)/slow.txt
+	@echo "view_compare refused the fast view in place of the slow one"
 
 # committed views
 # The LEF abstract and the Liberty views are committed at a release, and sign-off compares them with the ones
@@ -536,8 +570,8 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_TARGETS := xcheck xcheck-selftest finish check-route check-route-selftest equiv equiv-selftest \
   scan-check scan-check-selftest check-floorplan check-floorplan-selftest check-wiring check-wiring-selftest \
   layout-figures layout-figures-selftest insertion insertion-selftest port-check port-check-selftest \
-  macro-libs-selftest check-flow-selftest early handoff handoff-check-selftest pin-order-check \
-  pin-order-check-selftest
+  macro-libs-selftest check-flow-selftest early handoff handoff-check-selftest view-compare-selftest \
+  pin-order-check pin-order-check-selftest
 ci: tools-check macro-libs
 	$(SIGNOFF) run signoff/l2pf.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
 	$(MAKE) --no-print-directory $(CI_TARGETS)

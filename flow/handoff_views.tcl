@@ -8,8 +8,9 @@ read_corner_libs $::env(PLATFORM_DIR) $corner
 read_db $::env(LAYOUT_ODB)
 set block [ord::get_db_block]
 
-# The tool's own title lines and comments are replaced before the views are committed.
-source [file dirname [info script]]/../tools/hooks/view_titles.tcl
+# The tool's own title lines and comments are replaced before the views are committed, and the clock-to-output
+# arcs get the derates that the tool leaves out of them.
+source [file dirname [info script]]/../tools/hooks/view_edits.tcl
 
 # abstract
 # The abstract is the same at every corner, so the slow session writes it. The tool's obstructions cover every
@@ -92,6 +93,25 @@ write_spef $out/l2pf_$corner.spef
 read_spef $out/l2pf_$corner.spef
 
 write_timing_model -library_name l2pf_$corner $out/l2pf_$corner.lib
+
+# derates
+# The view's setup and hold arcs carry the constraints' derates, its clock-to-output arcs are given them here, so
+# the top reads the view without a derate of its own. One design-wide figure each way, for cells and wires alike,
+# is expected. The register files' own derates are left out, which holds while no output comes from one.
+set derates {}
+foreach line [split $text \n] {
+  if {[regexp {^set_timing_derate -(early|late) ([0-9.]+) -(cell|net)_delay\s*$} $line -> side value kind]} {
+    dict set derates $side $kind $value
+  }
+}
+foreach side {early late} {
+  if {![dict exists $derates $side cell] || ![dict exists $derates $side net] \
+      || [dict get $derates $side cell] != [dict get $derates $side net]} {
+    error "handoff: the $side derates of cells and wires must be given once and be equal, not '$derates'"
+  }
+}
+set tables [derate_output_arcs $out/l2pf_$corner.lib [dict get $derates early cell] [dict get $derates late cell]]
+puts "handoff: $tables clock-to-output tables derated"
 retitle_liberty $out/l2pf_$corner.lib "Liberty view of l2pf at the $corner corner, written by make handoff from the routed layout" \
   "Each clock-to-output arc comes twice: the group with an sdf_cond holds the earliest delays, for hold."
 file delete $filtered
