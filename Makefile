@@ -222,10 +222,10 @@ macro-libs-selftest: $(MACRO_SIGNOFF_LIBS)
 # whole sign-off
 # The sign-off command on the routed layout (one run at a time: it takes about 36 GB), then the project's own
 # checks. Only SIGNOFF PASS with every check below passing is signed off. SIGNOFF_FLAGS=--record has the run
-# write runs/signoff.csv.
+# write runs/signoff.csv. The hand-off views come first, because sign-off compares the committed ones with them.
 # The own checks run even when the command fails, and make then fails with it.
 SIGNOFF_FLAGS ?=
-signoff: finish macro-libs
+signoff: finish macro-libs handoff
 	@status=0; $(SIGNOFF) run signoff/l2pf.toml -j 4 $(SIGNOFF_FLAGS) || status=$$?; \
 	  $(MAKE) --no-print-directory xcheck check-route equiv scan-check check-floorplan check-wiring layout-figures \
 	  insertion port-check port-mean handoff pin-order-check || status=1; exit $$status
