@@ -42,8 +42,22 @@ the insertion reports against every clock sink of the netlist.
 The Liberty views are written from the functional constraints without their
 driving cells, so that no driver is counted into the arcs, and each corner
 in a layout session of its own, so that no corner's delays reach another
-corner's view. Each clock-to-output arc is given twice, and the group with
-an ``sdf_cond`` holds the earliest delays, which hold checks at the top use.
+corner's view. ``scan_en`` is left free in them, so they hold the arcs of
+both modes. Each clock-to-output arc is given twice, and the group with an
+``sdf_cond`` holds the earliest delays, which hold checks at the top use.
+
+The setup, hold and clock-to-output arcs carry the block's 5 % derates
+(0.95 early, 1.05 late), so the top must read the views without a derate
+of its own on the ``l2pf`` instance. Only the clock-tree paths are nominal.
+``make view-compare`` times 18 ports of each view in a wrapper beside the
+routed block under the same constraints. The views agree with the block
+within 0.46 ps at the slow corner, 0.27 ps at the fast corner and 0.37 ps
+at the typical one. That holds for sharp input edges, no driving cells and
+5 fF loads. With a 40 ps slew on every input, the view was up to 3.6 ps
+optimistic (``squash_valid`` setup), and with a BUFx4 driving every input
+up to 10.9 ps (``squash_valid`` hold at the slow corner), because the view
+treats that port's 25.8 fF of pin load as one lumped load. These two were
+tried once by hand and are not part of the check.
 
 The GDS holds the register files as empty cells named as in their LEF views
 (``fakeregfile_128x64``, ``fakeregfile_32x46`` and ``fakeregfile_64x64``),
@@ -117,7 +131,7 @@ Clock
 runs on one wire to the root buffer at the centre of the block. Its pin
 presents 10.1 fF at the slow corner, and its largest allowed slew is
 308 ps. The block was built and signed off with a BUFx4 driving the pin,
-which gives an edge of a few tens of ps there.
+which gives a 50 ps edge there at the slow corner.
 
 The tree reaches every flop and register-file clock pin within a window at
 each corner. The insertion reports count from the input of that BUFx4 with
@@ -127,11 +141,12 @@ so the top's own tree can be balanced against them.
 
 ========  ==========  =====================  ==============================
 corner    window      insertion report       Liberty clock-tree path from
-                      (p18, from BUFx4)      the pin, slew 0 to 40 ps
+                      (p18, from BUFx4)      the pin, earliest at 0 ps
+                                             slew, latest at 80 ps
 ========  ==========  =====================  ==============================
-slow      295-380 ps  308.8-360.1 ps         244.6-323.6 ps
-fast      150-215 ps  155.8-197.3 ps         129.9-185.4 ps
-typical   205-280 ps  211.2-252.3 ps         172.5-233.0 ps
+slow      295-380 ps  308.8-360.1 ps         244.6-336.0 ps
+fast      150-215 ps  155.8-197.3 ps         129.9-191.9 ps
+typical   205-280 ps  211.2-252.3 ps         172.5-242.6 ps
 ========  ==========  =====================  ==============================
 
 Skew over all sinks is 51.2 ps at the slow corner, 41.5 ps fast and 41.1 ps
@@ -140,8 +155,8 @@ the workload (typical corner, estimate).
 
 The neighbors are clocked at 380 ps after the spine at the slow corner, and
 the block's tree is held below that. The top should deliver ``clk`` to the
-pin with a slew of 40 ps or less. Each 10 ps of extra slew at the pin adds
-about 3 ps of insertion at the slow corner.
+pin with a slew of 50 ps or less. Each 10 ps of extra slew at the pin adds
+about 3.5 ps of insertion at the slow corner.
 
 Timing at the boundary
 ----------------------

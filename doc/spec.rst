@@ -350,6 +350,14 @@ keeps the tallest macro on the track grid, give a core of 240.30 x 120.15 um
 * Every macro has a 1 um keep-out and is placed by script from a query of the
   netlist, on the placement grid.
 
+As built (run p18), the routed block holds 80,705 cells besides taps and
+fill, against 66,810 after synthesis, because repair, the clock tree and
+hold repair add cells. The standard cells take 11,450 um2 and the macros
+7,533 um2, and sign-off reads a utilization of 66.5 % of the core. The
+pins lie as planned: 366 on the west edge and 184 on the east edge on M4,
+and 35 on the south edge on M5 (the integration notes list their order).
+The routed layout is the picture in the README.
+
 Clock and test
 --------------
 
@@ -358,7 +366,9 @@ clock pin. Clock gates sit inside the tree, sized to their load, so gated and
 free flops are balanced at their own clock pins. Every sink must arrive
 inside the window of its corner, and skew is at most 60 ps, macro pins
 included. Arrival here is the latest arrival of the rising edge, with the
-functional constraints' derates and extracted wires.
+functional constraints' derates and extracted wires. It counts from the
+input of the BUFx4 that the constraints put in front of ``clk``, which adds
+about 35 ps at the slow corner to the delay from the pin itself.
 
 =======  ==========  ======================
 corner   window      run p18
@@ -444,6 +454,36 @@ p8). So before the tree is built each lane gate is split into three gates
 with the same inputs, one for each third of its registers by height, and
 each gets a single level like the other gated branches.
 
+The tree as built in run p18 is listed by ``make handoff``
+(``l2pf_clock_tree.txt``). The clock pin sits at the middle of the south
+edge, and one wire of 69 um takes the clock to the root buffer (BUFx8) at
+the centre of the block. From there the tree has seven levels of cells.
+The top three levels are the trunk (27 cells, mostly BUFx8 to BUFx24). The
+clock gates sit at levels 4 to 6, 361 of them, most at level 5, and the
+flops hang at levels 5 to 7 behind them or behind leaf buffers. Each
+register file is reached through its BUFx2 and its own BUFx4f.
+
+=====  =====  =====  ================================================
+level  cells  sinks  cells
+=====  =====  =====  ================================================
+1      1      0      root buffer BUFx8
+2      5      0      BUFx8 to BUFx16f
+3      21     0      BUFx2 to BUFx24, mostly BUFx16f and BUFx24
+4      184    0      80 clock gates (ICGx2 to ICGx5), leaf buffers
+5      547    4,790  277 clock gates, mostly ICGx2, and leaf buffers
+6      528    7,889  4 clock gates and leaf buffers
+7      16     316    leaf buffers
+=====  =====  =====  ================================================
+
+The 1,302 cells of the tree include 361 clock gates and the 76 buffers in
+front of the register files. The clock network takes 5.7 mW on the
+sustained training workload at the typical corner, about a tenth of the
+block's power (sign-off's power check, run p18; an estimate, because the
+register files count at the specification's power).
+
+Scan
+----
+
 Scan replaces every flop with a scan flop after the floorplan and stitches
 16 chains by location after the first global placement. The flops are cut
 into 16 vertical strips of equal count (807 or 808 flops), and each chain
@@ -455,6 +495,15 @@ free, so the flow sees the shift paths and repairs their hold too, while
 sign-off holds it in each mode. The ASAP7 scan flop has only an inverted
 output, so a chain of odd length gives its pattern back inverted, and the
 shift check allows for it.
+
+Shift runs at 100 MHz (the mode ``shift``, a 10 ns period). Its paths are
+short, from one flop's output to the next one's scan input, so shift
+meets setup by 6.6 ns at the slow corner, and its hold slack equals the
+functional mode's (run p18). ``make handoff`` writes the chains as the
+routed netlist has them (``l2pf_scan.txt``): for each chain its ends, its
+length, its flops in shift order and the value that each flop holds
+against the bit shifted in. Chains 0 to 6 have 808 flops and chains 7 to
+15 have 807, within the specification's 10 %.
 
 Power
 -----
@@ -532,20 +581,26 @@ tracks from M5, which carries the macro channels' wiring.
 Timing budgets
 --------------
 
-============================================  =======================================
-path                                          budget at the slow corner
-============================================  =======================================
-training inputs to T0                         952 - 520 - 30 = 402 ps
-``squash_*``, ``retire_*``, ``rst_n`` inputs  952 - 480 - 30 = 442 ps
-``l2req_ready`` to L and the pick enable      952 - 380 - 30 = 542 ps
-L flops to ``l2req_*``                        542 ps
-``cfg_*`` in and out, ``cfg_out_ready``       952 - 420 - 30 = 502 ps
-table read to B3 register (B2)                952 - 30 - 240 read - 25 setup = 657 ps
+============================================  =======================================  ===========
+path                                          budget at the slow corner                slack, p18
+============================================  =======================================  ===========
+training inputs to T0                         952 - 520 - 30 = 402 ps                  57.4 ps
+``squash_*``, ``retire_*``, ``rst_n`` inputs  952 - 480 - 30 = 442 ps                  77.3 ps
+``l2req_ready`` to L and the pick enable      952 - 380 - 30 = 542 ps                  85.9 ps
+L flops to ``l2req_*``                        542 ps                                   213.6 ps
+``cfg_*`` inputs, ``cfg_out_ready``           952 - 420 - 30 = 502 ps                  108.8 ps
+``cfg_*`` outputs                             502 ps                                   227.5 ps
+table read to B3 register (B2)                952 - 30 - 240 read - 25 setup = 657 ps  see below
 squash copy to queue valid bits               one cycle, after two register stages
-============================================  =======================================
+whole block, any path                         952 - 30 = 922 ps                        42.3 ps
+============================================  =======================================  ===========
 
 The table read is the macro's 218 ps with the 10 % derate that its
 typical-only view carries. Port budgets count from the mean clock arrival.
+The port slacks are the worst of each interface in the functional mode
+(``make port-mean``), and the last row is sign-off's worst setup slack. A
+path through a register file is never the worst in run p18, and every
+slack on such a path rests on the typical-only view, so it is an estimate.
 Cells and nets carry 5 % OCV, uncertainty is 30 ps for setup and 8 ps for
 hold, and every port is driven by a BUFx4 and loaded with 5 fF. Vt use is LVT
 and RVT, with SLVT on at most 35 % of cells.
