@@ -205,10 +205,22 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - 19,186
      - 87,647
 
+   * - r1
+     - 107098a
+     - GDS, hand-off views, whole sign-off and release run from a clean
+       checkout
+     - +12.3
+     - 0
+     - +9.7
+     - 368
+     - 0
+     - 19,186
+     - 87,647
+
 ``signoff.csv`` holds the main figures of the latest whole sign-off run. The
 sign-off command writes it when run with ``--record`` (run p18, commit
 005f9ce, SIGNOFF PASS), and its ``record`` check compares later runs with
-it.
+it. Run r1 (commit 107098a) wrote it again with the same figures.
 
 Records
 -------
@@ -220,6 +232,7 @@ Records
 * Register-file clocks on the tree (p7, p8).
 * First whole sign-off run (p8).
 * Closure: training inputs, drop, the tree and the chains (p9 to p18).
+* Release 1.0: the hand-off views and the release run (r1).
 
 Sizes
 -----

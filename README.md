@@ -11,21 +11,76 @@ slow corner) with 38 register-file macros.
 
 ![Routed layout](doc/images/route.png)
 
-The routed layout of run p18 (commit 005f9ce): the stride-table and log
-macros stand in two rows along the north and south edges, each bank's pair
-facing its channel, with the filter and queue macros at the east end.
+The routed layout of the release build (run r1, commit 107098a, the same
+layout as run p18): the stride-table and log macros stand in two rows along
+the north and south edges, each bank's pair facing its channel, with the
+filter and queue macros at the east end.
 Signals are routed on M2 to M7. The picture is made by `flow/picture.tcl`
 (`make route-picture`) and copied here.
 
-The design is signed off. `make signoff` from a clean checkout of commit
-005f9ce (run p18) ends the sign-off command with SIGNOFF PASS (28 checks
-passed, 6 not applicable), and every check of the project's own that it runs
-afterwards passes. `signoff/pending` is empty.
+The design is signed off, and this is release 1.0. Only SIGNOFF PASS of
+the `signoff` command counts as signed off.
+
+## Release 1.0
+
+Release 1.0 is commit 107098a. From a clean checkout of it, `make signoff`
+(which builds the hand-off views first) ends with SIGNOFF PASS (29 checks
+passed, 5 not applicable), and every check of the project's own that it
+runs afterwards passes. The release run, `signoff run signoff/l2pf.toml
+--release` on that build after `make handoff`, ends with SIGNOFF PASS (30
+passed, 4 not applicable: `frozen`, `antenna`, `levels` and `faults`, which
+have nothing to judge in this block), its `record` check included. Both
+are recorded in `runs/` (run r1, `runs/r1-release-1.0.rst`). The commits
+after 107098a change only this README, the run records and the CI figure
+below.
+
+The hand-off views are built by `make handoff` into `build/handoff` from the
+final routed database, and checked there (`make handoff-check`, `make
+view-compare`). The integration notes (`doc/integration.rst`) describe them.
+
+| view | file | committed |
+|---|---|---|
+| merged GDS, register files as empty cells under their LEF names | `l2pf.gds` | no |
+| LEF abstract, supply pins on M9, M1 to M7 closed | `l2pf.lef` | `views/l2pf.lef` |
+| Liberty at the slow, fast and typical corners, written without driving cells, one session a corner | `l2pf_slow.lib`, `l2pf_fast.lib`, `l2pf_typical.lib` | `views/` |
+| scan-inserted netlist | `l2pf.v` | no |
+| scan description: each chain's ends, length, flop order and polarity | `l2pf_scan.txt` | no |
+| parasitics of each corner | `l2pf_slow.spef`, `l2pf_fast.spef`, `l2pf_typical.spef` | no |
+| constraints of each mode, port budgets resolved on the routed tree | `l2pf_func.sdc`, `l2pf_shift.sdc` | no |
+| insertion report of every flop and register-file clock pin at each corner | `insertion_slow.txt`, `insertion_fast.txt`, `insertion_typical.txt` | no |
+| clock tree's levels and cells | `l2pf_clock_tree.txt` | no |
+
+Sign-off's `rebuilt` check proves the committed LEF and Liberty views equal
+to the ones that make builds, and the pin-order table of the integration
+notes is generated from the committed LEF (`make pin-order`, checked by
+`make pin-order-check`). The Liberty views agree with the routed block's
+own port timing within 0.46 ps at the slow corner (18 ports, `make
+view-compare`).
+
+Open items of the release, each with its figure and reason:
+
+- The two extra rules on retire epochs that the protocol models needed must
+  still be agreed with the core (specification, Protocol models).
+- Metal density fill is not inserted, on any layer. Fill is left to the
+  chip.
+- Sign-off's DRC deck ran on 65 of the die's 325 windows and passed there;
+  58,213 markers in rules that stock blocks break too are not judged by it.
+- The register files have no layout in the kit: the GDS holds them as empty
+  cells, and their timing views are typical-only with a 10 % derate, so
+  every timing, power and drop figure that involves them is an estimate.
+- The Liberty views were compared with the block at sharp input edges and
+  5 fF loads. With a BUFx4 driving every input, view and block differed by
+  up to 10.9 ps on one port (`squash_valid` hold at the slow corner, whose
+  25.8 fF of pin load the view takes as one lumped load), and with a 40 ps
+  slew on every input the view was up to 3.6 ps optimistic; both were
+  single trials outside the check.
 
 ## Targets and results
 
-Figures are from run p18 (commit 005f9ce), `make signoff` from a clean
-checkout, unless the row says otherwise. Sign-off figures come from its
+Figures are from run r1, the release build: `make signoff` from a clean
+checkout of commit 107098a, unless the row says otherwise. Its layout is
+the same file as that of run p18 (commit 005f9ce), and its sign-off figures
+equal p18's. Sign-off figures come from its
 whole sign-off run, the other layout figures from the project's own checks
 that it ran on the same layout. Every timing figure on a register file's path rests on its
 typical-only view with a 10 % derate and is an estimate, and so do the power
@@ -34,29 +89,31 @@ power.
 
 | target | specification | result | source |
 |---|---|---|---|
-| clock, slow corner | 952 ps, setup slack >= 0 | met, +42.3 ps worst in mode `func` | sign-off `slack`, p18 |
-| hold, fast corner | >= 0 | met, +9.5 ps worst, both modes at both corners | sign-off `slack`, p18 |
-| scan shift | 100 MHz | met (mode `shift`, both corners) | sign-off `slack`, p18 |
-| uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | sign-off `sdc`, p18 |
-| port budgets | 520, 480, 380, 420 ps | in the SDC, from the tree's mean arrival; also met against the neighbors' 380 ps clock, worst setup 12.3 ps and hold 13.2 ps | sign-off `sdc`, `make port-check`, p18 |
-| insertion delay | <= 380 ps to every flop and SRAM clock pin, slow corner | 308.8 to 360.1 ps (mean 336.3 ps), inside the window of 295 to 380 ps | `make insertion`, p18 |
-| skew | <= 60 ps, macro pins included | 51.2 ps slow, 41.5 ps fast, 41.1 ps typical; sign-off reads 49.5 ps clock skew and 18.3 ps at the port registers (limit 47.6 ps) | `make insertion`, sign-off `clocks`, p18 |
-| hold buffers | < 7 % of cell area | 2.09 % (3,690 cells, 239.1 of 11,450.3 um2) | `make layout-figures`, p18 |
-| SLVT share | <= 35 % of cells | 14.8 % (11,906 of 80,705 cells) | `make layout-figures`, p18 |
-| utilization | 63 % at RTL freeze | 61.9 % synthesized with scan, 66.5 % routed | outline and `make layout-figures`, p18 |
-| static IR drop | <= 2 % per rail | 1.17 % VDD (8.2 mV), 1.15 % VSS (8.0 mV) | sign-off `ir`, p18 |
-| power | (workload) | 58.4 mW on the sustained training workload at TT: clock 5.7, sequential 8.7, combinational 14.0, register files 30.0 mW | sign-off `power`, p18 |
-| scan | 16 chains, balanced within 10 % | 16 chains of 807 and 808 flops, shift simulated through all. The new stitch order left 553 buffers and inverters between flops after the tree, against 1,781 in p8 (counted on the placement of trial p11) | `make scan-check`, p18 |
-| routing | M1 to M7 signals, M8 and M9 power | no signal above M7, no router violation, sign-off `drc` passes (its deck on 65 of 325 windows) | `make check-wiring`, sign-off `routing` and `drc`, p18 |
-| equivalence | routed netlist equal to the RTL | proven with `scan_en` at 0, after the copies of the lane clock gates are folded back into their gates | `make equiv` and sign-off `equiv`, p18 |
-| training rate, 4 records a cycle | >= 90 % | 91.0 % (`FIGURE train_pct`) | sign-off `bench`, p18 |
-| squash to last younger request | <= 3 cycles | 2 (`FIGURE squash_cycles`) | sign-off `bench`, p18 |
-| squash to end of restore | <= 37 cycles | 35 (`FIGURE restore_cycles`) | sign-off `bench`, p18 |
-| coverage (sign-off's bar) | 90 % of lines and branches | 100 % of 804 lines and of 200 branches | sign-off `coverage`, p18 |
-| mutants (sign-off's bar) | 26 of 30, 14 of 20 in control | 100 % (30 of 30), 100 % in control (20 of 20) | sign-off `mutants`, p18 |
-| outline | die at most 30,179 um2 | 242.46 x 124.47 um, 30,179 um2 | sign-off `placement`, p18 |
-| standard cells | 82,000 planned (estimate) | 66,810 synthesized (66,643 logic cells), 80,705 routed without taps and fill | synthesis, p18 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed, 6 not applicable | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, p18, commit 005f9ce |
+| clock, slow corner | 952 ps, setup slack >= 0 | met, +42.3 ps worst in mode `func` | sign-off `slack`, r1 |
+| hold, fast corner | >= 0 | met, +9.5 ps worst, both modes at both corners | sign-off `slack`, r1 |
+| scan shift | 100 MHz | met (mode `shift`, both corners) | sign-off `slack`, r1 |
+| uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | sign-off `sdc`, r1 |
+| port budgets | 520, 480, 380, 420 ps | in the SDC, from the tree's mean arrival; also met against the neighbors' 380 ps clock, worst setup 12.3 ps and hold 13.2 ps | sign-off `sdc`, `make port-check`, r1 |
+| insertion delay | <= 380 ps to every flop and SRAM clock pin, slow corner | 308.8 to 360.1 ps (mean 336.3 ps), inside the window of 295 to 380 ps | `make insertion`, r1 |
+| skew | <= 60 ps, macro pins included | 51.2 ps slow, 41.5 ps fast, 41.1 ps typical; sign-off reads 49.5 ps clock skew and 18.3 ps at the port registers (limit 47.6 ps) | `make insertion`, sign-off `clocks`, r1 |
+| hold buffers | < 7 % of cell area | 2.09 % (3,690 cells, 239.1 of 11,450.3 um2) | `make layout-figures`, r1 |
+| SLVT share | <= 35 % of cells | 14.8 % (11,906 of 80,705 cells) | `make layout-figures`, r1 |
+| utilization | 63 % at RTL freeze | 61.9 % synthesized with scan, 66.5 % routed | outline and `make layout-figures`, r1 |
+| static IR drop | <= 2 % per rail | 1.17 % VDD (8.2 mV), 1.15 % VSS (8.0 mV) | sign-off `ir`, r1 |
+| power | (workload) | 58.4 mW on the sustained training workload at TT: clock 5.7, sequential 8.7, combinational 14.0, register files 30.0 mW | sign-off `power`, r1 |
+| scan | 16 chains, balanced within 10 % | 16 chains of 807 and 808 flops, shift simulated through all. The new stitch order left 553 buffers and inverters between flops after the tree, against 1,781 in p8 (counted on the placement of trial p11) | `make scan-check`, r1 |
+| routing | M1 to M7 signals, M8 and M9 power | no signal above M7, no router violation, sign-off `drc` passes (its deck on 65 of 325 windows) | `make check-wiring`, sign-off `routing` and `drc`, r1 |
+| equivalence | routed netlist equal to the RTL | proven with `scan_en` at 0, after the copies of the lane clock gates are folded back into their gates | `make equiv` and sign-off `equiv`, r1 |
+| training rate, 4 records a cycle | >= 90 % | 91.0 % (`FIGURE train_pct`) | sign-off `bench`, r1 |
+| squash to last younger request | <= 3 cycles | 2 (`FIGURE squash_cycles`) | sign-off `bench`, r1 |
+| squash to end of restore | <= 37 cycles | 35 (`FIGURE restore_cycles`) | sign-off `bench`, r1 |
+| coverage (sign-off's bar) | 90 % of lines and branches | 100 % of 804 lines and of 200 branches | sign-off `coverage`, r1 |
+| mutants (sign-off's bar) | 26 of 30, 14 of 20 in control | 100 % (30 of 30), 100 % in control (20 of 20) | sign-off `mutants`, r1 |
+| outline | die at most 30,179 um2 | 242.46 x 124.47 um, 30,179 um2 | sign-off `placement`, r1 |
+| standard cells | 82,000 planned (estimate) | 66,810 synthesized (66,643 logic cells), 80,705 routed without taps and fill | synthesis, r1 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed, 5 not applicable | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, r1, commit 107098a |
+| release | SIGNOFF PASS with `--release` | SIGNOFF PASS: 30 passed, 4 not applicable | `signoff run signoff/l2pf.toml --release`, r1 |
+| hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS, insertion | built and checked: LEF pins equal the DEF's, every port has its arcs, every clock sink is reported, views within 0.46 ps of the block | `make handoff`, sign-off `rebuilt`, r1 |
 
 Hold buffers are the cells that hold repair inserts and names `hold` with a
 number. Flat timing across a hierarchy does not apply: the block is one
@@ -95,6 +152,7 @@ on the grid, which gives the outline that every run since p4 has used:
 | `scripts/` | the project's own checks of the layout |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `views/` | the committed LEF abstract and Liberty views of the release, written by `make handoff` |
 | `tools/` | everything that names our synthesis, layout, simulation and equivalence tools, with their versions |
 
 ## Building and testing
@@ -111,9 +169,10 @@ of trial p16 exactly.
 |---|---|
 | `make ci` | the test command, 21 minutes on eight threads from a clean clone of commit 4dcc6c1 (`ci: 24 passed, 0 failed`): sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, and the early sign-off on the placed DEF |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stage by stage; each stage is redone only when its inputs change |
-| `make signoff` | the flow, the whole sign-off run (about 50 minutes with four jobs; one such run at a time), then the project's own checks and the hand-off views; 64 minutes in all for p18. `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
-| `make port-check` | every port path of both modes against the neighbors' 380 ps clock, at the slow and fast corners |
-| `make handoff` | GDS, LEF abstract, netlist, constraints, and the Liberty view, SPEF and insertion report of each corner |
+| `make signoff` | the flow, the hand-off views, the whole sign-off run (about 50 minutes with four jobs; one such run at a time), then the project's own checks; 61 minutes in all for r1. `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make port-check`, `make port-mean` | every port path of both modes at the slow and fast corners, against the neighbors' 380 ps clock and against the block's own mean arrival |
+| `make handoff` | the hand-off views in `build/handoff` (see Release 1.0), then their checks: `make handoff-check` (LEF against the DEF, arcs for every port, every clock sink in the insertion reports) and `make view-compare` (18 ports of each Liberty view against the routed block, within 2 ps) |
+| `make release-views` | copies the built LEF and Liberty views into `views/` and generates the pin-order table `doc/pin_order.rst`, for a release commit; `make pin-order-check` holds the table to the committed LEF |
 | `make picture`, `make route-picture` | pictures of the placed and the routed design |
 | `make model` | the protocol models (about seven minutes, outside CI) |
 
