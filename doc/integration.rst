@@ -55,8 +55,9 @@ within 0.46 ps at the slow corner, 0.27 ps at the fast corner and 0.37 ps
 at the typical one. That holds for sharp input edges, no driving cells and
 5 fF loads. With a 40 ps slew on every input, the view was up to 3.6 ps
 optimistic (``squash_valid`` setup), and with a BUFx4 driving every input
-up to 10.9 ps (``squash_valid`` hold at the slow corner), because the view
-treats that port's 25.8 fF of pin load as one lumped load. These two were
+the two differed by up to 10.9 ps (``squash_valid`` hold at the slow
+corner), because the view treats that port's 25.8 fF of pin load as one
+lumped load. These two were
 tried once by hand and are not part of the check.
 
 The GDS holds the register files as empty cells named as in their LEF views
@@ -82,7 +83,8 @@ supply pins                        ``VDD`` and ``VSS`` on M9, 1.6 um straps
                                    from x = 5.48 um)
 obstructions                       M1 to M7 over the whole outline, and the
                                    block's 12 M8 straps (1.6 um, 21.6 um apart)
-layers the block uses              M1 to M7 for signals, M5 to M9 for the grid
+layers the block uses              M1 to M7 for signals, M1 and M2 for the
+                                   cell rails, M5 to M9 for the grid
 =================================  ============================================
 
 The top must route nothing across the block on M1 to M7 and must not cross
@@ -113,14 +115,15 @@ figure                  value
 ======================  ===================================================
 block power             58.4 mW (clock network 5.7, sequential 8.7,
                         combinational 14.0, register files 30.0 mW)
-block's own drop        1.17 % (8.2 mV) on ``VDD``, 1.15 % on ``VSS``
-left for the top        0.83 % (5.8 mV) on each rail, within the
-                        specification's 2 %
+block's own drop        1.17 % (8.2 mV) on ``VDD``, 1.15 % (8.0 mV) on
+                        ``VSS``
+left for the top        0.83 % (5.8 mV) on ``VDD`` and 0.85 % on
+                        ``VSS``, within the specification's 2 %
 ======================  ===================================================
 
 The specification's 2 % holds for the whole path from the bumps, and the
 drops of the two levels add, so the top must keep its own drop to the
-block's M9 straps within the 0.83 % that is left. The power and drop take
+block's M9 straps within what is left. The power and drop take
 the register files at the specification's power (1.1, 0.5 and 0.7 mW a
 macro), so they are estimates.
 
