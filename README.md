@@ -31,8 +31,7 @@ runs afterwards passes. The release run, `signoff run signoff/l2pf.toml
 passed, 4 not applicable: `frozen`, `antenna`, `levels` and `faults`, which
 have nothing to judge in this block), its `record` check included. Both
 are recorded in `runs/` (run r1, `runs/r1-release-1.0.rst`). The commits
-after 107098a change only this README, the run records and the CI figure
-below.
+after 107098a change only documents and run records.
 
 The hand-off views are built by `make handoff` into `build/handoff` from the
 final routed database, and checked there (`make handoff-check`, `make
@@ -167,7 +166,7 @@ of trial p16 exactly.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, 21 minutes on eight threads from a clean clone of commit 4dcc6c1 (`ci: 24 passed, 0 failed`): sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, and the early sign-off on the placed DEF |
+| `make ci` | the test command, 20 minutes on eight threads from a clean clone of commit 893c5d2 with an empty `HOME` (`ci: 30 passed, 0 failed`): sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stage by stage; each stage is redone only when its inputs change |
 | `make signoff` | the flow, the hand-off views, the whole sign-off run (about 50 minutes with four jobs; one such run at a time), then the project's own checks; 61 minutes in all for r1. `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
 | `make port-check`, `make port-mean` | every port path of both modes at the slow and fast corners, against the neighbors' 380 ps clock and against the block's own mean arrival |
