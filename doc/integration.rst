@@ -53,12 +53,15 @@ of its own on the ``l2pf`` instance. Only the clock-tree paths are nominal.
 routed block under the same constraints. The views agree with the block
 within 0.46 ps at the slow corner, 0.27 ps at the fast corner and 0.37 ps
 at the typical one. That holds for sharp input edges, no driving cells and
-5 fF loads. With a 40 ps slew on every input, the view was up to 3.6 ps
-optimistic (``squash_valid`` setup), and with a BUFx4 driving every input
-the two differed by up to 10.9 ps (``squash_valid`` hold at the slow
-corner), because the view treats that port's 25.8 fF of pin load as one
-lumped load. These two were
-tried once by hand and are not part of the check.
+5 fF loads. With the constraints' BUFx4 on every input, ``clk`` included
+(``VIEW_DRIVERS=1 make view-compare``), most ports differ by 1 to 3 ps, and
+``squash_valid`` by 10.9 ps for hold at the slow corner (6.3 ps fast,
+8.4 ps typical), with the view optimistic. Its input buffer stands 95 um
+inside the west edge, so the pin carries that wire (25.8 fF), which the
+view takes as one lumped load. The top should keep 11 ps of extra hold
+margin on ``squash_valid``. The block's own hold slack on it is 26.2 ps at
+the fast corner against the mean arrival and 73.4 ps against the
+neighbors.
 
 The GDS holds the register files as empty cells named as in their LEF views
 (``fakeregfile_128x64``, ``fakeregfile_32x46`` and ``fakeregfile_64x64``),

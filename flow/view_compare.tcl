@@ -65,8 +65,9 @@ if {$side eq "block"} {
 }
 
 # constraints
-# A copy of the functional constraints, with every port delay counted plainly from clk and no driving cell. The
-# model side also leaves out the derates, because the view must carry them in its own arcs.
+# A copy of the functional constraints, with every port delay counted plainly from clk and no driving cell, unless
+# VIEW_DRIVERS asks for the constraints' drivers. The model side also leaves out the derates, because the view must
+# carry them in its own arcs.
 set file [open $::env(FUNC_SDC)]
 set text [read $file]
 close $file
@@ -74,7 +75,7 @@ set copy $out/${side}_$corner.sdc
 set file [open $copy w]
 set replaced 0
 foreach line [split $text \n] {
-  if {[string match "set_driving_cell *" $line]} {
+  if {[string match "set_driving_cell *" $line] && ![info exists ::env(VIEW_DRIVERS)]} {
     continue
   }
   if {$side eq "model" && [string match "set_timing_derate *" $line]} {
@@ -142,6 +143,9 @@ close $file
 
 # Every chosen port must have a path on both sides, so that a constraint lost on the way cannot pass as a match.
 set clocking [expr {[info exists ::env(IDEAL_MODEL_CLOCK)] ? "ideal at the wrapper" : "propagated on both sides"}]
+if {[info exists ::env(VIEW_DRIVERS)]} {
+  append clocking ", the constraints' drivers on every input"
+}
 set passed 1
 set largest 0.0
 set lines {}

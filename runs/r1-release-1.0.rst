@@ -111,10 +111,14 @@ Not run or weak
 ---------------
 
 * The view comparison covers 18 ports at sharp input edges, no drivers and
-  5 fF loads. With a 40 ps slew on every input the view was up to 3.6 ps
-  optimistic (``squash_valid`` setup), and with a BUFx4 on every input the
-  two differed by up to 10.9 ps (``squash_valid`` hold at the slow
-  corner); each was tried once, outside the check.
+  5 fF loads. With the constraints' BUFx4 on every input, ``clk`` included
+  (``VIEW_DRIVERS=1 make view-compare``, run on r1's layout after the
+  release), most ports differ by 1 to 3 ps and ``squash_valid`` is 10.9 ps
+  optimistic for hold at the slow corner, 6.3 ps at the fast one and
+  8.4 ps at the typical one. Its input buffer (BUFx4) stands at x = 95 um,
+  so the pin carries 25.8 fF of wire, which the view lumps into the pin.
+  With a 40 ps slew on every input the view was up to 3.6 ps optimistic
+  (``squash_valid`` setup), in a single trial outside the check.
 * The scaling of the clock-to-output tables assumes one derate for cells
   and wires and that no output is launched by a register file. All 133
   outputs' worst paths start at flops, which was looked at only at the slow

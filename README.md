@@ -67,12 +67,14 @@ Open items of the release, each with its figure and reason:
 - The register files have no layout in the kit: the GDS holds them as empty
   cells, and their timing views are typical-only with a 10 % derate, so
   every timing, power and drop figure that involves them is an estimate.
-- The Liberty views were compared with the block at sharp input edges and
-  5 fF loads. With a BUFx4 driving every input, view and block differed by
-  up to 10.9 ps on one port (`squash_valid` hold at the slow corner, whose
-  25.8 fF of pin load the view takes as one lumped load), and with a 40 ps
-  slew on every input the view was up to 3.6 ps optimistic; both were
-  single trials outside the check.
+- The Liberty views agree with the block within 0.46 ps at sharp input
+  edges without drivers. With the constraints' BUFx4 on every input
+  (`VIEW_DRIVERS=1 make view-compare`), most ports differ by 1 to 3 ps, and
+  `squash_valid` is 10.9 ps optimistic for hold at the slow corner (6.3 ps
+  fast), because its input buffer stands 95 um inside the edge and the view
+  lumps that wire's 25.8 fF into the pin. The integration notes ask the top
+  for 11 ps of extra hold margin there. Moving the buffer to the pin needs a
+  new layout, which this release does not have.
 
 ## Targets and results
 
