@@ -31,7 +31,8 @@ runs afterwards passes. The release run, `signoff run signoff/l2pf.toml
 passed, 4 not applicable: `frozen`, `antenna`, `levels` and `faults`, which
 have nothing to judge in this block), its `record` check included. Both
 are recorded in `runs/` (run r1, `runs/r1-release-1.0.rst`). The commits
-after 107098a change only documents and run records.
+after 107098a change only documents and run records, and add an option to
+the view comparison (`VIEW_DRIVERS`) that leaves its default run as it was.
 
 The hand-off views are built by `make handoff` into `build/handoff` from the
 final routed database, and checked there (`make handoff-check`, `make
