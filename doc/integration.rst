@@ -59,9 +59,9 @@ at the typical one. That holds for sharp input edges, no driving cells and
 8.4 ps typical), with the view optimistic. Its input buffer stands 95 um
 inside the west edge, so the pin carries that wire (25.8 fF), which the
 view takes as one lumped load. The top should keep 11 ps of extra hold
-margin on ``squash_valid``. The block's own hold slack on it is 26.2 ps at
-the fast corner against the mean arrival and 73.4 ps against the
-neighbors.
+margin on ``squash_valid``. The worst hold slack of the squash, retire and
+reset inputs is 26.2 ps at the fast corner against the mean arrival and
+73.4 ps against the neighbors.
 
 The GDS holds the register files as empty cells named as in their LEF views
 (``fakeregfile_128x64``, ``fakeregfile_32x46`` and ``fakeregfile_64x64``),
