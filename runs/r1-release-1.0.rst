@@ -107,6 +107,10 @@ same build after ``make handoff``, ends with:
 It took 49 minutes with four jobs. The release bars add the ``record``
 check, which compares the run's main figures with ``runs/signoff.csv``.
 
+The committed LEF was read by OpenROAD (``read_lef``, 587 pins and 19
+obstruction shapes) and the three Liberty views by OpenROAD and Yosys
+(``read_liberty``) without an error, by hand after the release.
+
 Not run or weak
 ---------------
 
