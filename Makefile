@@ -85,7 +85,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(LAYOUT_RUN) do-1_synth do-floorplan
 
 # placement
-PLACE_SCRIPTS := flow/scan_stitch.tcl flow/regions_release.tcl flow/place_report.tcl flow/checks.tcl flow/layer_rc.tcl
+PLACE_SCRIPTS := flow/before_repair.tcl flow/scan_stitch.tcl flow/port_cells.tcl flow/regions_release.tcl flow/place_report.tcl flow/checks.tcl flow/layer_rc.tcl
 PLACED_DEF := $(RESULTS)/3_place.def
 place: $(PLACED_DEF)
 
@@ -161,7 +161,8 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --p
 check-floorplan: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK) $(PLACED_DEF)
 
-# The self-test turns one macro of the placed design and expects the check to refuse it.
+# The self-test turns one macro of the placed design, breaks a chain and moves a port cell inland, and expects the
+# check to refuse each.
 check-floorplan-selftest: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --turn-macro $(PLACED_DEF) $(BUILD)/checks/turned.def
 	! $(FLOORPLAN_CHECK) $(BUILD)/checks/turned.def > $(BUILD)/checks/turned.log 2>&1
@@ -171,6 +172,10 @@ check-floorplan-selftest: $(PLACED_DEF)
 	! $(FLOORPLAN_CHECK) $(BUILD)/checks/broken_chain.def > $(BUILD)/checks/broken_chain.log 2>&1
 	grep -q "lie on no chain" $(BUILD)/checks/broken_chain.log
 	@echo "check_floorplan refused the broken chain"
+	python3 scripts/check_floorplan.py --move-port-cell $(PLACED_DEF) $(BUILD)/checks/moved_port_cell.def
+	! $(FLOORPLAN_CHECK) $(BUILD)/checks/moved_port_cell.def > $(BUILD)/checks/moved_port_cell.log 2>&1
+	grep -q "pin squash_valid has its port cell .* beyond" $(BUILD)/checks/moved_port_cell.log
+	@echo "check_floorplan refused a port cell 50 um from its pin"
 
 # The flow's stop checks, each on the saved floorplan as it is and then on one planted fault, which it must refuse
 # with its own message.

@@ -67,7 +67,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/regions_release.tcl
 # The chains are stitched on the global placement, before repair buffers their long wires. The flow skips its
 # placement without pins because the floorplan has placed them, so a stitch hooked after that step (run p8) saw
 # every flop unplaced and chained them in netlist order, with hops across the die.
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/before_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 
 # cts

@@ -12,6 +12,7 @@ EAST = ("l2req_", "cfg_")
 SOUTH = ("clk", "rst_n", "scan_")
 SIGNAL_LAYERS = [f"M{n}" for n in range(1, 8)]
 CHAINS = 16
+PORT_REACH = 15
 # Cells that a scan path may pass through between two flops: repair and hold buffers, and inverters. Repair also
 # takes the clock inverters (CKINVDC) as plain inverters.
 REPEATERS = ("BUF", "HB", "INV", "CKINV")
@@ -443,6 +444,27 @@ def check(design, settings, sizes, banks, faults):
     if clock and abs(clock[0] - (die[0] + die[2]) / 2) > 2 * units:
         faults.append("clk is not at the middle of the south edge")
 
+    # port cells
+    # A pin's one cell stands beside it, so that the Liberty views describe the port's load. The clock pin has
+    # one only once the tree is built.
+    for net, members in design["members"].items():
+        pins = [pin for inst, pin in members if inst == "PIN"]
+        cells = [inst for inst, pin in members if inst != "PIN"]
+        if not pins or not cells or pins[0] not in design["pins"]:
+            continue
+        pin = pins[0]
+        if pin == "clk" and len(cells) > 1:
+            continue
+        if len(cells) != 1:
+            faults.append(f"pin {pin} reaches {len(cells)} cells, where one port cell is planned")
+            continue
+        x, y, _ = design["pins"][pin]
+        left, bottom, right, top = box(components[cells[0]])
+        reach = max(left - x, x - right, 0) + max(bottom - y, y - top, 0)
+        if reach > PORT_REACH * units:
+            faults.append(f"pin {pin} has its port cell {cells[0]} {reach / units:.1f} um away, "
+                          f"beyond {PORT_REACH} um")
+
     # routing layers
     top = settings.get("MAX_ROUTING_LAYER", "M7")
     if top not in SIGNAL_LAYERS:
@@ -475,6 +497,23 @@ def turn_macro(source, target):
         sys.exit("no table macro to turn")
     Path(target).parent.mkdir(parents=True, exist_ok=True)
     Path(target).write_text(turned)
+
+
+def move_port_cell(source, target):
+    text = Path(source).read_text()
+    match = re.search(r"^\s*- squash_valid \+ NET (\S+)", text, re.M)
+    net = match and re.search(r"^    - " + re.escape(match.group(1)) + r"(?: \( \S+ \S+ \))+", text, re.M)
+    cell = net and [inst for inst, _ in re.findall(r"\( (\S+) (\S+) \)", net.group(0)) if inst != "PIN"]
+    if not cell:
+        sys.exit("no port cell on squash_valid to move")
+    pattern = re.escape(cell[0]) + r" (\S+) \+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)"
+    moved, count = re.subn(pattern, lambda m: f"{cell[0]} {m.group(1)} + {m.group(2)} ( {int(m.group(3)) + 50000} {m.group(4)} )",
+                           text, count=1)
+    if not count:
+        sys.exit(f"no placement of {cell[0]}")
+    Path(target).parent.mkdir(parents=True, exist_ok=True)
+    Path(target).write_text(moved)
+    print(f"moved {cell[0]} 50 um east")
 
 
 def net_section(text):
@@ -525,6 +564,8 @@ def main():
     parser.add_argument("--turn-macro", action="store_true", help="write a copy with one table turned, for the self-test")
     parser.add_argument("--break-chain", action="store_true",
                         help="write a copy with one scan input moved to another chain, for the self-test")
+    parser.add_argument("--move-port-cell", action="store_true",
+                        help="write a copy with the port cell of squash_valid moved 50 um inland, for the self-test")
     parser.add_argument("--routed", action="store_true", help="fail where the DEF holds no signal wiring")
     parser.add_argument("--stray-wire", metavar="LAYER",
                         help="write a routed copy with one M3 wire moved to LAYER, for the self-test")
@@ -535,6 +576,9 @@ def main():
         return
     if args.break_chain:
         break_chain(args.def_file, args.target)
+        return
+    if args.move_port_cell:
+        move_port_cell(args.def_file, args.target)
         return
     if args.stray_wire:
         stray_wire(args.def_file, args.target, args.stray_wire)
