@@ -460,17 +460,19 @@ handoff-check-selftest: $(HANDOFF_FILES)
 
 # views against the routed block
 # A handful of ports of each corner's view, read into a wrapper, are timed beside the routed block under the same
-# plain constraints, one session a side, and must agree within 2 ps. Each corner writes its table whatever the
-# differences, and view-compare judges all three.
+# plain constraints, one session a side, and must agree within 2 ps. The comparison runs twice, with sharp edges
+# at the pins and with the constraints' BUFx4 driving every input, clk included, since a wire between a pin and
+# its first cell shows only under a driver. Each corner writes its table whatever the differences, and
+# view-compare judges all six.
 VIEW_DIR ?= $(HANDOFF)
 VIEW_COMPARE ?= $(REPORTS)/view_compare
 view_compare_run = SIDE=$(1) CORNER=$(2) VIEW_DIR=$(abspath $(3)) COMPARE_DIR=$(abspath $(4)) COMPARE_TABLE=$(abspath $(5)) \
   PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(abspath $(RESULTS))/6_final.odb FUNC_SDC=$(CURDIR)/constraints/func.sdc \
   $(LAYOUT_SCRIPT_RUN) flow/view_compare.tcl
-view-compare: $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_COMPARE)/$(corner).txt)
+view-compare: $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_COMPARE)/$(corner).txt $(VIEW_COMPARE)/drivers/$(corner).txt)
 	@cat $^
 	@! grep -L "^view compare [a-z]*: PASS" $^ | grep .
-	@echo "view-compare: every corner within its limit"
+	@echo "view-compare: every corner within its limit, with and without drivers"
 
 $(VIEW_COMPARE)/%.txt: $(VIEW_DIR)/l2pf_%.lib flow/view_compare.tcl flow/corner_libs.tcl constraints/func.sdc
 	@mkdir -p $(VIEW_COMPARE)
@@ -479,6 +481,15 @@ $(VIEW_COMPARE)/%.txt: $(VIEW_DIR)/l2pf_%.lib flow/view_compare.tcl flow/corner_
 	  || { tail -5 $(VIEW_COMPARE)/block_$*.log; exit 1; }
 	$(call view_compare_run,model,$*,$(VIEW_DIR),$(VIEW_COMPARE),$@.new) > $(VIEW_COMPARE)/model_$*.log 2>&1 \
 	  || { tail -5 $(VIEW_COMPARE)/model_$*.log; exit 1; }
+	mv $@.new $@
+
+$(VIEW_COMPARE)/drivers/%.txt: $(VIEW_DIR)/l2pf_%.lib flow/view_compare.tcl flow/corner_libs.tcl constraints/func.sdc
+	@mkdir -p $(VIEW_COMPARE)/drivers
+	@rm -f $(VIEW_COMPARE)/drivers/block_$*.txt $@.new
+	VIEW_DRIVERS=1 $(call view_compare_run,block,$*,$(VIEW_DIR),$(VIEW_COMPARE)/drivers) \
+	  > $(VIEW_COMPARE)/drivers/block_$*.log 2>&1 || { tail -5 $(VIEW_COMPARE)/drivers/block_$*.log; exit 1; }
+	VIEW_DRIVERS=1 $(call view_compare_run,model,$*,$(VIEW_DIR),$(VIEW_COMPARE)/drivers,$@.new) \
+	  > $(VIEW_COMPARE)/drivers/model_$*.log 2>&1 || { tail -5 $(VIEW_COMPARE)/drivers/model_$*.log; exit 1; }
 	mv $@.new $@
 
 # The self-test hands the fast view to the slow comparison and expects a refusal.

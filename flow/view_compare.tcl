@@ -11,6 +11,7 @@ set ports {
   train_valid[0] train_valid[3] train_paddr[6] train_pc_hash[0] train_type[1] train_epoch[0]
   squash_valid squash_epoch[0] retire_valid retire_epoch[9] l2req_ready cfg_in_valid cfg_in_data[0] scan_in[0]
   l2req_valid l2req_line[0] cfg_out_data[0] scan_out[0]
+  train_pc_hash[25] train_pc_hash[73] rst_n l2req_line[3]
 }
 
 if {$side ni {block model}} {
