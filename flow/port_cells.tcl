@@ -40,6 +40,8 @@ foreach port [$block getBTerms] {
   set cell [port_cell $net]
 
   # a buffer of its own
+  # The port's net is renamed after the port once the buffer stands, because a netlist writer printed an inner
+  # net that kept a port's name (scan_in[0], from the scan step) as the port itself.
   if {$cell eq "NULL"} {
     set name [string map {[ _ ] _} [$port getName]]_port
     set cell [odb::dbInst_create $block $port_master $name]
@@ -53,6 +55,8 @@ foreach port [$block getBTerms] {
       [$cell findITerm A] connect $net
       [$cell findITerm Y] connect $port_net
     }
+    $net rename ${name}_inner
+    $port_net rename [$port getName]
     incr added
   }
 
