@@ -7,7 +7,7 @@ budgets. Each finding below came with a concrete failing case. The plan was
 changed as the fix column says, and each finding has the test or run that
 shows the fix. A second reading of the plan and the requirements added the
 findings marked S. The status column says whether that test or run exists
-and passes, for the layout as of run p18. Bench cases print ``CASE`` lines in the
+and passes, for the layout of the release run r3. Bench cases print ``CASE`` lines in the
 runs of the self-checking testbench, and the layout runs are listed in the
 table of runs.
 
@@ -118,7 +118,7 @@ Findings
        logic, and each bank takes a region of the middle band at about 60 %.
        The outline is sized with scan flops.
      - placed trial floorplan, its density map and the floorplan check
-     - routed (p18), floorplan check passes. The channel now holds only the
+     - routed (r3), floorplan check passes. The channel now holds only the
        logic at the macro pins, in an exclusive region, because a region of
        channel and band together overflowed at global route (p5)
    * - R11
@@ -128,7 +128,7 @@ Findings
      - The tree's sinks are flops and macro clock pins, and gates sit inside
        the tree sized to their load.
      - insertion and skew report over every flop and macro clock pin
-     - passes (p18): 308.8 to 360.1 ps at the slow corner, skew 51.2 ps with
+     - passes (r3): 309.8 to 361.9 ps at the slow corner, skew 52.1 ps with
        the register-file pins included
    * - R12
      - 91.0 % over 4,872 of 5,000 cycles reads 88.7 % when the 128-cycle sweep
@@ -155,11 +155,12 @@ Findings
      - The tree is held to a window at each corner that ends at 380 ps, port
        paths are also checked against clocks with the neighbors' 380 ps
        latency at both corners, and the layout's constraints hold input setup
-       to that clock too.
+       and output hold to that clock too. A clock input buffer is sized for
+       the tree's latency.
      - clock-tree run and the port check against the neighbors' latency
-     - passes (p18): tree held to a window of 295 to 380 ps at the slow
-       corner, mean 336.3 ps; every port path of both modes meets setup and
-       hold against the neighbors' clock (worst 12.3 ps setup, 13.2 ps hold)
+     - passes (r3): tree held to a window of 295 to 380 ps at the slow
+       corner, mean 339.6 ps; every port path of both modes meets setup and
+       hold against the neighbors' clock (worst 17.2 ps setup, 22.0 ps hold)
    * - S3
      - A copy loop loads lines 0 to 3 of a page on lanes 0 to 3, then 4 to 7.
        If the lowest lane sets the last line, no record is ever adjacent, so

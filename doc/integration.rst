@@ -6,8 +6,8 @@ core's private L2. The block is one flat macro, ``l2pf``, of 242.46 x
 124.47 um, with one clock, ``clk``, one synchronous reset and 16 scan
 chains. Its ports and registers are specified in the Puelo-L2PF port and
 register interface, and the design in the Puelo-L2PF specification. Every
-figure here comes from the release build (see the README, Release 1.0),
-whose layout is that of run p18.
+figure here comes from the release build, run r3 (see the README, Release
+1.0).
 
 Hand-off views
 --------------
@@ -49,19 +49,29 @@ both modes. Each clock-to-output arc is given twice, and the group with an
 The setup, hold and clock-to-output arcs carry the block's 5 % derates
 (0.95 early, 1.05 late), so the top must read the views without a derate
 of its own on the ``l2pf`` instance. Only the clock-tree paths are nominal.
-``make view-compare`` times 18 ports of each view in a wrapper beside the
-routed block under the same constraints. The views agree with the block
-within 0.46 ps at the slow corner, 0.27 ps at the fast corner and 0.37 ps
-at the typical one. That holds for sharp input edges, no driving cells and
-5 fF loads. With the constraints' BUFx4 on every input, ``clk`` included
-(``VIEW_DRIVERS=1 make view-compare``), most ports differ by 1 to 3 ps, and
-``squash_valid`` by 10.9 ps for hold at the slow corner (6.3 ps fast,
-8.4 ps typical), with the view optimistic. Its input buffer stands 95 um
-inside the west edge, so the pin carries that wire (25.8 fF), which the
-view takes as one lumped load. The top should keep 11 ps of extra hold
-margin on ``squash_valid``. The worst hold slack of the squash, retire and
-reset inputs is 26.2 ps at the fast corner against the mean arrival and
-73.4 ps against the neighbors.
+
+Every signal pin leads straight to one cell within 15 um of it, so the
+pin's capacitance in the views is that cell's input and a few microns of
+wire. For 534 pins the cell is a BUFx2. For 16 inputs it is a hold delay
+cell (HB1 to HB3) that hold repair put in front of the input's BUFx2, next
+to it. The 34 command inputs that the block ignores have no cell at all. The clock pin leads to the clock
+input buffer (BUFx12f) at the pin. ``make view-compare`` times 22 ports of
+each view in a wrapper beside the routed block under the same constraints,
+once with sharp edges at the pins and once with the constraints' BUFx4 on
+every input, ``clk`` included, and 5 fF on every output.
+
+=======  ============  ============
+corner   sharp edges   BUFx4 drivers
+=======  ============  ============
+slow     0.72 ps       0.47 ps
+fast     0.32 ps       0.26 ps
+typical  0.34 ps       0.34 ps
+=======  ============  ============
+
+The table gives the largest difference between view and block over the
+ports' setup and hold slacks. Before the port cells stood at their pins
+(release build r1), a training input whose buffer lay 114 um inside read
+12.6 ps better hold in the view than in the block under a BUFx4.
 
 The GDS holds the register files as empty cells named as in their LEF views
 (``fakeregfile_128x64``, ``fakeregfile_32x46`` and ``fakeregfile_64x64``),
@@ -116,12 +126,12 @@ workload at the typical corner.
 ======================  ===================================================
 figure                  value
 ======================  ===================================================
-block power             58.4 mW (clock network 5.7, sequential 8.7,
-                        combinational 14.0, register files 30.0 mW)
-block's own drop        1.17 % (8.2 mV) on ``VDD``, 1.15 % (8.0 mV) on
+block power             58.6 mW (clock network 5.9, sequential 8.6,
+                        combinational 14.1, register files 30.0 mW)
+block's own drop        1.43 % (10.0 mV) on ``VDD``, 1.15 % (8.0 mV) on
                         ``VSS``
-left for the top        0.83 % (5.8 mV) on ``VDD`` and 0.85 % on
-                        ``VSS``, within the specification's 2 %
+left for the top        0.57 % (4.0 mV) on ``VDD`` and 0.85 % (6.0 mV)
+                        on ``VSS``, within the specification's 2 %
 ======================  ===================================================
 
 The specification's 2 % holds for the whole path from the bumps, and the
@@ -134,10 +144,11 @@ Clock
 -----
 
 ``clk`` enters at the middle of the south edge (x = 121.212 um, M5) and
-runs on one wire to the root buffer at the centre of the block. Its pin
-presents 10.1 fF at the slow corner, and its largest allowed slew is
-308 ps. The block was built and signed off with a BUFx4 driving the pin,
-which gives a 50 ps edge there at the slow corner.
+drives the clock input buffer (BUFx12f) at the pin, which drives one wire
+of about 65 um to the tree's root near the centre of the block. The pin
+presents 2.3 fF at the slow corner, and its largest allowed slew is
+319 ps. The block was built and signed off with a BUFx4 driving the pin,
+which gives a 19 ps edge there at the slow corner.
 
 The tree reaches every flop and register-file clock pin within a window at
 each corner. The insertion reports count from the input of that BUFx4 with
@@ -147,22 +158,22 @@ so the top's own tree can be balanced against them.
 
 ========  ==========  =====================  ==============================
 corner    window      insertion report       Liberty clock-tree path from
-                      (p18, from BUFx4)      the pin, earliest at 0 ps
+                      (r3, from BUFx4)       the pin, earliest at 0 ps
                                              slew, latest at 80 ps
 ========  ==========  =====================  ==============================
-slow      295-380 ps  308.8-360.1 ps         244.6-336.0 ps
-fast      150-215 ps  155.8-197.3 ps         129.9-191.9 ps
-typical   205-280 ps  211.2-252.3 ps         172.5-242.6 ps
+slow      295-380 ps  309.8-361.9 ps         269.8-357.1 ps
+fast      150-215 ps  163.6-202.1 ps         143.7-201.2 ps
+typical   205-280 ps  217.7-259.2 ps         189.7-258.7 ps
 ========  ==========  =====================  ==============================
 
-Skew over all sinks is 51.2 ps at the slow corner, 41.5 ps fast and 41.1 ps
-typical, within the specification's 60 ps. The clock network takes 5.7 mW on
+Skew over all sinks is 52.1 ps at the slow corner, 38.5 ps fast and 41.6 ps
+typical, within the specification's 60 ps. The clock network takes 5.9 mW on
 the workload (typical corner, estimate).
 
 The neighbors are clocked at 380 ps after the spine at the slow corner, and
 the block's tree is held below that. The top should deliver ``clk`` to the
 pin with a slew of 50 ps or less. Each 10 ps of extra slew at the pin adds
-about 3.5 ps of insertion at the slow corner.
+about 2.5 ps of insertion at the slow corner.
 
 Timing at the boundary
 ----------------------
@@ -179,44 +190,44 @@ port group                             input delay         output delay
 
 The delays count from the block's mean clock arrival. Every input is driven
 by a BUFx4 and every output loaded with 5 fF. With those, the worst slacks of
-the functional mode in run p18, in ps, are as follows (``make port-mean``).
+the functional mode in run r3, in ps, are as follows (``make port-mean``).
 
 ======================================  =====  =====  =====  =====
 port group and direction                setup  hold   setup  hold
                                         slow   slow   fast   fast
 ======================================  =====  =====  =====  =====
-``train_*`` in                          57.4   56.3   221.7  14.0
-``squash_*``, ``retire_*``, ``rst_n``   77.3   83.5   244.2  26.2
-``l2req_ready`` in                      85.9   93.0   293.4  38.5
-``l2req_*`` out                         213.6  120.5  395.1  47.9
-``cfg_*`` in                            108.8  100.1  301.2  37.3
-``cfg_*`` out                           227.5  105.8  376.1  41.6
-``scan_*`` in                           276.7  67.7   475.4  21.7
-``scan_out*``                           299.5  115.4  468.0  53.2
+``train_*`` in                          57.4   37.7   231.7  15.5
+``squash_*``, ``retire_*``, ``rst_n``   72.4   47.7   238.1  15.3
+``l2req_ready`` in                      56.9   119.7  288.3  40.3
+``l2req_*`` out                         199.7  127.8  384.6  59.6
+``cfg_*`` in                            103.0  79.6   305.6  35.4
+``cfg_*`` out                           218.9  128.9  371.5  55.8
+``scan_*`` in                           320.2  49.2   488.8  13.0
+``scan_out*``                           309.9  119.5  476.1  55.0
 ======================================  =====  =====  =====  =====
 
 The port paths are also timed against the neighbors' own clock, with the
 same delays counted from a latency of 380 ps at the slow corner and
-201.0 ps at the fast corner (the specification, Clock and test). In run
-p18 the functional mode gives these worst slacks in ps (``make
+206.8 ps at the fast corner (the specification, Clock and test). In run
+r3 the functional mode gives these worst slacks in ps (``make
 port-check``).
 
 ======================================  =====  =====  =====  =====
 port group and direction                setup  hold   setup  hold
                                         slow   slow   fast   fast
 ======================================  =====  =====  =====  =====
-``train_*`` in                          12.3   146.2  198.2  61.1
-``squash_*``, ``retire_*``, ``rst_n``   32.2   173.4  220.8  73.4
-``l2req_ready`` in                      40.8   182.9  270.0  85.7
-``l2req_*`` out                         292.2  64.1   437.3  19.5
-``cfg_*`` in                            63.7   190.0  277.8  84.4
-``cfg_*`` out                           306.1  49.4   418.3  13.2
-``scan_*`` in                           231.6  157.5  452.0  68.8
-``scan_out*``                           378.1  59.0   510.2  22.8
+``train_*`` in                          17.8   127.7  209.9  63.2
+``squash_*``, ``retire_*``, ``rst_n``   32.8   137.7  216.3  63.0
+``l2req_ready`` in                      17.2   209.7  266.5  88.0
+``l2req_*`` out                         266.8  65.1   420.4  25.7
+``cfg_*`` in                            63.3   169.5  283.8  83.1
+``cfg_*`` out                           286.0  66.3   407.2  22.0
+``scan_*`` in                           280.5  139.2  467.0  60.7
+``scan_out*``                           378.0  67.3   515.9  27.4
 ======================================  =====  =====  =====  =====
 
 No path runs straight from an input to an output. Every output meets hold
-against the neighbors by at least 13.2 ps at the fast corner, so the L2
+against the neighbors by at least 22.0 ps at the fast corner, so the L2
 controller never sees ``l2req`` change before it captures. Shift mode meets
 setup by more than 6.5 ns, and its hold slacks equal those above.
 

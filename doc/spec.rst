@@ -349,11 +349,20 @@ keeps the tallest macro on the track grid, give a core of 240.30 x 120.15 um
   ports and ``rst_n`` sit on the south edge.
 * Every macro has a 1 um keep-out and is placed by script from a query of the
   netlist, on the placement grid.
+* Every port's first cell, or an output's last, is a BUFx2 at its pin, or
+  for 16 inputs a hold delay cell that hold repair put beside it. Global
+  placement had put these buffers anywhere between the pin and the logic,
+  up to 114 um inside (run r1), and a Liberty view lumps such a wire into
+  the pin's capacitance, so the top's driver saw the wrong load (see the
+  integration notes). The buffers are placed at the pins before the first
+  repair, ports without one get one, and repair leaves them as they are and
+  buffers the wire behind them. The floorplan check holds each within 15 um
+  of its pin.
 
-As built (run p18), the routed block holds 80,705 cells besides taps and
+As built (run r3), the routed block holds 81,711 cells besides taps and
 fill, against 66,810 after synthesis, because repair, the clock tree and
-hold repair add cells. The standard cells take 11,450 um2 and the macros
-7,533 um2, and sign-off reads a utilization of 66.5 % of the core. The
+hold repair add cells. The standard cells take 11,511 um2 and the macros
+7,533 um2, a utilization of 66.7 % of the core. The
 pins lie as planned: 366 on the west edge and 184 on the east edge on M4,
 and 35 on the south edge on M5 (the integration notes list their order).
 The routed layout is the picture in the README.
@@ -370,13 +379,13 @@ functional constraints' derates and extracted wires. It counts from the
 input of the BUFx4 that the constraints put in front of ``clk``, which adds
 about 35 ps at the slow corner to the delay from the pin itself.
 
-=======  ==========  ======================
-corner   window      run p18
-=======  ==========  ======================
-slow     295-380 ps  308.8-360.1 ps
-fast     150-215 ps  155.8-197.3 ps
-typical  205-280 ps  211.2-252.3 ps
-=======  ==========  ======================
+=======  ==========  ==============  ==============
+corner   window      run p18         run r3
+=======  ==========  ==============  ==============
+slow     295-380 ps  308.8-360.1 ps  309.8-361.9 ps
+fast     150-215 ps  155.8-197.3 ps  163.6-202.1 ps
+typical  205-280 ps  211.2-252.3 ps  217.7-259.2 ps
+=======  ==========  ==============  ==============
 
 The upper edge at the slow corner is the insertion cap of 380 ps. The fast
 and typical windows are the slow one scaled by the ratio of mean insertions
@@ -392,8 +401,8 @@ clock of the neighbors. It has the period, waveform and uncertainty of
 Its source latency is 380 ps at the slow corner. At the fast corner it is
 380 ps times the ratio of this block's mean insertion at the fast corner to
 that at the slow corner, as the insertion reports give them, because both
-trees are built from the kit's clock buffers and wires. For run p18 that is
-380 x 177.9 / 336.3 = 201.0 ps. The check covers both modes at both corners,
+trees are built from the kit's clock buffers and wires. For run r3 that is
+380 x 184.8 / 339.6 = 206.8 ps. The check covers both modes at both corners,
 and a negative slack fails it.
 
 The window's lower edge is set by output hold at the fast corner. An output
@@ -406,12 +415,24 @@ the fast corner (the ``cfg`` outputs), so the whole tree could come about
 25 ps earlier. A lower edge of 295 ps at the slow corner, 14 ps under the
 earliest sink of p18, keeps about half of that in hand. A short tree
 costs input setup in the same way, because inputs launch at the neighbors'
-latency and are captured at this block's own arrival. Because this tree's
-mean sits some 40 ps below the neighbors' 380 ps, the layout's constraints also hold every input's setup to the
-neighbors' virtual clock once the tree stands, so that timing repair works
-to the tighter of the two budgets. Without that, run p13 missed by 7.4 ps
-against the neighbors on ``train_valid[1]``, a path through logic that
-sign-off's mean-based budget passed with room.
+latency and are captured at this block's own arrival.
+
+The tree's latency moves with the placement (slow means from 317 to 357 ps
+over the runs so far), so the layout does not leave the port paths to it.
+Once the tree stands, the layout's constraints hold every input's setup to
+the neighbors' virtual clock at 380 ps, and every output's hold to the gap
+between the neighbors' capture and this tree's mean at the fast corner,
+which is the fast mean times 380 ps over the slow mean, less the fast mean
+(about 28 ps). Timing repair then works to the tighter budgets. One set of
+constraints serves both corners in the flow, so the slow corner's larger
+gap is left to the port check, where its delays, about twice the fast
+corner's, cover it. Without the input rule, run p13 missed by 7.4 ps against
+the neighbors on ``train_valid[1]``, a path through logic that sign-off's
+mean-based budget passed with room, and without the output rule run p22
+missed by 3.0 ps on the ``cfg`` outputs. The tree also gets a clock input
+buffer sized for its latency, as described below. In run r3 the slow mean
+is 339.6 ps, and the worst output hold against the neighbors is 22.0 ps at
+the fast corner (the ``cfg`` outputs).
 
 The tree is built as follows. Each register file gets a clock buffer of its
 own beside its clock pins before the tree is built, so that the tree reaches
@@ -434,6 +455,15 @@ repair judged by skew alone, which brought the flops to 53 ps after routing
 the flops' mean, so each register file's clock buffer then gets one more
 buffer (BUFx2) ahead of it.
 
+Last, a clock input buffer is put at the clock pin, ahead of the root, and
+sized from BUFx2 to BUFx16f so that the latest sink at the slow corner comes
+nearest 352 ps on estimated wires (run r1 had 348 ps estimated and 360.1 ps
+routed). It takes over the wire from the pin to the root, so the pin itself
+has only the buffer's input as its load, which a Liberty view describes
+exactly. It adds at least 6 ps (BUFx16f). Moving the tree's own root to the
+pin instead left that wire to the root's output, with a 132 ps slew at the
+second level, and cost 10.9 ps of setup (run p20).
+
 Hold repair works on estimated wires, after the tree and again at global
 route, and on the input ports it bought up to three times the delay that the
 routed wires need at the fast corner. On a training input of run p12 it put
@@ -454,32 +484,37 @@ p8). So before the tree is built each lane gate is split into three gates
 with the same inputs, one for each third of its registers by height, and
 each gets a single level like the other gated branches.
 
-The tree as built in run p18 is listed by ``make handoff``
+The tree as built in run r3 is listed by ``make handoff``
 (``l2pf_clock_tree.txt``). The clock pin sits at the middle of the south
-edge, and one wire of 69 um takes the clock to the root buffer (BUFx8) at
-the centre of the block. From there the tree has seven levels of cells.
-The top three levels are the trunk (27 cells, mostly BUFx8 to BUFx24). The
-clock gates sit at levels 4 to 6, 361 of them, most at level 5, and the
-flops hang at levels 5 to 7 behind them or behind leaf buffers. Each
-register file is reached through its BUFx2 and its own BUFx4f.
+edge, and the clock input buffer (BUFx12f) stands at the pin. One wire of
+about 65 um takes the clock from it to the root buffer (BUFx8) near the
+centre of the block. From the input buffer the tree has eight levels of
+cells. The top four are the trunk (33 cells, mostly BUFx8 to BUFx24). The
+clock gates sit at levels 5 to 7, 361 of them, most at level 6, and the
+flops hang at levels 6 to 8 behind them or behind leaf buffers. Each
+register file is reached through its BUFx2 and its own BUFx4f. The tree
+also holds 26 HB delay cells.
 
 =====  =====  =====  ================================================
 level  cells  sinks  cells
 =====  =====  =====  ================================================
-1      1      0      root buffer BUFx8
-2      5      0      BUFx8 to BUFx16f
-3      21     0      BUFx2 to BUFx24, mostly BUFx16f and BUFx24
-4      184    0      80 clock gates (ICGx2 to ICGx5), leaf buffers
-5      547    4,790  277 clock gates, mostly ICGx2, and leaf buffers
-6      528    7,889  4 clock gates and leaf buffers
-7      16     316    leaf buffers
+1      1      0      clock input buffer BUFx12f, at the pin
+2      1      0      root buffer BUFx8
+3      4      0      BUFx6f to BUFx24
+4      27     0      BUFx2 to BUFx24, mostly BUFx16f and BUFx24
+5      268    0      90 clock gates (ICGx2 to ICGx5), leaf buffers
+6      770    5,158  265 clock gates, mostly ICGx2, and leaf buffers
+7      530    7,726  6 clock gates and leaf buffers
+8      11     111    leaf buffers
 =====  =====  =====  ================================================
 
-The 1,302 cells of the tree include 361 clock gates and the 76 buffers in
-front of the register files. The clock network takes 5.7 mW on the
-sustained training workload at the typical corner, about a tenth of the
-block's power (sign-off's power check, run p18; an estimate, because the
-register files count at the specification's power).
+The 1,612 cells of the tree include 361 clock gates and the 76 buffers in
+front of the register files. Run p18's tree had 1,302 cells in seven levels
+with the same gates: the tree builder's structure moves with the placement
+too. The clock network takes 5.9 mW on the sustained training workload
+at the typical corner, about a tenth of the block's power (sign-off's power
+check, run r3; an estimate, because the register files count at the
+specification's power).
 
 Scan
 ----
@@ -499,7 +534,8 @@ shift check allows for it.
 Shift runs at 100 MHz (the mode ``shift``, a 10 ns period). Its paths are
 short, from one flop's output to the next one's scan input, so shift
 meets setup by 6.6 ns at the slow corner, and its hold slack equals the
-functional mode's (run p18). ``make handoff`` writes the chains as the
+functional mode's (run r3). Each scan input and output has a BUFx2 of its
+own at its pin, like every other port. ``make handoff`` writes the chains as the
 routed netlist has them (``l2pf_scan.txt``): for each chain its ends, its
 length, its flops in shift order and the value that each flop holds
 against the bit shifted in. Chains 0 to 6 have 808 flops and chains 7 to
@@ -542,17 +578,18 @@ own, so the views that it reads have their power groups taken out
 The power is sign-off's, from the sustained training workload of the
 testbench (four records a cycle at the signed-off period) on the routed
 netlist with extracted wires, at the typical corner. Run p8 counted the
-register files twice; run p18 counts them at the specification's figure.
+register files twice; runs p18 and r3 count them at the specification's
+figure.
 
-=================  ==========  ==========  ========================================
-part               run p8      run p18     note
-=================  ==========  ==========  ========================================
-clock network      5.9 mW      5.7 mW      tree, gates and register clock pins
-sequential         8.6 mW      8.7 mW
-combinational      14.9 mW     14.0 mW
-register files     250.1 mW    30.0 mW     the specification's 29.8 mW, and their pins
-total              279.5 mW    58.4 mW
-=================  ==========  ==========  ========================================
+=================  ==========  ==========  ==========  ========================================
+part               run p8      run p18     run r3      note
+=================  ==========  ==========  ==========  ========================================
+clock network      5.9 mW      5.7 mW      5.9 mW      tree, gates and register clock pins
+sequential         8.6 mW      8.7 mW      8.6 mW
+combinational      14.9 mW     14.0 mW     14.1 mW
+register files     250.1 mW    30.0 mW     30.0 mW     the specification's 29.8 mW, and their pins
+total              279.5 mW    58.4 mW     58.6 mW
+=================  ==========  ==========  ==========  ========================================
 
 We split the 14 mV between the parts of the path from the M9 straps to a
 cell as below. The measured share of each part is how much the worst drop
@@ -573,7 +610,10 @@ rails and their stack (M1 to V3)   5 mV      3.63 mV
 =================================  ========  ==========
 
 Every part is inside its share, so the grid stays as it is. The whole
-sign-off run on p18 reads 1.17 % (8.2 mV) on VDD and 1.15 % on VSS. Most of the drop
+sign-off run on p18 reads 1.17 % (8.2 mV) on VDD and 1.15 % on VSS, and the
+release run r3 reads 1.43 % (10.0 mV) on VDD and 1.15 % (8.0 mV) on VSS.
+The worst VDD point of r3 lies at the east edge (x = 235 um, y = 90 um),
+where the output port cells now stand. Its parts were not measured again. Most of the drop
 lies in the rails between two M5 straps, which a wider rail can't help
 because the rails are the cells' own. Closer M5 straps would take signal
 tracks from M5, which carries the macro channels' wiring.
@@ -582,25 +622,27 @@ Timing budgets
 --------------
 
 ============================================  =======================================  ===========
-path                                          budget at the slow corner                slack, p18
+path                                          budget at the slow corner                slack, r3
 ============================================  =======================================  ===========
 training inputs to T0                         952 - 520 - 30 = 402 ps                  57.4 ps
-``squash_*``, ``retire_*``, ``rst_n`` inputs  952 - 480 - 30 = 442 ps                  77.3 ps
-``l2req_ready`` to L and the pick enable      952 - 380 - 30 = 542 ps                  85.9 ps
-L flops to ``l2req_*``                        542 ps                                   213.6 ps
-``cfg_*`` inputs, ``cfg_out_ready``           952 - 420 - 30 = 502 ps                  108.8 ps
-``cfg_*`` outputs                             502 ps                                   227.5 ps
-table read to B3 register (B2)                952 - 30 - 240 read - 25 setup = 657 ps  see below
+``squash_*``, ``retire_*``, ``rst_n`` inputs  952 - 480 - 30 = 442 ps                  72.4 ps
+``l2req_ready`` to L and the pick enable      952 - 380 - 30 = 542 ps                  56.9 ps
+L flops to ``l2req_*``                        542 ps                                   199.7 ps
+``cfg_*`` inputs, ``cfg_out_ready``           952 - 420 - 30 = 502 ps                  103.0 ps
+``cfg_*`` outputs                             502 ps                                   218.9 ps
+table read to B3 register (B2)                952 - 30 - 240 read - 25 setup = 657 ps  40.7 ps
 squash copy to queue valid bits               one cycle, after two register stages
-whole block, any path                         952 - 30 = 922 ps                        42.3 ps
+whole block, any path                         952 - 30 = 922 ps                        40.7 ps
 ============================================  =======================================  ===========
 
 The table read is the macro's 218 ps with the 10 % derate that its
 typical-only view carries. Port budgets count from the mean clock arrival.
 The port slacks are the worst of each interface in the functional mode
-(``make port-mean``), and the last row is sign-off's worst setup slack. A
-path through a register file is never the worst in run p18, and every
-slack on such a path rests on the typical-only view, so it is an estimate.
+(``make port-mean``), and the last row is sign-off's worst setup slack. In
+run r3 that worst path is a B2 path, from a stride table's read data in
+bank 9 to the bank's B3 register, so it rests on the typical-only view and
+is an estimate, as is every slack on a register file's path. In run p18
+the worst path (42.3 ps) ran between flops.
 Cells and nets carry 5 % OCV, uncertainty is 30 ps for setup and 8 ps for
 hold, and every port is driven by a BUFx4 and loaded with 5 fF. Vt use is LVT
 and RVT, with SLVT on at most 35 % of cells.
