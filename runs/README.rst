@@ -216,11 +216,114 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - 0
      - 19,186
      - 87,647
+   * - p19
+     - 4bd2f33
+     - global route, port cells not yet held
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not read
+     - not read
+   * - p20
+     - 4bd2f33
+     - GDS, root buffer at the clock pin
+     - -10.9
+     - -11
+     - +10.1
+     - not read
+     - 0
+     - not read
+     - not read
+   * - p21
+     - 4bd2f33
+     - GDS, port check run
+     - +7.2
+     - 0
+     - +9.9
+     - not read
+     - 0
+     - not read
+     - not read
+   * - p22
+     - 4bd2f33
+     - GDS, clock input buffer
+     - +1.9
+     - 0
+     - +9.2
+     - not read
+     - 0
+     - not read
+     - not read
+   * - p23
+     - 4bd2f33
+     - GDS, output hold to the neighbors
+     - +19.7
+     - 0
+     - +9.9
+     - not read
+     - 0
+     - not read
+     - not read
+   * - p24
+     - 4bd2f33
+     - GDS, hand-off views (six threads)
+     - +17.2
+     - 0
+     - +10.3
+     - 474
+     - 0
+     - 19,246
+     - 88,653
+   * - r2
+     - a4cd19f
+     - GDS, hand-off views and whole sign-off from a clean checkout,
+       SIGNOFF FAIL (structure)
+     - +17.2
+     - 0
+     - +10.3
+     - 474
+     - 0
+     - 19,246
+     - 88,653
+   * - p25
+     - 92c07a5
+     - GDS, inner nets of new port buffers
+     - +31.9
+     - 0
+     - +10.5
+     - not read
+     - 0
+     - not read
+     - not read
+   * - p26
+     - 92c07a5
+     - GDS, p24's layout with port nets renamed
+     - +17.2
+     - 0
+     - +10.3
+     - 474
+     - 0
+     - 19,246
+     - 88,653
+   * - r3
+     - 92c07a5
+     - GDS, hand-off views, whole sign-off and release run from a clean
+       checkout
+     - +17.2
+     - 0
+     - +10.3
+     - 474
+     - 0
+     - 19,246
+     - 88,653
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run. The
 sign-off command writes it when run with ``--record`` (run p18, commit
 005f9ce, SIGNOFF PASS), and its ``record`` check compares later runs with
-it. Run r1 (commit 107098a) wrote it again with the same figures.
+it. Run r1 (commit 107098a) wrote it again with the same figures, and run
+r3 (commit 92c07a5) with those of the layout with port cells at their pins.
 
 Records
 -------
@@ -233,6 +336,8 @@ Records
 * First whole sign-off run (p8).
 * Closure: training inputs, drop, the tree and the chains (p9 to p18).
 * Release 1.0: the hand-off views and the release run (r1).
+* Port cells at their pins and the tree's latency (p19 to p26).
+* Release 1.0 again, on the layout with port cells at their pins (r2, r3).
 
 Sizes
 -----

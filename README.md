@@ -11,28 +11,33 @@ slow corner) with 38 register-file macros.
 
 ![Routed layout](doc/images/route.png)
 
-The routed layout of the release build (run r1, commit 107098a, the same
-layout as run p18): the stride-table and log macros stand in two rows along
-the north and south edges, each bank's pair facing its channel, with the
-filter and queue macros at the east end.
-Signals are routed on M2 to M7. The picture is made by `flow/picture.tcl`
-(`make route-picture`) and copied here.
+The routed layout of the release build (run r3, commit 92c07a5): the
+stride-table and log macros stand in two rows along the north and south
+edges, each bank's pair facing its channel, with the filter and queue
+macros at the east end. Signals are routed on M2 to M7. The picture is made
+by `flow/picture.tcl` (`make route-picture`) and copied here.
 
 The design is signed off, and this is release 1.0. Only SIGNOFF PASS of
 the `signoff` command counts as signed off.
 
 ## Release 1.0
 
-Release 1.0 is commit 107098a. From a clean checkout of it, `make signoff`
-(which builds the hand-off views first) ends with SIGNOFF PASS (29 checks
-passed, 5 not applicable), and every check of the project's own that it
-runs afterwards passes. The release run, `signoff run signoff/l2pf.toml
---release` on that build after `make handoff`, ends with SIGNOFF PASS (30
-passed, 4 not applicable: `frozen`, `antenna`, `levels` and `faults`, which
-have nothing to judge in this block), its `record` check included. Both
-are recorded in `runs/` (run r1, `runs/r1-release-1.0.rst`). The commits
-after 107098a change only documents and run records, and add an option to
-the view comparison (`VIEW_DRIVERS`) that leaves its default run as it was.
+Release 1.0 is commit 92c07a5. From a clean checkout of it, `make signoff`
+(which builds the hand-off views first) ends with SIGNOFF PASS (28 checks
+passed, 6 not applicable, `lock` among them because that checkout had no
+lock folder beside it), and every check of the project's own that it runs
+afterwards passes. The release run, `signoff run signoff/l2pf.toml
+--release` on that build after `make handoff`, ends with SIGNOFF PASS (30 passed, 4 not applicable: `frozen`,
+`antenna`, `levels` and `faults`, which have nothing to judge in this
+block), its `lock` and `record` checks included.
+Both are recorded in `runs/` (run r3, `runs/r2-r3-release-1.0.rst`).
+
+An earlier release build, r1 (commit 107098a), passed the same way, but its
+Liberty views were up to 12.6 ps optimistic for hold once an input was
+driven, because port buffers stood up to 114 um inside the pins. The
+layout now puts every port's cell at its pin (runs p19 to p26), and a
+first release build of that layout, r2, failed sign-off's structure check
+on a net name, which commit 92c07a5 fixes.
 
 The hand-off views are built by `make handoff` into `build/handoff` from the
 final routed database, and checked there (`make handoff-check`, `make
@@ -54,8 +59,9 @@ Sign-off's `rebuilt` check proves the committed LEF and Liberty views equal
 to the ones that make builds, and the pin-order table of the integration
 notes is generated from the committed LEF (`make pin-order`, checked by
 `make pin-order-check`). The Liberty views agree with the routed block's
-own port timing within 0.46 ps at the slow corner (18 ports, `make
-view-compare`).
+own port timing within 0.72 ps with sharp edges at the pins and within
+0.47 ps with the constraints' BUFx4 on every input (22 ports at each
+corner, `make view-compare`, slow corner the worst).
 
 Open items of the release, each with its figure and reason:
 
@@ -64,58 +70,54 @@ Open items of the release, each with its figure and reason:
 - Metal density fill is not inserted, on any layer. Fill is left to the
   chip.
 - Sign-off's DRC deck ran on 65 of the die's 325 windows and passed there;
-  58,213 markers in rules that stock blocks break too are not judged by it.
+  57,958 markers in rules that stock blocks break too are not judged by it.
 - The register files have no layout in the kit: the GDS holds them as empty
   cells, and their timing views are typical-only with a 10 % derate, so
   every timing, power and drop figure that involves them is an estimate.
-- The Liberty views agree with the block within 0.46 ps at sharp input
-  edges without drivers. With the constraints' BUFx4 on every input
-  (`VIEW_DRIVERS=1 make view-compare`), most ports differ by 1 to 3 ps, and
-  `squash_valid` is 10.9 ps optimistic for hold at the slow corner (6.3 ps
-  fast), because its input buffer stands 95 um inside the edge and the view
-  lumps that wire's 25.8 fF into the pin. The integration notes ask the top
-  for 11 ps of extra hold margin there. Moving the buffer to the pin needs a
-  new layout, which this release does not have.
+  Sign-off's worst setup path (+40.7 ps) starts at a stride table's read
+  data, so it is an estimate too.
+- The tree builder's latency moves with small changes of the netlist (60 ps
+  between trials p24 and p25). The clock input buffer can add delay but not
+  take it away, and the release's latest sink is 361.9 ps against the cap of
+  380 ps.
 
 ## Targets and results
 
-Figures are from run r1, the release build: `make signoff` from a clean
-checkout of commit 107098a, unless the row says otherwise. Its layout is
-the same file as that of run p18 (commit 005f9ce), and its sign-off figures
-equal p18's. Sign-off figures come from its
-whole sign-off run, the other layout figures from the project's own checks
-that it ran on the same layout. Every timing figure on a register file's path rests on its
-typical-only view with a 10 % derate and is an estimate, and so do the power
-and drop figures, which take the register files at the specification's
-power.
+Figures are from run r3, the release build: `make signoff` from a clean
+checkout of commit 92c07a5, unless the row says otherwise. Sign-off figures
+come from its whole sign-off run, the other layout figures from the
+project's own checks that it ran on the same layout. Every timing figure on
+a register file's path rests on its typical-only view with a 10 % derate
+and is an estimate, and so do the power and drop figures, which take the
+register files at the specification's power.
 
 | target | specification | result | source |
 |---|---|---|---|
-| clock, slow corner | 952 ps, setup slack >= 0 | met, +42.3 ps worst in mode `func` | sign-off `slack`, r1 |
-| hold, fast corner | >= 0 | met, +9.5 ps worst, both modes at both corners | sign-off `slack`, r1 |
-| scan shift | 100 MHz | met (mode `shift`, both corners) | sign-off `slack`, r1 |
-| uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | sign-off `sdc`, r1 |
-| port budgets | 520, 480, 380, 420 ps | in the SDC, from the tree's mean arrival; also met against the neighbors' 380 ps clock, worst setup 12.3 ps and hold 13.2 ps | sign-off `sdc`, `make port-check`, r1 |
-| insertion delay | <= 380 ps to every flop and SRAM clock pin, slow corner | 308.8 to 360.1 ps (mean 336.3 ps), inside the window of 295 to 380 ps | `make insertion`, r1 |
-| skew | <= 60 ps, macro pins included | 51.2 ps slow, 41.5 ps fast, 41.1 ps typical; sign-off reads 49.5 ps clock skew and 18.3 ps at the port registers (limit 47.6 ps) | `make insertion`, sign-off `clocks`, r1 |
-| hold buffers | < 7 % of cell area | 2.09 % (3,690 cells, 239.1 of 11,450.3 um2) | `make layout-figures`, r1 |
-| SLVT share | <= 35 % of cells | 14.8 % (11,906 of 80,705 cells) | `make layout-figures`, r1 |
-| utilization | 63 % at RTL freeze | 61.9 % synthesized with scan, 66.5 % routed | outline and `make layout-figures`, r1 |
-| static IR drop | <= 2 % per rail | 1.17 % VDD (8.2 mV), 1.15 % VSS (8.0 mV) | sign-off `ir`, r1 |
-| power | (workload) | 58.4 mW on the sustained training workload at TT: clock 5.7, sequential 8.7, combinational 14.0, register files 30.0 mW | sign-off `power`, r1 |
-| scan | 16 chains, balanced within 10 % | 16 chains of 807 and 808 flops, shift simulated through all. The new stitch order left 553 buffers and inverters between flops after the tree, against 1,781 in p8 (counted on the placement of trial p11) | `make scan-check`, r1 |
-| routing | M1 to M7 signals, M8 and M9 power | no signal above M7, no router violation, sign-off `drc` passes (its deck on 65 of 325 windows) | `make check-wiring`, sign-off `routing` and `drc`, r1 |
-| equivalence | routed netlist equal to the RTL | proven with `scan_en` at 0, after the copies of the lane clock gates are folded back into their gates | `make equiv` and sign-off `equiv`, r1 |
-| training rate, 4 records a cycle | >= 90 % | 91.0 % (`FIGURE train_pct`) | sign-off `bench`, r1 |
-| squash to last younger request | <= 3 cycles | 2 (`FIGURE squash_cycles`) | sign-off `bench`, r1 |
-| squash to end of restore | <= 37 cycles | 35 (`FIGURE restore_cycles`) | sign-off `bench`, r1 |
-| coverage (sign-off's bar) | 90 % of lines and branches | 100 % of 804 lines and of 200 branches | sign-off `coverage`, r1 |
-| mutants (sign-off's bar) | 26 of 30, 14 of 20 in control | 100 % (30 of 30), 100 % in control (20 of 20) | sign-off `mutants`, r1 |
-| outline | die at most 30,179 um2 | 242.46 x 124.47 um, 30,179 um2 | sign-off `placement`, r1 |
-| standard cells | 82,000 planned (estimate) | 66,810 synthesized (66,643 logic cells), 80,705 routed without taps and fill | synthesis, r1 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed, 5 not applicable | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, r1, commit 107098a |
-| release | SIGNOFF PASS with `--release` | SIGNOFF PASS: 30 passed, 4 not applicable | `signoff run signoff/l2pf.toml --release`, r1 |
-| hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS, insertion | built and checked: LEF pins equal the DEF's, every port has its arcs, every clock sink is reported, views within 0.46 ps of the block | `make handoff`, sign-off `rebuilt`, r1 |
+| clock, slow corner | 952 ps, setup slack >= 0 | met, +40.7 ps worst in mode `func` (a register file's read path, estimate) | sign-off `slack`, r3 |
+| hold, fast corner | >= 0 | met, +9.9 ps worst, both modes at both corners | sign-off `slack`, r3 |
+| scan shift | 100 MHz | met (mode `shift`, both corners, setup +6.66 ns) | sign-off `slack`, r3 |
+| uncertainty | 30 ps setup, 8 ps hold | in the SDC of both modes | sign-off `sdc`, r3 |
+| port budgets | 520, 480, 380, 420 ps | in the SDC, from the tree's mean arrival; also met against the neighbors' 380 ps clock, worst setup 17.2 ps and hold 22.0 ps | sign-off `sdc`, `make port-check`, r3 |
+| insertion delay | <= 380 ps to every flop and SRAM clock pin, slow corner | 309.8 to 361.9 ps (mean 339.6 ps), inside the window of 295 to 380 ps | `make insertion`, r3 |
+| skew | <= 60 ps, macro pins included | 52.1 ps slow, 38.5 ps fast, 41.6 ps typical; sign-off reads 47.0 ps clock skew and 19.3 ps at the port registers (limit 47.6 ps) | `make insertion`, sign-off `clocks`, r3 |
+| hold buffers | < 7 % of cell area | 2.29 % (4,091 cells, 263.6 of 11,510.5 um2) | `make layout-figures`, r3 |
+| SLVT share | <= 35 % of cells | 13.4 % (10,976 of 81,711 cells) | `make layout-figures`, r3 |
+| utilization | 63 % at RTL freeze | 61.9 % synthesized with scan, 66.7 % routed | outline and `make layout-figures`, r3 |
+| static IR drop | <= 2 % per rail | 1.43 % VDD (10.0 mV), 1.15 % VSS (8.0 mV) | sign-off `ir`, r3 |
+| power | (workload) | 58.6 mW on the sustained training workload at TT: clock 5.9, sequential 8.6, combinational 14.1, register files 30.0 mW | sign-off `power`, r3 |
+| scan | 16 chains, balanced within 10 % | 16 chains of 807 and 808 flops, shift simulated through all | `make scan-check`, r3 |
+| routing | M1 to M7 signals, M8 and M9 power | no signal above M7, no router violation, sign-off `drc` passes (its deck on 65 of 325 windows) | `make check-wiring`, sign-off `routing` and `drc`, r3 |
+| equivalence | routed netlist equal to the RTL | proven with `scan_en` at 0, after the copies of the lane clock gates are folded back into their gates | `make equiv` and sign-off `equiv`, r3 |
+| training rate, 4 records a cycle | >= 90 % | 91.0 % (`FIGURE train_pct`) | sign-off `bench`, r3 |
+| squash to last younger request | <= 3 cycles | 2 (`FIGURE squash_cycles`) | sign-off `bench`, r3 |
+| squash to end of restore | <= 37 cycles | 35 (`FIGURE restore_cycles`) | sign-off `bench`, r3 |
+| coverage (sign-off's bar) | 90 % of lines and branches | 100 % of 804 lines and of 200 branches | sign-off `coverage`, r3 |
+| mutants (sign-off's bar) | 26 of 30, 14 of 20 in control | 100 % (30 of 30), 100 % in control (20 of 20) | sign-off `mutants`, r3 |
+| outline | die at most 30,179 um2 | 242.46 x 124.47 um, 30,179 um2 | sign-off `placement`, r3 |
+| standard cells | 82,000 planned (estimate) | 66,810 synthesized (66,643 logic cells), 81,711 routed without taps and fill | synthesis and sign-off `placement`, r3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed, 6 not applicable | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, r3, commit 92c07a5 |
+| release | SIGNOFF PASS with `--release` | SIGNOFF PASS: 30 passed, 4 not applicable | `signoff run signoff/l2pf.toml --release`, r3 |
+| hand-off views | LEF, Liberty, netlist, SPEF, SDC, GDS, insertion | built and checked: LEF pins equal the DEF's, every port has its arcs, every clock sink is reported, views within 0.72 ps of the block, 0.47 ps with drivers | `make handoff`, sign-off `rebuilt`, r3 |
 
 Hold buffers are the cells that hold repair inserts and names `hold` with a
 number. Flat timing across a hierarchy does not apply: the block is one
@@ -163,17 +165,17 @@ The build needs the tools listed in `tools/`, the OpenROAD flow scripts with
 the ASAP7 platform, OpenROAD, KLayout, Verilator, and the `signoff` command,
 which is the project's sign-off and must be installed. `build/` holds every
 result and can be a link to a scratch disk. Flow stages run on eight threads
-(`THREADS`), and their results repeat: the clean-checkout run p18 gave the
-flow's final setup and hold slack (+12.2777 and +9.72177 ps) and cell count
-of trial p16 exactly.
+(`THREADS`), and their results repeat: the clean-checkout run r1 gave the
+same routed DEF as run p18 on another machine, and trial p24 on six threads
+the same routed DEF as the eight-thread build of its commit.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, 20 minutes on eight threads from a clean clone of commit 893c5d2 with an empty `HOME` (`ci: 30 passed, 0 failed`): sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones |
+| `make ci` | the test command, 13 minutes on eight threads from a clean clone of commit 92c07a5 with an empty `HOME` (`ci: 30 passed, 0 failed`): sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stage by stage; each stage is redone only when its inputs change |
-| `make signoff` | the flow, the hand-off views, the whole sign-off run (about 50 minutes with four jobs; one such run at a time), then the project's own checks; 61 minutes in all for r1. `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make signoff` | the flow, the hand-off views, the whole sign-off run (about 30 minutes with four jobs; one such run at a time), then the project's own checks; 35 minutes in all for r3. `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
 | `make port-check`, `make port-mean` | every port path of both modes at the slow and fast corners, against the neighbors' 380 ps clock and against the block's own mean arrival |
-| `make handoff` | the hand-off views in `build/handoff` (see Release 1.0), then their checks: `make handoff-check` (LEF against the DEF, arcs for every port, every clock sink in the insertion reports) and `make view-compare` (18 ports of each Liberty view against the routed block, within 2 ps) |
+| `make handoff` | the hand-off views in `build/handoff` (see Release 1.0), then their checks: `make handoff-check` (LEF against the DEF, arcs for every port, every clock sink in the insertion reports) and `make view-compare` (22 ports of each Liberty view against the routed block, with sharp edges and with the constraints' drivers, within 2 ps) |
 | `make release-views` | copies the built LEF and Liberty views into `views/` and generates the pin-order table `doc/pin_order.rst`, for a release commit; `make pin-order-check` holds the table to the committed LEF |
 | `make picture`, `make route-picture` | pictures of the placed and the routed design |
 | `make model` | the protocol models (about seven minutes, outside CI) |
@@ -185,16 +187,24 @@ of trial p16 exactly.
 - Metal density fill is not inserted: the flow's density-fill step is off.
   Filler and decap cells are placed. Fill is left to the chip.
 - Sign-off's DRC deck ran on 65 of the die's 325 windows, as the command drew
-  them, and passed there; 58,213 markers in 14 rules that stock blocks break
+  them, and passed there; 57,958 markers in 14 rules that stock blocks break
   too are not judged by it.
 - Power and drop take the register files at the specification's power: the
   kit's views carry a placeholder clock energy, which the sign-off views drop
   (`scripts/macro_lib.py`). Paths through the register files rest on their
   typical-only timing views.
 - The clock tree's latency moves with the placement from run to run (slow
-  corner means from 318 to 357 ps in runs p8 to p17). The insertion report
+  corner means from 318 to 357 ps in runs p8 to p17, and a 60 ps jump
+  between trials p24 and p25, whose netlists differed only in which net
+  kept the logic behind 37 port buffers). A clock input buffer sized after
+  the tree can add 6 to 45 ps but take none away. The insertion report
   holds every run to its window, and the port check against the neighbors
   guards what the window is for.
+- The layout's constraints hold output hold to the neighbors' clock with
+  the fast corner's gap only. The slow corner's gap is larger and is left to
+  the port check (65.1 ps of hold in r3).
+- The view comparison covers 22 ports. The floorplan check holds every
+  pin's cell within 15 um of the pin, which is what kept the views exact.
 - Hold repair on estimated wires overshoots on input ports; the step after
   detailed routing takes the surplus back on extracted wires.
 - Hold cells on scan shift paths rose from 128 to 185 with the new stitch
