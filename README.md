@@ -27,10 +27,12 @@ Release 1.0 is commit 92c07a5. From a clean checkout of it, `make signoff`
 passed, 6 not applicable, `lock` among them because that checkout had no
 lock folder beside it), and every check of the project's own that it runs
 afterwards passes. The release run, `signoff run signoff/l2pf.toml
---release` on that build after `make handoff`, ends with SIGNOFF PASS (30 passed, 4 not applicable: `frozen`,
-`antenna`, `levels` and `faults`, which have nothing to judge in this
-block), its `lock` and `record` checks included.
-Both are recorded in `runs/` (run r3, `runs/r2-r3-release-1.0.rst`).
+--release` on that build after `make handoff`, ends with SIGNOFF PASS (30
+passed, 4 not applicable: `frozen`, `antenna`, `levels` and `faults`,
+which have nothing to judge in this block), its `lock` and `record` checks
+included. Both are recorded in `runs/` (run r3,
+`runs/r2-r3-release-1.0.rst`). The commits after 92c07a5 change only
+documents and run records.
 
 An earlier release build, r1 (commit 107098a), passed the same way, but its
 Liberty views were up to 12.6 ps optimistic for hold once an input was
