@@ -36,7 +36,7 @@ puts "clock: [llength $macro_buffers] register-file clock buffers behind one mor
 # clock input buffer
 # The neighbours clock their registers at 380 ps at the slow corner, and every port budget counts from this
 # tree's mean arrival, so a tree that comes out early costs output hold at the neighbours. Its latency moves
-# with the placement by some 20 ps: a trial of run r2 came out 20 ps earlier than run r1 and missed the port
+# with the placement by some 20 ps: trial p21 came out 20 ps earlier than run r1 and missed the port
 # check by 8.0 ps on the cfg outputs at the fast corner. A buffer at the clock pin takes over the wire to the
 # tree's root and is sized so that the latest sink at the slow corner comes nearest 352 ps on estimated wires
 # (run r1: 348 ps estimated, 360 ps routed). Standing at the pin, it also leaves the clock port a load that a

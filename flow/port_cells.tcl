@@ -4,8 +4,9 @@
 # (train_pc_hash[25] in run r1). A Liberty view lumps that wire into the pin's capacitance, so the top's driver
 # sees one load where the block sees a resistive line: that port read 12.6 ps better hold in the view than in
 # the block, both driven by the constraints' BUFx4. Each port's first or last cell is placed at its pin here,
-# and a port without a buffer of its own gets one, unless nothing reads it, so the wire that the view cannot describe is a few microns.
-# Timing repair after the tree took such buffers out again and moved others back inland (run r2 trial), so the
+# and a port without a buffer of its own gets one, unless nothing reads it, so the wire that the view cannot
+# describe is a few microns.
+# Timing repair after the tree took such buffers out again and moved others back inland (trial p19), so the
 # port cells are made one size and kept from repair. Repair still buffers the wire behind them.
 set block [ord::get_db_block]
 set core [$block getCoreArea]

@@ -32,7 +32,7 @@ passed, 4 not applicable: `frozen`, `antenna`, `levels` and `faults`,
 which have nothing to judge in this block), its `lock` and `record` checks
 included. Both are recorded in `runs/` (run r3,
 `runs/r2-r3-release-1.0.rst`). The commits after 92c07a5 change only
-documents and run records.
+documents, run records and the wording of two comments in flow scripts.
 
 An earlier release build, r1 (commit 107098a), passed the same way, but its
 Liberty views were up to 12.6 ps optimistic for hold once an input was
