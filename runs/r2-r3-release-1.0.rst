@@ -106,7 +106,9 @@ The ``record`` check compared the run's main figures with the
 ``runs/signoff.csv`` that ``make signoff`` had just written.
 
 CI (``.ci/run`` with an empty ``HOME``) from a clean clone of commit
-92c07a5 ended with ``ci: 30 passed, 0 failed`` in 13 minutes.
+92c07a5 ended with ``ci: 30 passed, 0 failed`` in 13 minutes. Commit
+fc01f6e rewords two comments in flow scripts; its flow, run again from
+placement on eight threads, gave r3's routed DEF with the same checksum.
 
 Not run or weak
 ---------------
