@@ -15,7 +15,7 @@ REPORTS := $(BUILD)/reports/asap7/$(TOP)/$(VARIANT)
 LOGS := $(BUILD)/logs/asap7/$(TOP)/$(VARIANT)
 STAMPS := $(BUILD)/stamps
 
-.PHONY: all synth floorplan place cts grt route finish picture route-picture early check-route check-route-selftest check-floorplan check-floorplan-selftest check-flow-selftest scan-check scan-check-selftest equiv equiv-selftest layout-figures layout-figures-selftest check-wiring check-wiring-selftest insertion insertion-selftest port-check port-check-selftest port-mean macro-libs macro-libs-selftest handoff handoff-check handoff-check-selftest view-compare view-compare-selftest release-views pin-order pin-order-check pin-order-check-selftest signoff model ci tools-check clean FORCE
+.PHONY: eco-sources all synth floorplan place cts grt route finish picture route-picture early check-route check-route-selftest check-floorplan check-floorplan-selftest check-flow-selftest scan-check scan-check-selftest equiv equiv-selftest layout-figures layout-figures-selftest check-wiring check-wiring-selftest insertion insertion-selftest port-check port-check-selftest port-mean macro-libs macro-libs-selftest handoff handoff-check handoff-check-selftest view-compare view-compare-selftest release-views pin-order pin-order-check pin-order-check-selftest signoff model ci tools-check clean FORCE
 all: place
 
 # stamps
@@ -570,6 +570,22 @@ scan-check-selftest: $(SCAN_NETLIST)
 	! $(SCAN_CHECK) --work $(SCAN_WORK)/bad/stopped $(SCAN_WORK)/bad/stopped.v > $(SCAN_WORK)/bad/stopped.log 2>&1
 	grep -q "^SCAN FAIL .* chain 0 .* unknown" $(SCAN_WORK)/bad/stopped.log
 	@echo "scan-check refused swapped scan inputs and a stopped clock"
+
+# functional ECO 1
+# Release 1.1 is release 1.0 with the patches in eco/ applied to a copy of its RTL, reference model and bench. The
+# copy and its design description live in build/eco1, and release 1.0's own files stay as they are.
+ECO := eco1
+ECO_DIR := $(BUILD)/$(ECO)
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_DIR)/design.json
+eco-sources: $(ECO_DESIGN)
+
+$(ECO_DESIGN): design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/cells/*.sv model/*.sv) scripts/eco_design.py
+	rm -rf $(ECO_DIR)/src
+	mkdir -p $(ECO_DIR)/src
+	cp -r rtl tb model $(ECO_DIR)/src/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_DIR)/src < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json $(ECO_DIR)/src $@
 
 # protocol models
 # The squash recovery models run outside CI: they take about seven minutes on four threads.
