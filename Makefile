@@ -149,11 +149,18 @@ $(PICTURE): $(PLACED_DEF) flow/picture.tcl
 	@echo "pictures: $(REPORTS)/place.png $@"
 
 ROUTE_PICTURE := $(REPORTS)/route.png
-route-picture: $(ROUTE_PICTURE)
+LAYOUT_PICTURE := $(REPORTS)/layout.png
+route-picture: $(ROUTE_PICTURE) $(LAYOUT_PICTURE)
 
 $(ROUTE_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	ROUTED_DEF=$(abspath $(FINAL_DEF)) PICTURE_DIR=$(abspath $(REPORTS)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	$(OPENROAD_RUN) flow/picture.tcl > $(LOGS)/picture_route.log 2>&1 || { tail $(LOGS)/picture_route.log; exit 1; }
+	@echo "picture: $@"
+
+# The display controls, highlights and selection work only in the GUI, which runs offscreen here.
+$(LAYOUT_PICTURE): $(FINAL_DEF) flow/layout_picture.tcl
+	ROUTED_DEF=$(abspath $(FINAL_DEF)) PICTURE_DIR=$(abspath $(REPORTS)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(OPENROAD_RUN) -gui flow/layout_picture.tcl > $(LOGS)/picture_layout.log 2>&1 || { tail $(LOGS)/picture_layout.log; exit 1; }
 	@echo "picture: $@"
 
 # checks
@@ -590,7 +597,7 @@ $(ECO_DESIGN): design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/cells/*
 # protocol models
 # The squash recovery models run outside CI: they take about seven minutes on four threads.
 model:
-	$(MAKE) -C protocol BUILD=$(abspath $(BUILD))/protocol THREADS=$(THREADS) model broken stale
+	$(MAKE) -C protocol BUILD=$(abspath $(BUILD))/protocol THREADS=$(THREADS) model broken stale eco1 eco1-broken
 
 # continuous integration
 # The sign-off command's function checks on the RTL and bench, then the flow at full size through detailed

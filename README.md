@@ -9,13 +9,21 @@ younger request within two cycles and each bank undoes its own training from
 an undo log. It is one flat ASAP7 block, `l2pf`, at 1.05 GHz (952 ps at the
 slow corner) with 38 register-file macros.
 
-![Routed layout](doc/images/route.png)
+![Routed layout of run r3](doc/images/layout.png)
 
-The routed layout of the release build (run r3, commit 92c07a5): the
-stride-table and log macros stand in two rows along the north and south
-edges, each bank's pair facing its channel, with the filter and queue
-macros at the east end. Signals are routed on M2 to M7. The picture is made
-by `flow/picture.tcl` (`make route-picture`) and copied here.
+Run r3's routed layout (release 1.0, commit 92c07a5): register-file macros
+in teal, standard-cell rows in dark grey, the clock tree in yellow from the
+`clk` pin through its buffers to the clock gates and leaf buffers, and in
+purple on its last nets to the flops and register files. Signal wires are
+left out.
+
+The stride-table and log macros stand in two rows along the north and south
+edges, each bank's pair facing its channel, with the filter and queue macros
+at the east end. The middle band between the rows holds each bank's other
+registers, the stream tracker and the merge. Signals are routed on M2 to M7
+([every routed wire](doc/images/route.png)). The pictures are made by
+`flow/layout_picture.tcl` and `flow/picture.tcl` (`make route-picture`) from
+run r3's routed DEF and copied here.
 
 The design is signed off, and this is release 1.0. Only SIGNOFF PASS of
 the `signoff` command counts as signed off.
