@@ -595,7 +595,8 @@ $(ECO_DESIGN): design.json $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/cells/*
 	python3 scripts/eco_design.py design.json $(ECO_DIR)/src $@
 
 # protocol models
-# The squash recovery models run outside CI: they take about seven minutes on four threads.
+# The squash recovery models of both releases, with their broken variants, run outside CI: they take about
+# twenty minutes on four threads.
 model:
 	$(MAKE) -C protocol BUILD=$(abspath $(BUILD))/protocol THREADS=$(THREADS) model broken stale eco1 eco1-broken
 

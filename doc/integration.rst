@@ -252,18 +252,33 @@ sweep.
 What the core must keep
 -----------------------
 
-The block trusts the core's epochs. Besides program order between squashes,
-the core must keep every epoch in flight, and every squash and retire epoch,
-within 511 after the last retire epoch. Two further rules come from the
-protocol models (specification, Protocol models) and must be agreed with
-the core team:
+The block trusts the core's epochs. Every release needs three rules:
+
+* records arrive in program order of their epochs between squashes,
+* every epoch in flight, and every squash and retire epoch, stays within 511
+  after the last retire epoch, and
+* a record presented in the same cycle as a squash, or later, belongs to the
+  correct path.
+
+Release 1.0 also needs two further rules, which came from the protocol
+models (specification, Protocol models) and which a server core breaks in
+normal running:
 
 * squash and retire epochs stay less than 512 after any record presented in
   the previous 256 cycles, and
 * no retire younger than a squash is sent for 40 cycles after that squash.
 
-A record presented in the same cycle as a squash, or later, must belong to
-the correct path.
+Release 1.1 needs only the first three, because each bank tracks
+retirement itself (interface, Retire tracking in release 1.1). Its ports,
+pins and outline are those of release 1.0, and it has timing views of its
+own layout (Release 1.1 in the README).
+
+==========  =======================================
+release     core rules needed
+==========  =======================================
+1.0         all five
+1.1         the first three
+==========  =======================================
 
 Scan
 ----

@@ -83,18 +83,28 @@ What the core guarantees
   epochs of successive records never decrease (in the modular sense above).
 * Let ``R`` be the most recent retire epoch. Every epoch carried by a record
   in flight, and every squash and retire epoch, is ``R`` or lies within 511
-  after ``R`` (``(x - R) mod 1024 <= 511``). Before the first retire after a
-  reset, all epochs presented lie within such a window.
+  after ``R`` (``(x - R) mod 1024 <= 511``). For a retire, ``R`` is the
+  retire before it, so a retire epoch moves at most 511 at a time. Before the
+  first retire after a reset, all epochs presented, the first retire epoch
+  included, lie within such a window.
 * After a squash at ``E`` presented in cycle ``s``, every record presented in
   cycle ``s`` or later belongs to the correct path and carries ``E`` or a
   younger epoch. A record presented before cycle ``s`` with an epoch younger
   than ``E`` is on the wrong path.
+
+Release 1.0 also needs these two rules:
 
 * The block holds a record for up to 256 cycles after it is presented
   (in its log, until a retire frees it). No squash or retire epoch lies 512
   or more after the epoch of a record presented in the previous 256 cycles.
 * For 40 cycles after a squash at ``E`` is presented, every retire epoch is
   ``E`` or older than ``E``.
+
+Release 1.1 needs only the first three. A server core breaks the last two in
+normal running: it retires new-path epochs within 40 cycles of a mispredict,
+and at four instructions a cycle its retire epoch moves about 1,024 in 256
+cycles. Release 1.1 instead tracks retirement in each bank (Retire tracking
+in release 1.1, below).
 
 The second rule is stricter than "all epochs in flight lie within 512 of
 each other". It keeps a squash at ``R`` able to cancel an epoch 511 after
@@ -342,6 +352,68 @@ cycle ``c``, or if a log write in cycle ``c+1`` overwrites. The next read
 can follow in cycle ``c+2``. A retire that arrives during a walk is therefore
 held until the walk ends.
 
+Retire tracking in release 1.1
+------------------------------
+
+Without the last two rules, a record that the block still holds can end up
+512 or more behind the retire epoch, where its epoch reads as younger again,
+and after a squash the core can retire correct-path epochs that the
+wrong-path records still in a log also carry. Release 1.1 keeps the log free
+of the first and the walk clear of the second. Everything in Restore walk and
+Retire above holds, with these additions. Each table and log pair of a bank
+follows them on its own.
+
+In a bank, the *held* retire epoch ``H`` in cycle ``c`` is that of the latest
+retire that arrived in cycle ``c-3`` or earlier, and a retire arriving in
+cycle ``c-2`` is the *arriving* retire of cycle ``c``. A bank holds no retire
+epoch until the first retire after reset, and then skips every test below
+that reads ``H``.
+
+* Newest check. In every cycle in which the bank is not walking and its log
+  is not empty, the compare cycle ``s+2`` included, the epoch of the newest
+  record is compared with ``H``. If it
+  is not younger, every record in the log has retired, and the log is
+  emptied at the end of the cycle. A record written by B3 in the same cycle
+  is then the only record left.
+* Write check. A B3 record that is written and not younger than ``H``
+  updates its entry as usual, but the log is empty at the end of that cycle,
+  its own undo record included. An overwrite is counted only when B3 writes
+  to a full log that is not emptied in that cycle.
+* Walk start. A compare starts a walk only if the log is not empty, B3 writes
+  nothing and the newest check of that cycle does not empty the log.
+* Behind. A retire epoch ``A`` is *at or past* the walk's epoch ``W`` when
+  ``W`` is not younger than ``A``, so a retire at ``W`` itself counts. A walk
+  is behind from the cycle after a retire at or past ``W`` arrives, or from
+  its first cycle when the retire arriving in its start cycle is at or past
+  the squash epoch. Every new walk starts with behind decided this way,
+  whatever the walk before it left. A second squash
+  compared during a walk joins the walk's epoch only if it is older than
+  ``W`` and the walk is not behind, counting a retire at or past ``W`` that
+  arrives in that cycle. A squash that joins decides behind afresh from its
+  own epoch and that cycle's arriving retire.
+* Undo test. The examined record is undone only if it is younger than the
+  walk's epoch (after any join in that cycle) and, unless the walk is behind
+  from an earlier cycle, it has not retired: it is younger than ``H``, and
+  younger than the arriving retire when one arrives with ``W`` younger than
+  it. A record that is younger than the walk's epoch but has retired stops
+  the walk, and the log is emptied at the end of that cycle.
+* Walk end. A walk that stops at a record while it is behind empties the
+  log. A walk that stops otherwise leaves that record as the newest.
+* Retire scan. A scan result is discarded when the log was emptied in the
+  cycle of the read or of the free.
+
+``STATUS``, ``RESTORE_LAST`` and ``OVERWRITE`` keep their definitions and
+follow these walks. A log that the newest check empties in the compare
+cycle starts no walk, and a walk that stops at a retired record is busy up
+to that cycle as if the record were not younger. So a squash whose logs all
+empty that way gives a ``RESTORE_LAST`` of 3, and one that stops at a
+retired newest record gives 4.
+
+A retired record in B2 or B3, or a retired candidate further on, can read as
+younger than a later squash whose epoch wraps round to it, and is then
+cancelled. That loses a training record or a prefetch only. A log record
+that a walk skips because it has retired was never on the wrong path.
+
 Post-reset sweep
 ----------------
 
@@ -483,7 +555,9 @@ back-to-back or one-apart records on one entry      each sees the entry as the e
 two candidates for one line in a cycle              the merge picks only one, the other is a merge drop
 one line from two sources in nearby cycles          the later pick hits the filter, once the first is enqueued
 squash, retire and training in one cycle            all taken; the squash compare in ``s+2`` governs the records
-two squashes during one walk                        the walk continues with the older epoch
+two squashes during one walk                        the walk continues with the older epoch (1.1: unless behind)
+retire of a new-path epoch during a walk (1.1)      walk behind, a later squash keeps its epoch, log emptied at the end
+newest log record retires (1.1)                     log emptied at the end of that cycle
 squash compared as a walk stops                     tested against the older epoch in that cycle (no loss)
 ``l2req_ready`` low while a squash arrives          a younger held request is withdrawn in ``s+2``
 command in the cycle reset starts                   no reply, no effect

@@ -211,6 +211,57 @@ and training goes on, so a slow retire never costs training. A squash then
 undoes at most the 32 youngest records of each log, and overwrites are
 counted.
 
+Retire tracking in release 1.1
+------------------------------
+
+Release 1.1 is a functional ECO on release 1.0's layout. It drops the two
+extra rules that release 1.0 asks of the core (interface document, What the
+core guarantees), because a server core breaks both in normal running. The
+bank now tracks retirement itself. The rules are stated in the interface
+document (Retire tracking in release 1.1). Here is why they are enough.
+
+Without the rules, two things go wrong. A record that has retired but is
+still in B3 or in a log can fall 512 or more behind the retire epoch, where
+it reads as younger again and a squash cancels or undoes it. And after a
+squash the core retires new-path epochs that the wrong-path records still in
+the log also carry, so comparing those epochs with a retire epoch, or with a
+later squash epoch that lies past such a retire, says nothing about the old
+path.
+
+The fix rests on one invariant: the newest record in a log has not retired.
+A record that is not retired lies within 511 after the retire epoch, so all
+compares against it are exact. The newest check compares the newest record
+with the held retire epoch every cycle, and each new retire epoch moves at
+most 511 past the last one that was compared, so the compare that first
+finds the record retired is still exact, and the whole log, all of it older,
+is dropped at once. B3 compares its record with the held epoch for the same
+reason. A record presented in cycle ``t`` is in B3 in ``t+4``, when the held
+epoch is that of a retire presented in ``t+1`` at the latest, one retire
+past the record's own window. Because each record is written while its
+predecessor is not retired, two neighbours in a log are always less than 512
+apart. A walk reaches a record only after undoing its newer neighbour, which
+is on the wrong path and younger than the squash, so every record that a walk
+examines lies within 511 of the walk's epoch and its compare is exact. The
+one exception is the first record examined, the newest, which a retire that
+arrives with the squash or in the next cycle can retire. The undo test
+therefore also compares the record with the held and the arriving retire.
+
+A retire that reaches the walk's epoch while the walk runs belongs to the
+new path. From then on the walk is behind: retires no longer stop it, a
+later squash cannot be older than the walk's epoch (its epoch lies at or
+after such a retire), so the walk keeps its own, and what the walk leaves in
+the log is older than that retire and is dropped. This closes the second
+sequence below, where the older of 0 and 514 read as 514.
+
+The retire scan still frees the head one record every two cycles. A head
+that falls 512 behind the retire epoch reads as younger, so the scan stops
+there until the log empties or overwrites it. Those records have retired,
+so that costs log room only. The change adds 11 flops to each table and log
+pair (the newest epoch and the behind flag), 176 at 16 banks, with their
+compare and pointer logic, and leaves every port, latency and limit as it
+was. A walk can only get shorter or not start, so the 35 restore cycles
+still hold.
+
 Protocol models
 ---------------
 
@@ -261,13 +312,13 @@ wrong updates. Both come from epochs that wrap round:
   at 514 during the walk. The older of 0 and 514 reads as 514, so the walk
   stops at a wrong-path record with epoch 3 and leaves its update in place.
 
-We closed both by two further rules on the core, given in the interface
-document: no squash or retire epoch lies 512 or more after a record presented
-in the previous 256 cycles, and for 40 cycles after a squash every retire
-epoch is the squash epoch or older. The block could instead check epochs
-against the held retire epoch, but the second sequence would still need the
-core's rule, so we kept the design as it is. These rules must be agreed with
-the core before integration. The models also settled these readings:
+Release 1.0 closed both by two further rules on the core, given in the
+interface document: no squash or retire epoch lies 512 or more after a
+record presented in the previous 256 cycles, and for 40 cycles after a
+squash every retire epoch is the squash epoch or older. ``make model`` still
+shows that release 1.0's bank breaks without either (the first sequence
+with the first rule taken out, the second with the second). The models also
+settled these readings:
 
 * A record and a squash in the same cycle are judged against the retire
   presented in that cycle.
@@ -276,6 +327,42 @@ the core before integration. The models also settled these readings:
 * A bank holds no retire epoch until the first retire after reset.
 * A restore sets valid even on an entry that was empty before the squashed
   update.
+
+For release 1.1 both models take the two rules out of what the core may
+send, and model the retire tracking cycle by cycle: the newest epoch, the
+write check, the walk's retire test against the held and the arriving
+retire, and the behind flag with its effect on a joining squash. The checker
+no longer counts a wrong-path record as retired when a later retire reaches
+its epoch, since such a retire belongs to the correct path. Two more
+properties are checked: the log is only ever emptied of records that have
+retired, and a record or candidate that a compare cancels on the correct
+path has retired. That second property replaces release 1.0's "nothing on
+the correct path is cancelled except in S and T1", because a retired
+record or candidate can now read as younger than a squash. Cancelling it
+loses training or a prefetch only, which we accept rather than tracking
+retirement in every stage. Taken out one at a time, each part of the
+tracking fails a model: without the newest check and without the walk's
+retire test both models undo a correct-path update, and without the
+behind flag both empty a log that still holds a wrong-path record.
+
+=================================================  =========  =======
+release 1.1 run                                    states     seconds
+=================================================  =========  =======
+bank, 2 kinds, 2 records, 1 squash, 2 retires      1,271,946  50
+bank, 2 kinds, 2 records, 2 squashes, 1 retire     987,410    35
+bank, 2 kinds, 2 records, 2 squashes, 2 retires    4,983,001  203
+bank, 2 kinds, 3 records, 1 squash, 1 retire       4,488,375  172
+bank, 3 kinds, 3 records, 1 squash                 1,392,005  70
+messages, 2 records, 2 squashes, 1 retire          659,975    38
+messages, 2 records, 1 squash, 2 retires           887,947    48
+messages, 3 records, 1 squash, 1 retire            1,952,237  95
+=================================================  =========  =======
+
+Each run takes under five minutes on four threads (the seconds above). The
+message model with two squashes and two retires ran past five minutes and
+was cut, so two squashes with two retires are checked in the bank model
+only, and three records with two squashes were not run in either. A retire that moves 512 or
+more at once is outside the core's rules and is not modelled.
 
 Reset and clock gating
 ----------------------

@@ -25,6 +25,13 @@ const
   -- look younger, and a retire that passes a squash still being recovered.
   STALE_GUARD: true;
   PENDING_GUARD: true;
+  -- Release 1.1 drops both and tracks retirement in the bank instead: the
+  -- log empties once its newest record has retired, the walk also stops at
+  -- a retired record, and a retire at or past the walk epoch keeps it.
+  RETIRE_TRACKING: false;
+  -- A variant that leaves out one part of it: 1 the newest-record check, 2 the
+  -- walk's retire test, 3 the behind flag.
+  LEFT_OUT: 0;
 
 type
   epoch_t: 0..EPOCHS-1;
@@ -95,6 +102,8 @@ var
   squash2_epoch: epoch_t;
   walking: boolean;
   walk_epoch: epoch_t;
+  walk_behind: boolean;
+  newest_epoch: epoch_t;
 
   retire1_valid: boolean;
   retire1_epoch: epoch_t;
@@ -235,15 +244,24 @@ begin
   doom(b3, e);
 end;
 
+-- A squashed record never retires: a later retire that reaches its epoch
+-- belongs to the correct path, which reuses it.
+procedure retire_record(var r: record_t; e: epoch_t);
+begin
+  if r.valid & isundefined(r.doom) & !younger(r.epoch, e) then
+    r.retired := true;
+  end;
+end;
+
 procedure mark_retired(r: epoch_t);
 begin
-  if t0.valid & !younger(t0.epoch, r) then t0.retired := true; end;
-  if t1.valid & !younger(t1.epoch, r) then t1.retired := true; end;
-  if b2.valid & !younger(b2.epoch, r) then b2.retired := true; end;
-  if b3.valid & !younger(b3.epoch, r) then b3.retired := true; end;
+  retire_record(t0, r);
+  retire_record(t1, r);
+  retire_record(b2, r);
+  retire_record(b3, r);
   for k: 0..LOG_SIZE-1 do
     if k < log_count then
-      if !younger(undo_log[slot(k)].epoch, r) then
+      if !undo_log[slot(k)].wrong & !younger(undo_log[slot(k)].epoch, r) then
         undo_log[slot(k)].retired := true;
       end;
     end;
@@ -294,6 +312,7 @@ begin
   shift_epoch(squash1_epoch, d);
   shift_epoch(squash2_epoch, d);
   shift_epoch(walk_epoch, d);
+  shift_epoch(newest_epoch, d);
   shift_epoch(retire1_epoch, d);
   shift_epoch(retire2_epoch, d);
   shift_epoch(retire_epoch, d);
@@ -336,6 +355,20 @@ begin
   end;
 end;
 
+-- The log's newest record has retired, so every record in it has.
+procedure free_log();
+begin
+  for k: 0..LOG_SIZE-1 do
+    if k < log_count then
+      assert undo_log[slot(k)].retired "log emptied of a live update";
+      undefine undo_log[slot(k)];
+    end;
+  end;
+  log_head := slot(log_count);
+  log_count := 0;
+  undefine newest_epoch;
+end;
+
 procedure cycle(record_choice: 0..CHOICES; squash_choice: 0..WINDOW+1; retire_choice: 0..WINDOW+1);
 var compare: boolean;
 var compare_epoch: epoch_t;
@@ -358,6 +391,14 @@ var d: offset_t;
 var start_count: count_t;
 var kind: 0..KINDS-1;
 var start_oldest: epoch_t;
+var newest_retired: boolean;
+var written_retired: boolean;
+var freed: boolean;
+var behind_now: boolean;
+var joined: boolean;
+var live: boolean;
+var retired_stop: boolean;
+var next_behind: boolean;
 begin
   -- port retire, rebasing every epoch on it
   if retire_choice > 0 then
@@ -399,12 +440,29 @@ begin
   written := false;
   cancelled := false;
   overwrite := false;
+  freed := false;
+
+  -- newest record against the retire epoch held
+  newest_retired := false;
+  if RETIRE_TRACKING & LEFT_OUT != 1 & retire_held & log_count > 0 & !walking then
+    newest_retired := !younger(newest_epoch, retire_epoch);
+  end;
+  if newest_retired then
+    free_log();
+    freed := true;
+  end;
 
   -- B3 table and log write
   if b3.valid then
     if compare & younger(b3.epoch, compare_epoch) then
-      assert !isundefined(b3.doom) "compare cancelled a correct-path record";
-      assert b3.doom = 0 "compare cancelled a record before its own squash";
+      -- A retired record may look younger once the epochs wrap round. Losing
+      -- it only costs training.
+      if RETIRE_TRACKING & isundefined(b3.doom) then
+        assert b3.retired "compare cancelled a live correct-path record";
+      else
+        assert !isundefined(b3.doom) "compare cancelled a correct-path record";
+        assert b3.doom = 0 "compare cancelled a record before its own squash";
+      end;
       cancelled := true;
     else
       if !isundefined(b3.doom) then
@@ -414,6 +472,7 @@ begin
       assert b3_old = undo_value(table[b3.index]) "log took a stale old value";
       written := true;
       table[b3.index] := b3_next;
+      written_retired := RETIRE_TRACKING & retire_held & !younger(b3.epoch, retire_epoch);
       if log_count = LOG_SIZE then
         overwrite := true;
         dropped := undo_log[log_head];
@@ -437,6 +496,13 @@ begin
         end;
       end;
       log_count := log_count + 1;
+      if RETIRE_TRACKING then
+        newest_epoch := b3.epoch;
+      end;
+      if written_retired then
+        free_log();
+        freed := true;
+      end;
     end;
   end;
 
@@ -444,13 +510,40 @@ begin
   next_walking := walking;
   if walking then
     effective := walk_epoch;
-    if compare then
+    joined := false;
+    behind_now := false;
+    if RETIRE_TRACKING then
+      behind_now := walk_behind | retire2_valid & !younger(walk_epoch, retire2_epoch);
+      if LEFT_OUT = 3 then
+        behind_now := false;
+      end;
+      if compare & !behind_now & younger(walk_epoch, compare_epoch) then
+        effective := compare_epoch;
+        joined := true;
+      end;
+    elsif compare then
       effective := older(walk_epoch, compare_epoch);
     end;
     assert log_count > 0 "walking an empty log";
     newest := slot(log_count - 1);
     alias u: undo_log[newest] do
-      if younger(u.epoch, effective) then
+      live := younger(u.epoch, effective);
+      retired_stop := false;
+      if RETIRE_TRACKING & LEFT_OUT != 2 & live & !walk_behind then
+        if retire_held & !younger(u.epoch, retire_epoch) then
+          retired_stop := true;
+        end;
+        if retire2_valid & younger(walk_epoch, retire2_epoch) & !younger(u.epoch, retire2_epoch) then
+          retired_stop := true;
+        end;
+      end;
+      if retired_stop then
+        live := false;
+      end;
+      if RETIRE_TRACKING & !live then
+        newest_epoch := u.epoch;
+      end;
+      if live then
         assert u.wrong "walk restored a correct-path update";
         table[u.index].tag := u.old.tag;
         table[u.index].stride := u.old.stride;
@@ -461,28 +554,46 @@ begin
         log_count := log_count - 1;
         if log_count = 0 then
           next_walking := false;
+          undefine newest_epoch;
         end;
       else
         next_walking := false;
       end;
     end;
+    next_behind := behind_now;
+    if joined & LEFT_OUT != 3 then
+      next_behind := retire2_valid & !younger(compare_epoch, retire2_epoch);
+    end;
     if next_walking then
       walk_epoch := effective;
       walk_cycles := walk_cycles + 1;
       assert walk_cycles <= LOG_SIZE "walk longer than the log";
+      if RETIRE_TRACKING then
+        walk_behind := next_behind;
+      end;
     else
       undefine walk_epoch;
       walk_cycles := 0;
+      walk_behind := false;
+      if log_count > 0 & (retired_stop | next_behind) then
+        free_log();
+        freed := true;
+      end;
     end;
-  elsif compare & !written & log_count > 0 then
+  elsif compare & !written & log_count > 0 & !freed then
     next_walking := true;
     walk_epoch := compare_epoch;
     walk_cycles := 1;
+    -- The newest epoch is not read while the bank walks.
+    undefine newest_epoch;
+    if RETIRE_TRACKING & LEFT_OUT != 3 then
+      walk_behind := retire2_valid & !younger(compare_epoch, retire2_epoch);
+    end;
   end;
 
   -- retire scan
   if scan_pending then
-    if !busy & !scan_stale & !overwrite then
+    if !busy & !scan_stale & !overwrite & !freed then
       if !younger(scan_epoch, retire_epoch) then
         assert undo_log[log_head].retired "scan freed a live update";
         undefine undo_log[log_head];
@@ -496,7 +607,7 @@ begin
   elsif !busy & retire_held & start_count > 0 then
     scan_pending := true;
     scan_epoch := start_oldest;
-    scan_stale := overwrite;
+    scan_stale := overwrite | freed;
   end;
 
   -- B2 decision, bypassing B3 and the last write
@@ -670,6 +781,8 @@ begin
   undefine squash2_epoch;
   walking := false;
   undefine walk_epoch;
+  walk_behind := false;
+  undefine newest_epoch;
   retire1_valid := false;
   undefine retire1_epoch;
   retire2_valid := false;

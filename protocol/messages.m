@@ -14,6 +14,11 @@ const
   -- Assumptions the core's guarantee lacks, as in the bank model
   STALE_GUARD: true;
   PENDING_GUARD: true;
+  -- Release 1.1 drops both and tracks retirement in the bank, as in the bank
+  -- model.
+  RETIRE_TRACKING: false;
+  -- A variant that leaves out one part of it, numbered as in the bank model
+  LEFT_OUT: 0;
 
 type
   epoch_t: 0..EPOCHS-1;
@@ -55,6 +60,7 @@ type
     state: slot_state_t;
     epoch: epoch_t;
     doom: doom_t;
+    retired: boolean;
   end;
 
 var
@@ -83,6 +89,8 @@ var
 
   bank: bank_state_t;
   walk_epoch: epoch_t;
+  walk_behind: boolean;
+  newest_epoch: epoch_t;
   undo_log: array[slot_t] of undo_t;
   log_head: slot_t;
   log_count: count_t;
@@ -154,7 +162,9 @@ begin
   end;
 end;
 
--- Wrong-path marks, keeping the nearer compare of an earlier squash
+-- Wrong-path marks, keeping the nearer compare of an earlier squash. With
+-- retire tracking a retired candidate is not marked: its compare may cancel
+-- it or not, since it only costs a prefetch.
 procedure doom_record(var r: record_t; e: epoch_t);
 begin
   if r.valid & isundefined(r.doom) then
@@ -167,7 +177,7 @@ end;
 procedure doom_message(var m: message_t; e: epoch_t);
 begin
   if m.valid & isundefined(m.doom) then
-    if younger(m.epoch, e) then
+    if !(RETIRE_TRACKING & m.retired) & younger(m.epoch, e) then
       m.doom := 2;
     end;
   end;
@@ -187,7 +197,7 @@ begin
   end;
   for q: queue_slot_t do
     if queue[q].state = WAITING & isundefined(queue[q].doom) then
-      if younger(queue[q].epoch, e) then
+      if !(RETIRE_TRACKING & queue[q].retired) & younger(queue[q].epoch, e) then
         queue[q].doom := 2;
       end;
     end;
@@ -203,10 +213,19 @@ begin
   end;
 end;
 
+-- A squashed record never retires: a later retire that reaches its epoch
+-- belongs to the correct path, which reuses it.
 procedure retire_record(var r: record_t; d: offset_t);
 begin
-  if r.valid & !younger(r.epoch, d) then
+  if r.valid & isundefined(r.doom) & !younger(r.epoch, d) then
     r.retired := true;
+  end;
+end;
+
+procedure retire_message(var m: message_t; d: offset_t);
+begin
+  if m.valid & isundefined(m.doom) & !younger(m.epoch, d) then
+    m.retired := true;
   end;
 end;
 
@@ -216,9 +235,22 @@ begin
   retire_record(t1, d);
   retire_record(b2, d);
   retire_record(b3, d);
+  retire_message(merge_stride, d);
+  retire_message(merge_stream, d);
+  for p: 0..1 do
+    retire_message(f1[p], d);
+    retire_message(f2[p], d);
+  end;
+  for q: queue_slot_t do
+    if queue[q].state = WAITING & isundefined(queue[q].doom) & !younger(queue[q].epoch, d) then
+      queue[q].retired := true;
+    end;
+  end;
+  retire_message(read_stage, d);
+  retire_message(output_stage, d);
   for k: 0..LOG_SIZE-1 do
     if k < log_count then
-      if !younger(undo_log[slot(k)].epoch, d) then
+      if !undo_log[slot(k)].wrong & !younger(undo_log[slot(k)].epoch, d) then
         undo_log[slot(k)].retired := true;
       end;
     end;
@@ -271,6 +303,7 @@ begin
   shift_epoch(retire1_epoch, d);
   shift_epoch(retire2_epoch, d);
   shift_epoch(walk_epoch, d);
+  shift_epoch(newest_epoch, d);
   for k: slot_t do
     shift_epoch(undo_log[k].epoch, d);
   end;
@@ -313,10 +346,14 @@ begin
   return false;
 end;
 
+-- A retired candidate may look younger once the epochs wrap round, and
+-- losing it only costs a prefetch.
 procedure check_cancel(cancel: boolean; m: message_t);
 begin
   if m.valid then
-    if cancel then
+    if cancel & RETIRE_TRACKING & isundefined(m.doom) then
+      assert m.retired "compare cancelled a live correct-path candidate";
+    elsif cancel then
       assert !isundefined(m.doom) "compare cancelled a correct-path candidate";
       assert m.doom = 0 "compare cancelled ahead of its squash";
     elsif !isundefined(m.doom) then
@@ -331,6 +368,7 @@ begin
   undefine m;
   m.valid := true;
   m.epoch := r.epoch;
+  m.retired := r.retired;
   if !isundefined(r.doom) then
     m.doom := r.doom;
   end;
@@ -343,10 +381,25 @@ begin
   undefine m;
   m.valid := true;
   m.epoch := q.epoch;
+  m.retired := q.retired;
   if !isundefined(q.doom) then
     m.doom := q.doom;
   end;
   return m;
+end;
+
+-- The log's newest record has retired, so every record in it has.
+procedure free_log();
+begin
+  for k: 0..LOG_SIZE-1 do
+    if k < log_count then
+      assert undo_log[slot(k)].retired "log emptied of a live record";
+      undefine undo_log[slot(k)];
+    end;
+  end;
+  log_head := slot(log_count);
+  log_count := 0;
+  undefine newest_epoch;
 end;
 
 procedure cycle(record_choice: 0..2*(WINDOW+1); squash_choice: 0..WINDOW+1; retire_choice: 0..WINDOW+1; ready: boolean);
@@ -378,6 +431,13 @@ var start_tail: queue_slot_t;
 var start_queue_count: queue_count_t;
 var k: queue_count_t;
 var enqueued: 0..2;
+var written_retired: boolean;
+var freed: boolean;
+var behind_now: boolean;
+var joined: boolean;
+var live: boolean;
+var retired_stop: boolean;
+var next_behind: boolean;
 begin
   -- port retire, rebasing every epoch on it
   if retire_choice > 0 then
@@ -416,9 +476,18 @@ begin
   busy := bank = WALKING | compare;
   written := false;
   overwrite := false;
+  freed := false;
   start_count := log_count;
   if log_count > 0 then
     start_oldest := undo_log[log_head].epoch;
+  end;
+
+  -- newest record against the retire epoch held
+  if RETIRE_TRACKING & LEFT_OUT != 1 & retire_held & log_count > 0 & bank = TRAINING then
+    if !younger(newest_epoch, retire_epoch) then
+      free_log();
+      freed := true;
+    end;
   end;
 
   -- bank write from B3
@@ -426,13 +495,18 @@ begin
   if b3.valid then
     assert bank = TRAINING "bank walking got a write";
     if compare & younger(b3.epoch, e) then
-      assert !isundefined(b3.doom) "compare cancelled a correct-path record";
-      assert b3.doom = 0 "compare cancelled ahead of its squash";
+      if RETIRE_TRACKING & isundefined(b3.doom) then
+        assert b3.retired "compare cancelled a live correct-path record";
+      else
+        assert !isundefined(b3.doom) "compare cancelled a correct-path record";
+        assert b3.doom = 0 "compare cancelled ahead of its squash";
+      end;
     else
       if !isundefined(b3.doom) then
         assert b3.doom > 0 "squashed record written after its compare";
       end;
       written := true;
+      written_retired := RETIRE_TRACKING & retire_held & !younger(b3.epoch, retire_epoch);
       if log_count = LOG_SIZE then
         overwrite := true;
         log_head := slot(1);
@@ -446,6 +520,13 @@ begin
       end;
       log_count := log_count + 1;
       writes := writes + 1;
+      if RETIRE_TRACKING then
+        newest_epoch := b3.epoch;
+      end;
+      if written_retired then
+        free_log();
+        freed := true;
+      end;
       if b3.stride then
         next_merge_stride := candidate(b3);
       end;
@@ -456,12 +537,39 @@ begin
   next_walking := bank = WALKING;
   if bank = WALKING then
     effective := walk_epoch;
-    if compare then
+    joined := false;
+    behind_now := false;
+    if RETIRE_TRACKING then
+      behind_now := walk_behind | retire2_valid & !younger(walk_epoch, retire2_epoch);
+      if LEFT_OUT = 3 then
+        behind_now := false;
+      end;
+      if compare & !behind_now & younger(walk_epoch, e) then
+        effective := e;
+        joined := true;
+      end;
+    elsif compare then
       effective := older(walk_epoch, e);
     end;
     assert log_count > 0 "walking an empty log";
     alias u: undo_log[slot(log_count - 1)] do
-      if younger(u.epoch, effective) then
+      live := younger(u.epoch, effective);
+      retired_stop := false;
+      if RETIRE_TRACKING & LEFT_OUT != 2 & live & !walk_behind then
+        if retire_held & !younger(u.epoch, retire_epoch) then
+          retired_stop := true;
+        end;
+        if retire2_valid & younger(walk_epoch, retire2_epoch) & !younger(u.epoch, retire2_epoch) then
+          retired_stop := true;
+        end;
+      end;
+      if retired_stop then
+        live := false;
+      end;
+      if RETIRE_TRACKING & !live then
+        newest_epoch := u.epoch;
+      end;
+      if live then
         assert u.wrong "walk undid a correct-path record";
         if !isundefined(last_restored) then
           assert u.sequence < last_restored "walk out of order";
@@ -471,30 +579,47 @@ begin
         log_count := log_count - 1;
         if log_count = 0 then
           next_walking := false;
+          undefine newest_epoch;
         end;
       else
         next_walking := false;
       end;
     end;
+    next_behind := behind_now;
+    if joined & LEFT_OUT != 3 then
+      next_behind := retire2_valid & !younger(e, retire2_epoch);
+    end;
     if next_walking then
       walk_epoch := effective;
       walk_cycles := walk_cycles + 1;
       assert walk_cycles <= LOG_SIZE "walk longer than the log";
+      if RETIRE_TRACKING then
+        walk_behind := next_behind;
+      end;
+    elsif log_count > 0 & (retired_stop | next_behind) then
+      free_log();
+      freed := true;
     end;
-  elsif compare & !written & log_count > 0 then
+  elsif compare & !written & log_count > 0 & !freed then
     next_walking := true;
     walk_epoch := e;
     walk_cycles := 1;
     undefine last_restored;
+    -- The newest epoch is not read while the bank walks.
+    undefine newest_epoch;
+    if RETIRE_TRACKING & LEFT_OUT != 3 then
+      walk_behind := retire2_valid & !younger(e, retire2_epoch);
+    end;
   end;
   if !next_walking then
     undefine walk_epoch;
     walk_cycles := 0;
+    walk_behind := false;
   end;
 
   -- bank retire scan
   if scan_pending then
-    if !busy & !scan_stale & !overwrite then
+    if !busy & !scan_stale & !overwrite & !freed then
       if !younger(scan_epoch, retire_epoch) then
         assert undo_log[log_head].retired "scan freed a live record";
         undefine undo_log[log_head];
@@ -508,7 +633,7 @@ begin
   elsif !busy & retire_held & start_count > 0 then
     scan_pending := true;
     scan_epoch := start_oldest;
-    scan_stale := overwrite;
+    scan_stale := overwrite | freed;
   end;
 
   -- training stages
@@ -558,8 +683,12 @@ begin
   for q: queue_slot_t do
     if queue[q].state = WAITING & compare then
       if younger(queue[q].epoch, e) then
-        assert !isundefined(queue[q].doom) "compare cancelled a correct-path request";
-        assert queue[q].doom = 0 "compare cancelled ahead of its squash";
+        if RETIRE_TRACKING & isundefined(queue[q].doom) then
+          assert queue[q].retired "compare cancelled a live correct-path request";
+        else
+          assert !isundefined(queue[q].doom) "compare cancelled a correct-path request";
+          assert queue[q].doom = 0 "compare cancelled ahead of its squash";
+        end;
         queue[q].state := CANCELLED;
       end;
     end;
@@ -626,6 +755,7 @@ begin
         alias q: queue[queue_slot(queue_count)] do
           q.state := WAITING;
           q.epoch := f2[p].epoch;
+          q.retired := f2[p].retired;
           if !isundefined(f2[p].doom) then
             q.doom := f2[p].doom;
           end;
@@ -789,6 +919,8 @@ begin
   undefine retire2_epoch;
   bank := TRAINING;
   undefine walk_epoch;
+  walk_behind := false;
+  undefine newest_epoch;
   undefine undo_log;
   log_head := 0;
   log_count := 0;
