@@ -171,3 +171,93 @@ Findings
        allocate one entry.
      - bench run ``stream``
      - passes (CASE S3, CASE A1)
+
+Release 1.1
+-----------
+
+Release 1.1 drops two rules that release 1.0 asks of the core and tracks
+retirement in the bank instead (specification, Retire tracking in release
+1.1). The change was reviewed again by a reviewer who had no part in it and
+got only the specification, the interface and the change. The first two
+rows are the faults that the change itself closes, as the protocol models
+found them with the two rules taken out. The review found no case that
+breaks the change within the core's rules. Its findings were about what the
+documents said, and the documents were fixed as the table says. The status
+column is for the patched RTL and bench on the copy that ``make
+eco-sources`` builds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - M1
+     - Retire at 2, then a squash at 513. A record with epoch 0 that has
+       retired but is still in B3 or in the log reads as younger than 513,
+       so the walk undoes a correct-path update.
+     - serious
+     - The log is emptied once its newest record has retired, a record
+       written after it has retired leaves the log empty, and the walk stops
+       at a retired record. A retired record in B3 may still be cancelled,
+       which loses training only.
+     - both protocol models (release 1.1 runs); bench cases E4, E3, E6, E7
+       and E9
+     - passes
+   * - M2
+     - Squash at 0, a retire at 3 (new-path epochs) and a squash at 514
+       during the walk. The older of 0 and 514 reads as 514, so the walk
+       stops at a wrong-path record with epoch 3 and leaves its update.
+     - serious
+     - A retire at or past the walk's epoch makes the walk behind: a later
+       squash keeps the walk's epoch, retires stop nothing, and the log left
+       behind is emptied.
+     - both protocol models; bench cases E5, E1, E2 and E10
+     - passes
+   * - V1
+     - The core's window rule measured every epoch from the most recent
+       retire, a retire counting itself, so it did not bound the step of a
+       retire. A record at 10, a retire that jumps from 0 to 600 and a
+       squash at 650 undo a retired correct-path update, because the newest
+       check never sees a retire within 511 of the record.
+     - moderate
+     - The interface now says that a retire epoch lies within 511 after the
+       retire before it, and that the first retire after reset lies in the
+       window of the epochs before it. Jumps of 512 or more cannot be told
+       from small ones, so no design change can catch them.
+     - the bench's refusal of a retire outside the window after the last
+       retire; the models move a retire at most the window
+     - passes (refusal in place)
+   * - V2
+     - The interface still described release 1.0's walk, so ``RESTORE_LAST``
+       and ``STATUS`` differed from it. With a retire at 50 before a squash
+       at 60 and a newest record at 40, release 1.1 starts no walk, gives
+       ``RESTORE_LAST`` 3 and trains the next record.
+     - moderate
+     - The interface gives the retire tracking rules and the values of
+       ``RESTORE_LAST`` they lead to.
+     - bench cases P2 (now 3), E8 and E9, and the ``OVERWRITE`` count in E6
+     - passes
+   * - V3
+     - The specification pointed to an interface section that did not exist
+       yet, still said the core rules must be agreed, and gave 11 flops a bank
+       where 8 banks need 11 a table and log pair.
+     - minor
+     - The specification was rewritten for release 1.1, and both models were
+       run again with the change.
+     - ``make model``
+     - passes
+   * - V4
+     - A bench writer could not tell whether the newest check runs in the
+       compare cycle, whether a retire at the walk's epoch counts as past it,
+       whether behind carries over to the next walk, or what
+       ``RESTORE_LAST`` a walk that stops at a retired record gives.
+     - minor
+     - The interface answers each: yes, yes, no (decided afresh at every
+       start), and 4 when the newest record stops the walk.
+     - bench cases E8, E10 and E9
+     - passes

@@ -793,6 +793,42 @@ The bench also refuses a stimulus that breaks one of the core's rules, so a
 test cannot pass on inputs that the core would never send. The sign-off
 command adds coverage and mutants on these runs.
 
+Release 1.1's reference model and bench are patches (``eco/model.patch``,
+``eco/tb.patch``) that ``make eco-sources`` applies to a copy beside the
+patched RTL. The patched bench keeps every run and case of release 1.0 and
+refuses only stimuli that break the first three core rules. Its new cases
+run inside the same twelve runs:
+
+=====  ========  ============================================================
+case   run       what it covers
+=====  ========  ============================================================
+E1     squash    a new-path retire 10 cycles after the squash, during a walk,
+                 in one bank and in all 16, and one past every logged record
+E2     squash    a second squash (E+514) joining such a walk: the walk keeps E
+E10    squash    a joining squash with a retire at its own epoch in the cycle
+P3     epochs    a squash 512 or more after a record of the last 256 cycles
+P4     epochs    a retire younger than the squash 40 cycles after it
+E3     epochs    the retire epoch advancing four a cycle for 300 cycles with
+                 records in every log, then a squash
+E4     epochs    retire at 2, squash at 513, a retired record at 0 in every log
+                 and in B3, the retire one cycle before and with the squash
+E5     epochs    squash at 0, retire at 3, squash at 514 during the walk
+E6     retire    the newest record retires and the log empties (no overwrite)
+E7     retire    records written after they have retired
+E8     retire    a squash in the cycle the newest check empties the log
+E9     retire    the walk stops at a retired record that reads younger
+=====  ========  ============================================================
+
+On the copy the bench passes all twelve runs (15 of 15 items), coverage is
+100 % of 832 lines and 211 branches, and 30 of 30 mutants and 18 of 20 in
+control logic are caught. Two mutants survive, and we found no stimulus
+within the core's rules that tells them apart. One never sets the behind
+flag at a walk's start or join. That needs a retire at the squash epoch in
+the same cycle, and then every record the walk would undo is younger than
+that retire too, and whatever the walk leaves is emptied by the newest check
+one cycle later. The other holds the log pointers' clock gate open, which
+costs power only. Both are open weaknesses of the bench, not of the design.
+
 Project checks that the sign-off command does not make, each shown to fail
 once on a bad input by its own self-test target:
 
