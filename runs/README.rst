@@ -318,6 +318,17 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - 0
      - 19,246
      - 88,653
+   * - r4
+     - 0d0d658
+     - release 1.0 rebuilt from a clean checkout with the ECO's first
+       commits: GDS, hand-off views, whole sign-off (r3's routed DEF)
+     - +17.2
+     - 0
+     - +10.3
+     - 474
+     - 0
+     - 19,246
+     - 88,653
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run. The
 sign-off command writes it when run with ``--record`` (run p18, commit
