@@ -46,9 +46,10 @@ SCAN_SIM_RUN = $(SIM_RUN) -nospecify --threads $(THREADS) -f {files} --top {top}
 # equivalence
 # equiv.sh exits 0 only on a proof; a refusal is 1, and no answer, a refused input or a failed run 2 to 5.
 EQUIV_BUDGET ?= 1800
+EQUIV_STAGES ?= $(abspath $(BUILD))/synth/stages
 EQUIV_RUN = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) TOP=$(TOP) BANKS=$(BANKS) THREADS=$(THREADS) \
   RTL_FILES="$(abspath $(RTL_FILES))" LIBS="$(SYNTH_LIBS) $(MACRO_LIBS)" \
-  STAGES=$(abspath $(BUILD))/synth/stages EQUIV_BUDGET=$(EQUIV_BUDGET) \
+  STAGES=$(EQUIV_STAGES) EQUIV_BUDGET=$(EQUIV_BUDGET) \
   $(CURDIR)/tools/equiv.sh
 # A netlist of an earlier stage, for a check before the flow has finished
 EQUIV_WRITE_NETLIST = $(LAYOUT_SCRIPT_RUN) $(CURDIR)/tools/equiv_netlist.tcl

@@ -11,3 +11,12 @@ proc incremental_route_finish {rules} {
   global_route -end_incremental
   return $result
 }
+
+# Mends the router's markers left on the routed design, in up to the given rounds, and gives the count left.
+proc incremental_route_mend {rounds} {
+  set left [finish_route]
+  for {set round 1} {$round < $rounds && $left > 0} {incr round} {
+    set left [finish_route]
+  }
+  return $left
+}
