@@ -637,3 +637,4 @@ xcheck-selftest:
 	! $(SIM_RUN) $(abspath $(subst rtl/l2pf_cfg.sv,$(XCHECK_BAD)/l2pf_cfg.sv,$(XCHECK_FILES))) --top l2pf_reset_xcheck_tb > $(XCHECK_BAD).log 2>&1
 	grep -q "XCHECK register" $(XCHECK_BAD).log
 	@echo "xcheck refused counters whose clock gates stay closed during reset"
+include eco/eco1.mk

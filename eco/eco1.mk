@@ -1,0 +1,159 @@
+# functional ECO 1 on release 1.0's routed layout
+
+ECO_RESULTS := $(ECO_DIR)/results
+ECO_REPORTS := $(ECO_DIR)/reports
+ECO_LOGS := $(ECO_DIR)/logs
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_DIR)/src/rtl/%,$(RTL_FILES))
+ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
+
+.PHONY: eco1-synth eco1-cones eco1-patch eco1-place eco1-clock eco1-route eco1-finish eco1
+
+# synthesis of the patched RTL
+# Same script, libraries, dont-use list and settings as release 1.0.
+eco1-synth: $(ECO_NETLIST)
+
+$(STAMPS)/eco1-synth: $(ECO_DESIGN) FORCE
+	$(call write_stamp,$(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl,BANKS=$(BANKS) SYNTH_EFFORT=$(SYNTH_EFFORT) "$(SYNTH_DONT_USE)")
+
+$(ECO_NETLIST): $(STAMPS)/eco1-synth
+	@mkdir -p $(ECO_DIR)/synth/reports
+	rm -rf $(ECO_DIR)/synth/stages
+	THREADS=$(THREADS) TOP=$(TOP) BANKS=$(BANKS) SYNTH_EFFORT=$(SYNTH_EFFORT) RTL_FILES="$(abspath $(ECO_RTL_FILES))" \
+	SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_LEFS="$(SYNTH_LEFS)" \
+	SDC=$(CURDIR)/constraints/func.sdc NETLIST=$(abspath $@).new \
+	SYNTH_STAGES=$(abspath $(ECO_DIR))/synth/stages SYNTH_REPORTS=$(abspath $(ECO_DIR))/synth/reports \
+	$(SYNTH_RUN) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
+	mv $@.new $@
+	@grep -h "cells\|area\|slack" $(ECO_DIR)/synth/reports/results.txt
+
+# changed cones
+# Each register's and macro input's cone in release 1.0's netlist against the new one. The new cones reuse the
+# nets of release 1.0's layout netlist that carry the same function.
+ECO_CONES := $(ECO_DIR)/cones
+ECO_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(REGISTER_FILES),$(PLATFORM_DIR)/lef/$(macro).lef)
+eco1-cones: $(ECO_CONES)/patch.tcl
+
+$(STAMPS)/eco1-cones: $(NETLIST) $(ECO_NETLIST) $(FINAL_DEF) FORCE
+	$(call write_stamp,$(NETLIST) $(ECO_NETLIST) $(RESULTS)/6_final.v scripts/eco_cones.py,$(ECO)_)
+
+$(ECO_CONES)/patch.tcl: $(STAMPS)/eco1-cones
+	@mkdir -p $(ECO_CONES)
+	python3 scripts/eco_cones.py $(NETLIST) $(ECO_NETLIST) --layout $(RESULTS)/6_final.v $(addprefix --lef ,$(ECO_LEFS)) \
+	  $(addprefix --lib ,$(filter-out %.lib,$(SYNTH_LIBS))) $(addprefix --lib ,$(filter %SEQ_RVT_SS_nldm_220123.lib,$(SYNTH_LIBS))) \
+	  --prefix $(ECO)_ --json $(ECO_CONES)/patch.json --tcl $@.new > $(ECO_CONES)/cones.log
+	mv $@.new $@
+	@grep "endpoints" $(ECO_CONES)/cones.log
+
+# patch of the routed database
+# Release 1.0's finished database is the start. The patch stage hashes the patch itself, so that a change of the
+# comparison that leaves the patch as it was redoes nothing, and every later stage hashes the one before it.
+ECO_START := $(RESULTS)/6_final.odb
+eco_run = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SCRIPTS=$(CURDIR)/flow ECO_PREFIX=$(ECO)_ $(1) $(LAYOUT_SCRIPT_RUN) flow/$(2) \
+  > $(ECO_LOGS)/$(basename $(2)).log 2>&1 || { tail -20 $(ECO_LOGS)/$(basename $(2)).log; exit 1; }
+eco1-patch: $(ECO_RESULTS)/1_patch.odb
+
+$(STAMPS)/eco1-patch: $(ECO_CONES)/patch.tcl $(FINAL_DEF) FORCE
+	$(call write_stamp,$(ECO_CONES)/patch.tcl $(ECO_START) flow/eco1_patch.tcl)
+
+$(ECO_RESULTS)/1_patch.odb: $(STAMPS)/eco1-patch
+	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	$(call eco_run,START_ODB=$(abspath $(ECO_START)) ECO_PATCH=$(abspath $(ECO_CONES))/patch.tcl \
+	  ECO_REPORT=$(abspath $(ECO_REPORTS))/patch.txt PATCH_ODB=$(abspath $@),eco1_patch.tcl)
+	@grep "^eco:" $(ECO_LOGS)/eco1_patch.log
+
+# layout settings
+# The flow's corners, dont-use list and margins (flow/config.mk), and its fill cells with LVT first.
+ECO_SLOW_LIBS := $(SYNTH_LIBS) $(MACRO_LIBS)
+ECO_FAST_LIBS := $(subst _SS_,_FF_,$(SYNTH_LIBS)) $(MACRO_LIBS)
+ECO_DONT_USE := *x1p*_ASAP7* $(foreach first,A B C D F I M N O S T X,$(first)*xp*_ASAP7*) ICG* DFFHQx4* DFFASRHQN* \
+  DFFL* DHL* DLL*
+ECO_FILL_CELLS := $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ DECAPx1_ASAP7_75t_ \
+  DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+ECO_SETUP_MARGIN := 0
+ECO_HOLD_MARGIN := 10
+ECO_MEND_ROUNDS := 3
+ECO_ROUTE_SETTINGS := $(ECO_DONT_USE) $(ECO_FILL_CELLS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MEND_ROUNDS)
+ECO_LOAD = SLOW_LIB_FILES="$(ECO_SLOW_LIBS)" FAST_LIB_FILES="$(ECO_FAST_LIBS)" DONT_USE_CELLS="$(ECO_DONT_USE)" \
+  FUNC_SDC=$(CURDIR)/constraints/func.sdc LAYOUT_SDC=$(CURDIR)/constraints/layout.sdc
+ECO_LOAD_FILES := flow/eco1_load.tcl flow/layer_rc.tcl constraints/layout.sdc constraints/func.sdc
+
+# clock leaves and scan chains of the new flops
+# Before placement's repair, so that repair times the new flops on their own leaves: on the gate's net at the
+# tree's root, their early clock made repair add hold buffers that the leaf then turned into setup misses of
+# 500 ps (trial e1).
+eco1-clock: $(ECO_RESULTS)/2_clock.odb
+
+$(STAMPS)/eco1-clock: $(STAMPS)/eco1-patch FORCE
+	$(call write_stamp,$(STAMPS)/eco1-patch flow/eco1_clock_scan.tcl)
+
+$(ECO_RESULTS)/2_clock.odb: $(STAMPS)/eco1-clock $(ECO_RESULTS)/1_patch.odb
+	$(call eco_run,PLACE_ODB=$(abspath $(ECO_RESULTS))/1_patch.odb ECO_PATCH=$(abspath $(ECO_CONES))/patch.tcl \
+	  CLOCK_ODB=$(abspath $@),eco1_clock_scan.tcl)
+	@grep "^eco:" $(ECO_LOGS)/eco1_clock_scan.log
+
+# placement of the new cells
+# Padding in sites on either side of each new cell.
+ECO_PADDING := 2
+eco1-place: $(ECO_RESULTS)/3_place.odb
+
+$(STAMPS)/eco1-place: $(STAMPS)/eco1-clock FORCE
+	$(call write_stamp,$(STAMPS)/eco1-clock flow/eco1_place.tcl $(ECO_LOAD_FILES),ECO_PADDING=$(ECO_PADDING) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) "$(ECO_DONT_USE)")
+
+$(ECO_RESULTS)/3_place.odb: $(STAMPS)/eco1-place $(ECO_RESULTS)/2_clock.odb
+	$(call eco_run,ECO_INPUT_ODB=$(abspath $(ECO_RESULTS))/2_clock.odb ECO_PATCH=$(abspath $(ECO_CONES))/patch.tcl \
+	  $(ECO_LOAD) ECO_PADDING=$(ECO_PADDING) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) PLACE_ODB=$(abspath $@),eco1_place.tcl)
+	@grep "^eco:" $(ECO_LOGS)/eco1_place.log
+
+# routing, repair and fill
+eco1-route: $(ECO_RESULTS)/5_route.odb
+
+$(STAMPS)/eco1-route: $(STAMPS)/eco1-place FORCE
+	$(call write_stamp,$(STAMPS)/eco1-place flow/eco1_route.tcl $(ECO_LOAD_FILES) tools/hooks/route_incremental.tcl \
+	  tools/hooks/repair_routed.tcl,"$(ECO_ROUTE_SETTINGS)")
+
+$(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco1-route $(ECO_RESULTS)/3_place.odb
+	$(call eco_run,ECO_INPUT_ODB=$(abspath $(ECO_RESULTS))/3_place.odb ECO_PATCH=$(abspath $(ECO_CONES))/patch.tcl \
+	  $(ECO_LOAD) FILL_CELLS="$(ECO_FILL_CELLS)" SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) \
+	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) MEND_ROUNDS=$(ECO_MEND_ROUNDS) \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules DRC_REPORT=$(abspath $(ECO_REPORTS))/5_route_drc.rpt \
+	  ROUTE_SDC=$(abspath $(ECO_RESULTS))/5_route.sdc ROUTE_ODB=$(abspath $@),eco1_route.tcl)
+	@grep "^eco:" $(ECO_LOGS)/eco1_route.log
+
+# fill, final report and GDS
+# The flow's own finishing stages, on the ECO's folders. A new final drops the check reports made from the last.
+ECO_FLOW_DIRS = RESULTS_DIR=$(abspath $(ECO_RESULTS)) LOG_DIR=$(abspath $(ECO_LOGS)) \
+  REPORTS_DIR=$(abspath $(ECO_REPORTS)) OBJECTS_DIR=$(abspath $(ECO_DIR))/objects
+ECO_FINAL_DEF := $(ECO_RESULTS)/6_final.def
+ECO_FINAL_GDS := $(ECO_RESULTS)/6_final.gds
+eco1-finish: $(ECO_FINAL_GDS)
+eco1: eco1-finish
+
+$(STAMPS)/eco1-finish: $(STAMPS)/eco1-route $(call config_section,finish) FORCE
+	$(call write_stamp,$(STAMPS)/eco1-route $(call config_section,finish))
+
+$(ECO_FINAL_DEF): $(STAMPS)/eco1-finish $(ECO_RESULTS)/5_route.odb
+	rm -rf $(ECO_REPORTS)/insertion $(ECO_REPORTS)/ports $(ECO_REPORTS)/layout_figures.json
+	$(LAYOUT_RUN) $(ECO_FLOW_DIRS) do-finish
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF)
+	$(LAYOUT_RUN) $(ECO_FLOW_DIRS) do-gds
+
+# the project's checks on the ECO layout
+# make runs again with the ECO's result, netlist and report folders and the patched RTL, and takes the ECO's
+# final as made, since its own rules would build release 1.0's stages into those folders.
+ECO_CHECKS := check-route equiv scan-check check-floorplan check-wiring layout-figures insertion port-check port-mean
+ECO_CHECK = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) LOGS=$(ECO_LOGS) \
+  PLACED_DEF=$(ECO_FINAL_DEF) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DIR=$(ECO_DIR)/equiv \
+  EQUIV_STAGES=$(abspath $(ECO_DIR))/synth/stages SCAN_WORK=$(ECO_DIR)/checks/scan \
+  FIGURE_LOGS=$(ECO_LOGS)/eco1_route.log -o $(ECO_FINAL_DEF) -o $(ECO_FINAL_GDS)
+.PHONY: eco1-checks $(addprefix eco1-,$(ECO_CHECKS))
+
+$(addprefix eco1-,$(ECO_CHECKS)): eco1-%: $(ECO_FINAL_GDS)
+	$(ECO_CHECK) $*
+
+# Every check runs, and make fails at the end if one did.
+eco1-checks: $(ECO_FINAL_GDS)
+	@status=0; for check in $(ECO_CHECKS); do $(ECO_CHECK) $$check || status=1; done; exit $$status
