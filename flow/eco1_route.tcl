@@ -33,7 +33,17 @@ foreach net [$block getNets] {
   if {[llength $iterms] + [llength [$net getBTerms]] < 2} {
     continue
   }
-  set iterm [lindex $iterms 0]
+  # A port's own cell is dont_touch, and its pins cannot be joined again.
+  set iterm NULL
+  foreach candidate $iterms {
+    if {![[$candidate getInst] isDoNotTouch]} {
+      set iterm $candidate
+      break
+    }
+  }
+  if {$iterm eq "NULL"} {
+    error "eco: every pin of the touched net [$net getName] is on a dont_touch cell"
+  }
   $iterm disconnect
   $iterm connect $net
   incr touched
