@@ -141,6 +141,28 @@ $(ECO_FINAL_DEF): $(STAMPS)/eco1-finish $(ECO_RESULTS)/5_route.odb
 $(ECO_FINAL_GDS): $(ECO_FINAL_DEF)
 	$(LAYOUT_RUN) $(ECO_FLOW_DIRS) do-gds
 
+# the [frozen] except list of the ECO level
+# The removed cells of the patch stage's report, with the new and renamed flops as patterns. eco1-except writes
+# the list into the level's configuration, and eco1-except-check fails where the committed list differs.
+ECO_EXCEPT = python3 scripts/eco_frozen_except.py signoff/l2pf_eco1.toml $(ECO_REPORTS)/patch.txt \
+  --pattern 'g_bank*.u_bank.newest_epoch*' --pattern 'g_bank*.u_bank.walk_behind*' \
+  --pattern 'g_bank*.u_bank.scan_head_kept$$_*'
+.PHONY: eco1-except eco1-except-check eco1-except-check-selftest
+eco1-except: $(ECO_RESULTS)/1_patch.odb
+	$(ECO_EXCEPT)
+
+eco1-except-check: $(ECO_RESULTS)/1_patch.odb
+	$(ECO_EXCEPT) --check
+
+# The check fails on a report that lacks one removed cell.
+eco1-except-check-selftest: $(ECO_RESULTS)/1_patch.odb
+	@mkdir -p $(ECO_DIR)/selftest
+	sed '0,/^removed_cell /{/^removed_cell /d}' $(ECO_REPORTS)/patch.txt > $(ECO_DIR)/selftest/patch.txt
+	! python3 scripts/eco_frozen_except.py signoff/l2pf_eco1.toml $(ECO_DIR)/selftest/patch.txt \
+	  --pattern 'g_bank*.u_bank.newest_epoch*' --pattern 'g_bank*.u_bank.walk_behind*' \
+	  --pattern 'g_bank*.u_bank.scan_head_kept$$_*' --check
+	@echo "eco1-except-check refused a report that lacks a removed cell"
+
 # the project's checks on the ECO layout
 # make runs again with the ECO's result, netlist and report folders and the patched RTL, and takes the ECO's
 # final as made, since its own rules would build release 1.0's stages into those folders.
