@@ -104,7 +104,7 @@ proc patch_net {token} {
 # new registers as scan flops
 # Their clock pins go on the gate's own net for now, and the clock and scan stage moves them to a leaf of the
 # tree and joins their scan pins to a chain. Hung on the scan enable meanwhile, as after the flow's swap, the
-# scan pins had the placement stage's repair buffer the scan enable's port net (trial r5).
+# scan pins had the placement stage's repair buffer the scan enable's port net (trial t5).
 set scan_en [[$block findBTerm scan_en] getNet]
 set new_flops {}
 foreach register $eco_registers {

@@ -19,7 +19,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $new_cells] new cells to place, [dict size $locked] cells locked"
 
-# The new cells of a bank gather where their cones meet, beside the register files' pins, and trial r2 routed
+# The new cells of a bank gather where their cones meet, beside the register files' pins, and trial t2 routed
 # with over 400 violations left there. Padding spreads them over more rows.
 set padding $::env(ECO_PADDING)
 set_placement_padding -instances [get_cells [lmap entry $new_cells {string map {\\ {}} [lindex $entry 0]}]] \
@@ -27,17 +27,17 @@ set_placement_padding -instances [get_cells [lmap entry $new_cells {string map {
 detailed_placement
 
 # drive
-# The new cones load nets of the layout whose own loads sit behind buffers, at the tree's root (trial r3: one
+# The new cones load nets of the layout whose own loads sit behind buffers, at the tree's root (trial t3: one
 # NOR2 with 362 loads and 3.4 ns of slew), so slew, capacitance and fanout are repaired on estimated wires before
 # routing. A cell of release 1.0 that repair resizes may move, as the new ones.
 # Cells of release 1.0 stay locked while repair runs: freed, repair on estimated wires resized 16,655 of them
-# and removed 783 (trial r6).
+# and removed 783 (trial t6).
 estimate_parasitics -placement
 repair_design
 
 # setup
 # The new cones come from synthesis before any repair, 2 ns short of the clock on ideal wires as release 1.0's
-# netlist was, and repair after routing alone left them 860 ps short (trial r5), so setup is repaired here on
+# netlist was, and repair after routing alone left them 860 ps short (trial t5), so setup is repaired here on
 # estimated wires as the flow does after placement. Hold waits for the routed wires.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
 set resized 0

@@ -52,7 +52,7 @@ puts "eco: $touched touched nets to route"
 puts "eco: routed [incremental_route_finish $rules]"
 
 # The new cells crowd the channels beside the register files, where routing leaves markers that it does not
-# close by itself (trial r2: 547 after 18 minutes), so the markers are mended before and after repair.
+# close by itself (trial t2: 547 after 18 minutes), so the markers are mended before and after repair.
 set mend_rounds $::env(MEND_ROUNDS)
 puts "eco: [incremental_route_mend $mend_rounds] router markers left after mending"
 
