@@ -237,7 +237,14 @@ macro-libs-selftest: $(MACRO_SIGNOFF_LIBS)
 # write runs/signoff.csv. The hand-off views come first, because sign-off compares the committed ones with them.
 # The own checks run even when the command fails, and make then fails with it.
 SIGNOFF_FLAGS ?=
-signoff: finish macro-libs handoff
+# make signoff runs release 1.0's level and then the ECO's (signoff-eco1, in eco/eco1.mk), and fails if either
+# does.
+.PHONY: signoff-l2pf
+signoff:
+	@status=0; $(MAKE) --no-print-directory signoff-l2pf || status=1; \
+	  $(MAKE) --no-print-directory signoff-eco1 || status=1; exit $$status
+
+signoff-l2pf: finish macro-libs handoff
 	@status=0; $(SIGNOFF) run signoff/l2pf.toml -j 4 $(SIGNOFF_FLAGS) || status=$$?; \
 	  $(MAKE) --no-print-directory xcheck check-route equiv scan-check check-floorplan check-wiring layout-figures \
 	  insertion port-check port-mean handoff pin-order-check || status=1; exit $$status

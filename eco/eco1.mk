@@ -176,6 +176,44 @@ ECO_CHECK = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_RE
 $(addprefix eco1-,$(ECO_CHECKS)): eco1-%: $(ECO_FINAL_GDS)
 	$(ECO_CHECK) $*
 
+# hand-off views of release 1.1
+# The same views and view checks as release 1.0's, from the ECO's database, into their own folder. The LEF must
+# keep release 1.0's pins, which pin-order-check on it shows against the integration notes' table.
+ECO_HANDOFF := $(ECO_DIR)/handoff
+.PHONY: eco1-handoff eco1-release-views eco1-pin-order-check
+eco1-handoff: $(ECO_FINAL_GDS)
+	$(ECO_CHECK) HANDOFF=$(ECO_HANDOFF) VIEW_COMPARE=$(ECO_REPORTS)/view_compare handoff
+
+# The table is written from the ECO's LEF and compared with the notes' table below its first line, which names
+# the LEF it came from. The self-test compares it with a table that has two rows swapped.
+ECO_PIN_TABLE := $(ECO_DIR)/checks/pin_order.rst
+.PHONY: eco1-pin-order-check-selftest
+eco1-pin-order-check: eco1-handoff
+	@mkdir -p $(dir $(ECO_PIN_TABLE))
+	python3 scripts/pin_order.py $(ECO_HANDOFF)/l2pf.lef $(ECO_PIN_TABLE) > /dev/null
+	tail -n +2 $(ECO_PIN_TABLE) > $(ECO_PIN_TABLE).body
+	tail -n +2 doc/pin_order.rst | cmp $(ECO_PIN_TABLE).body -
+	@echo "eco1-pin-order-check: the ECO's LEF gives the pin table of the integration notes"
+
+eco1-pin-order-check-selftest: eco1-pin-order-check
+	awk '/train_valid\[1\]/ { held = $$0; next } { print } held && /train_type\[5:9\]/ { print held; held = "" }' \
+	  doc/pin_order.rst > $(ECO_DIR)/checks/pin_order_swapped.rst
+	! tail -n +2 $(ECO_DIR)/checks/pin_order_swapped.rst | cmp -s $(ECO_PIN_TABLE).body -
+	@echo "eco1-pin-order-check refused a table with two rows swapped"
+
+# The committed views of release 1.1, beside release 1.0's in views/.
+eco1-release-views: eco1-handoff
+	@mkdir -p views/eco1
+	cp $(ECO_HANDOFF)/l2pf.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF)/l2pf_$(corner).lib) views/eco1/
+
+# sign-off of the ECO level
+# Release 1.0's layout and views are not needed here; the ECO's stages, its views and the project's checks on
+# its layout are. The own checks run even when the command fails, and make then fails with it.
+.PHONY: signoff-eco1
+signoff-eco1: eco1-finish macro-libs eco1-handoff
+	@status=0; $(SIGNOFF) run signoff/l2pf_eco1.toml -j 4 $(SIGNOFF_FLAGS) || status=$$?; \
+	  $(MAKE) --no-print-directory eco1-checks eco1-except-check eco1-pin-order-check || status=1; exit $$status
+
 # Every check runs, and make fails at the end if one did.
 eco1-checks: $(ECO_FINAL_GDS)
 	@status=0; for check in $(ECO_CHECKS); do $(ECO_CHECK) $$check || status=1; done; exit $$status

@@ -1364,3 +1364,13 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 16800
+
+# hand-off views of release 1.1, committed beside release 1.0's and equal to the ones that make eco1-handoff
+# builds
+[[rebuilt]]
+committed = "views/eco1/l2pf.lef"
+built = "build/eco1/handoff/l2pf.lef"
+
+[[rebuilt]]
+committed = "views/eco1/l2pf_*.lib"
+built = "build/eco1/handoff/l2pf_*.lib"
