@@ -612,8 +612,12 @@ model:
 # routing and the GDS, the route check against signoff/pending, the equivalence of the routed netlist, the scan
 # shift through every chain, the floorplan and scan check, the early sign-off on the placed DEF, the hand-off
 # views with their check, sign-off's comparison of the committed views with the built ones, and the self-test
-# of each check of our own. Anything that fails stops the run.
+# of each check of our own. Then the same for the ECO level: its function checks on the patched copy, the ECO's
+# stages on the routed database, the project's checks on the ECO layout, its hand-off views, and sign-off's
+# frozen and rebuilt checks. Anything that fails stops the run.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
+ECO_CI_TARGETS := eco1-finish eco1-except-check eco1-except-check-selftest eco1-checks eco1-handoff \
+  eco1-pin-order-check eco1-pin-order-check-selftest
 CI_TARGETS := xcheck xcheck-selftest finish check-route check-route-selftest equiv equiv-selftest \
   scan-check scan-check-selftest check-floorplan check-floorplan-selftest check-wiring check-wiring-selftest \
   layout-figures layout-figures-selftest insertion insertion-selftest port-check port-check-selftest \
@@ -623,7 +627,11 @@ ci: tools-check macro-libs
 	$(SIGNOFF) run signoff/l2pf.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
 	$(MAKE) --no-print-directory $(CI_TARGETS)
 	$(SIGNOFF) run signoff/l2pf.toml -j $(THREADS) --only rebuilt --out $(BUILD)/signoff/rebuilt
-	@echo "ci: $(words tools-check function $(CI_TARGETS) rebuilt) passed, 0 failed"
+	$(MAKE) --no-print-directory eco-sources
+	$(SIGNOFF) run signoff/l2pf_eco1.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/eco1-function
+	$(MAKE) --no-print-directory $(ECO_CI_TARGETS)
+	$(SIGNOFF) run signoff/l2pf_eco1.toml -j $(THREADS) --only frozen,rebuilt --out $(BUILD)/signoff/eco1-rebuilt
+	@echo "ci: $(words tools-check function $(CI_TARGETS) rebuilt eco1-function $(ECO_CI_TARGETS) eco1-rebuilt) passed, 0 failed"
 
 # four-state reset check
 # With every register unknown at the start, no control output may stay unknown once reset has acted, and

@@ -58,7 +58,15 @@ puts "eco: [incremental_route_mend $mend_rounds] router markers left after mendi
 
 # repair
 # Setup and hold at both corners with the flow's margins, as the flow's repair after global routing.
+# The patch changes no port path, and sign-off times those of release 1.0 against the neighbours' clock. In this
+# session the layout constraints' output holds read as missed, and repair put 926 hold buffers ahead of the
+# output ports, which made every output about 200 ps later (trial e4). Hold repair here leaves the port paths
+# out, for the repair only: the exceptions are taken back before anything is written.
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [all_outputs]
 puts "eco: repaired [routed_repair $::env(SETUP_SLACK_MARGIN) $::env(HOLD_SLACK_MARGIN) $rules]"
+unset_path_exceptions -hold -from [all_inputs]
+unset_path_exceptions -hold -to [all_outputs]
 
 puts "eco: [incremental_route_mend $mend_rounds] router markers left after repair"
 
