@@ -123,7 +123,8 @@ $(ECO_RESULTS)/5_route.odb: $(STAMPS)/eco1-route $(ECO_RESULTS)/3_place.odb
 	@grep "^eco:" $(ECO_LOGS)/eco1_route.log
 
 # fill, final report and GDS
-# The flow's own finishing stages, on the ECO's folders. A new final drops the check reports made from the last.
+# The flow's own finishing stages, on the ECO's folders. A new final drops the check reports and hand-off views made
+# from the last, since the checks take the final as made (make -o) and would not remake them.
 ECO_FLOW_DIRS = RESULTS_DIR=$(abspath $(ECO_RESULTS)) LOG_DIR=$(abspath $(ECO_LOGS)) \
   REPORTS_DIR=$(abspath $(ECO_REPORTS)) OBJECTS_DIR=$(abspath $(ECO_DIR))/objects
 ECO_FINAL_DEF := $(ECO_RESULTS)/6_final.def
@@ -135,7 +136,8 @@ $(STAMPS)/eco1-finish: $(STAMPS)/eco1-route $(call config_section,finish) FORCE
 	$(call write_stamp,$(STAMPS)/eco1-route $(call config_section,finish))
 
 $(ECO_FINAL_DEF): $(STAMPS)/eco1-finish $(ECO_RESULTS)/5_route.odb
-	rm -rf $(ECO_REPORTS)/insertion $(ECO_REPORTS)/ports $(ECO_REPORTS)/layout_figures.json
+	rm -rf $(ECO_REPORTS)/insertion $(ECO_REPORTS)/ports $(ECO_REPORTS)/layout_figures.json $(ECO_REPORTS)/view_compare \
+	  $(ECO_HANDOFF) $(ECO_DIR)/checks
 	$(LAYOUT_RUN) $(ECO_FLOW_DIRS) do-finish
 
 $(ECO_FINAL_GDS): $(ECO_FINAL_DEF)
