@@ -330,6 +330,82 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - 19,246
      - 88,653
 
+   * - t6
+     - work tree before c07dc81
+     - GDS of the ECO on release 1.0's routed database (earlier stop; new flops at the tree's root during
+       placement's repair, reused nets from anywhere on the die)
+     - -855.7
+     -
+     - +10.3
+     - 1,316 edges
+     - 0
+     -
+     -
+   * - e1
+     - work tree before c07dc81
+     - ECO placement, new flops still at the tree's root while repair ran
+     - -416.2 (-535.9 once on their leaves)
+     - -52,548
+     -
+     -
+     -
+     -
+     -
+   * - e2
+     - work tree before c07dc81
+     - ECO placement, clock and scan stage ahead of placement's repair
+     - -193.6
+     - -40,470
+     -
+     -
+     -
+     -
+     -
+   * - e3
+     - work tree before c07dc81
+     - ECO placement, no reuse of nets whose function is constant over the patterns, leaves matched too
+     - -106.9
+     - -10,204
+     -
+     -
+     -
+     -
+     -
+   * - e4
+     - cd0a5ab
+     - ECO to GDS: start places without nets of over 16 pins, inputs on the nearest branch of a buffered net;
+       whole sign-off of the ECO level at 069cd9b (SIGNOFF FAIL on the missing record only); outputs 200 ps
+       late behind hold buffers
+     - +19.8 placed, +0.6 final
+     - 0
+     - +12.3 (sign-off)
+     - 434 edges
+     - 0
+     - 12,127.3
+     - 88,129
+   * - e5
+     - b03fc27
+     - ECO to GDS, hold repair after routing on register paths only; hand-off views (97d0289). The flow's
+       last report missed hold on the outputs (port budgets read on an ideal clock), and CI failed on it;
+       its whole sign-off run was cut short by a stop of the machine
+     - +6.6 final
+     - 0
+     - -49.7
+     - 434 edges
+     - 0
+     - 12,095.2
+     - 87,720
+   * - e6
+     - 0f5b50f
+     - ECO to GDS, constraints read again on the propagated clock; release 1.1's layout
+     - +0.5 final
+     - 0
+     - +12.7
+     - 387 edges
+     - 0
+     - 12,094.7
+     - 87,634
+
 ``signoff.csv`` holds the main figures of the latest whole sign-off run. The
 sign-off command writes it when run with ``--record`` (run p18, commit
 005f9ce, SIGNOFF PASS), and its ``record`` check compares later runs with
@@ -349,6 +425,7 @@ Records
 * Release 1.0: the hand-off views and the release run (r1).
 * Port cells at their pins and the tree's latency (p19 to p26).
 * Release 1.0 again, on the layout with port cells at their pins (r2, r3).
+* Functional ECO 1 on release 1.0's routed database (t6, e1 to e6; ``e1-e6-eco1.rst``).
 
 Sizes
 -----

@@ -1,0 +1,134 @@
+Functional ECO 1 on release 1.0's routed database (t6, e1 to e6)
+================================================================
+
+The ECO stages (``eco/eco1.mk``, ``flow/eco1_*.tcl``) take release 1.0's
+finished database (run r3's layout, rebuilt to its routed DEF, SHA-1
+75fd0a60fbf876f665b537ca8c195d80916bc117, before each trial) and change it
+for the patched RTL: synthesis of the patched copy with release 1.0's script
+and settings, the cone compare (``scripts/eco_cones.py``), the patch and
+sweep, the new flops on their clock leaves and scan chains, placement of the
+new cells only, incremental routing with repair, fill and GDS. Every trial
+ran on eight threads. Trials e1 to e3 ran on work that was committed after
+them, in c07dc81, and their databases are gone; their figures are the ones
+read from their logs and reports at the time. Trial t6 ran in an earlier
+stop on uncommitted work; only the figures below are known of it.
+
+The patch
+---------
+
+The same in every trial from e2 on::
+
+    eco_cones: 32278 endpoints, 7644 of other structure, 480 of them changed in function
+      (464 registers, 0 clock gate enables, 16 macro inputs, 0 ports), 176 registers added,
+      16 renamed, 4515 cells in the new cones, 1744 nets of the layout reused (166 through an inverter)
+    eco: 1279 cells of the old cones removed
+    eco: 176 scan flops and 4737 cells added
+    eco: 16 chains of 818 to 819 flops
+
+Synthesis of the patched RTL gives 69,654 cells (release 1.0: 66,848), 176
+more registers. The changed endpoints are the banks' log pointers and
+counts, the walk's state, ``overwrite_event``, ``scan_head_kept`` and the
+log macros' write enables; no port and no clock gate changes.
+
+t6 and e1: hold buffers on the new flops' paths
+-----------------------------------------------
+
+The patch first hung each new flop on its gate's net at the root of the
+tree; the clock stage moved it to a leaf only after placement. Placement's
+repair (which in this tool repairs hold with setup) saw the new flops
+launch about 300 ps early and added hold buffers on their outputs, which
+became setup misses once the flops were on their leaves. e1's worst path
+after the clock stage::
+
+    g_bank[8].u_bank.walk_behind/QN -> hold21832 ... hold21837 (six HB cells, 657 ps)
+      -> eco1_076292 ... -> g_bank[8].u_bank.log_count[3]/D     slack -535.9 ps
+
+Fix: the clock and scan stage runs ahead of placement (``eco1-clock``
+before ``eco1-place``). Trial t6, with the old order, routed with setup at
+-855.7 ps after repair (-994 before) and 1,316 overflowing edges.
+
+e2: a reused net with a constant function
+-----------------------------------------
+
+e2 reached -193.6 ps (TNS -40,470 ps) at placement. The worst paths ran
+from the log macro through bank 0's new cones to a gate at (172, 36) um,
+130 um from the bank, and back through a chain of eight inverters that
+repair had added for the wire. That gate's net had been reused for a net of
+bank 0's new cone because both had the same signature over the random
+patterns; the reused one was a wide OR over the configuration unit's
+counters and event flops, which is 1 on every pattern. Fix: the compare
+matches a net only for the same function of the same leaves, and never
+takes a function that is constant over the patterns.
+
+e3: cells pulled by nets that all banks share
+---------------------------------------------
+
+e3 reached -106.9 ps (TNS -10,204 ps). Bank 0's new cells again stood near
+(157, 84) um, pulled by the reset flop's root net, which every bank's new
+cones load: each new cell starts at the mean of the pins on its nets, and
+that net's pins lie all over the die. Fix: start places leave out nets of
+over 16 pins, and each input of a new cell on a net that release 1.0
+buffered joins the branch of that buffer tree whose driver lies nearest
+(hold buffers lead no branch); 347 inputs moved.
+
+e4: setup met, outputs late
+---------------------------
+
+e4 (commit cd0a5ab) met setup at placement (+19.8 ps, TNS 0), and routed
+with no router marker and an empty DRC report; the flow's final report read
++0.6 ps. A whole sign-off run of the ECO level on it (commit 069cd9b)
+passed every check but ``record`` (no row yet). The project's own checks
+then showed every output port about 200 ps later than in release 1.0: the
+ports against the block's mean arrival missed by 16.7 ps (``l2req_*``
+out; release 1.0: +199.7 ps), because the repair after routing had put 926
+hold buffers ahead of the output ports, where the session's output holds
+read as missed. Fix: that repair leaves port paths out of hold repair (the
+patch changes none, and sign-off times them).
+
+e5: output holds read on an ideal clock
+---------------------------------------
+
+e5 (commit b03fc27, views at 97d0289) routed with setup at +6.6 ps in the
+flow's final report, its own checks of the ports against the block's mean
+and the neighbours passed, and its views were committed. CI then failed on
+it: the route check read the flow's last hold slack at -49.7 ps (TNS
+-3,768 ps, 124 endpoints), all on output ports. The ECO stages read the
+layout constraints once, on a clock not yet propagated, and the constraints
+measure the tree's mean arrival when they are read, so the output hold
+budget came out at -99.6 ps (release 1.0's route stage: -32.4 ps) against a
+register chosen on the ideal clock. That is also why e4's repair had put
+hold buffers ahead of the outputs. A whole sign-off run of e5 was started
+and cut short when the machine stopped. Fix (commit 0f5b50f): the stages
+read the constraints a second time with the clock propagated on estimated
+wires, as release 1.0's clock tree stage does; the budget is now -32.2 ps.
+
+e6: results
+-----------
+
+e6 (commit 0f5b50f) is the layout of release 1.1. The flow's final report
+reads setup +0.5 ps and hold +12.7 ps, TNS 0 on both; the router left no
+marker. Before and after, from the project's checks on each layout (r3's
+figures for release 1.0, e6's from ``make eco1-checks`` on commit
+0f5b50f):
+
+========================================  ===============  ===============
+figure                                    release 1.0, r3  ECO, e6
+========================================  ===============  ===============
+cells without taps and fill               81,711           87,634
+cell area (um2)                           11,510.5         12,094.7
+hold buffers (share of cell area)         2.29 %           2.43 %
+SLVT share of cells                       13.4 %           13.7 %
+utilization, routed                       66.7 %           68.7 %
+insertion, slow corner (ps)               309.8 to 361.9   310.8 to 367.4
+skew at the flops and macros, slow (ps)   52.1             56.6
+skew, fast corner (ps)                    38.5             38.5
+ports against the neighbours, setup (ps)  17.2             26.9
+ports against the neighbours, hold (ps)   22.0             22.2
+scan chains                               807 to 808       818 to 819
+flow's final setup slack (ps)             +17.2            +0.5
+flow's final hold slack (ps)              +10.3            +12.7
+view comparison, largest (ps)             0.72             0.72
+========================================  ===============  ===============
+
+Sign-off's own figures for e6 are in ``signoff.csv`` (level
+``l2pf_eco1``) and the README's targets table for release 1.1.
