@@ -293,6 +293,12 @@ that each flop holds against the bit shifted in, read from the routed
 netlist. The chain order follows the placement, so it changes with any new
 layout.
 
+Release 1.1 adds 176 flops to the chains, on the chains nearest each new
+flop: chains 0 to 6 hold 819 flops and give their pattern back inverted,
+and chains 7 to 15 hold 818 and give it back true, the other way round from
+release 1.0. Its own ``l2pf_scan.txt`` lists the order and polarity; a test
+program must take the one of the release that it tests.
+
 In shift mode the scan ports keep the budgets of 30 % of the 10 ns period,
 and the block meets setup by 6.6 ns at the slow corner and hold by 9.5 ps at
 the fast corner. Capture uses the functional clock with ``scan_en`` at 0.

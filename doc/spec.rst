@@ -665,45 +665,55 @@ own, so the views that it reads have their power groups taken out
 The power is sign-off's, from the sustained training workload of the
 testbench (four records a cycle at the signed-off period) on the routed
 netlist with extracted wires, at the typical corner. Run p8 counted the
-register files twice; runs p18 and r3 count them at the specification's
+register files twice; runs p18, r3 and e6 count them at the specification's
 figure.
 
-=================  ==========  ==========  ==========  ========================================
-part               run p8      run p18     run r3      note
-=================  ==========  ==========  ==========  ========================================
-clock network      5.9 mW      5.7 mW      5.9 mW      tree, gates and register clock pins
-sequential         8.6 mW      8.7 mW      8.6 mW
-combinational      14.9 mW     14.0 mW     14.1 mW
-register files     250.1 mW    30.0 mW     30.0 mW     the specification's 29.8 mW, and their pins
-total              279.5 mW    58.4 mW     58.6 mW
-=================  ==========  ==========  ==========  ========================================
+=================  ==========  ==========  ==========  ==========  ========================================
+part               run p8      run p18     run r3      run e6      note
+=================  ==========  ==========  ==========  ==========  ========================================
+clock network      5.9 mW      5.7 mW      5.9 mW      5.9 mW      tree, gates and register clock pins
+sequential         8.6 mW      8.7 mW      8.6 mW      8.9 mW
+combinational      14.9 mW     14.0 mW     14.1 mW     15.0 mW
+register files     250.1 mW    30.0 mW     30.0 mW     30.0 mW     the specification's 29.8 mW, and their pins
+total              279.5 mW    58.4 mW     58.6 mW     59.7 mW
+=================  ==========  ==========  ==========  ==========  ========================================
 
 We split the 14 mV between the parts of the path from the M9 straps to a
 cell as below. The measured share of each part is how much the worst drop
 falls when that part's resistance is set to nothing, in sign-off's own drop
-script on run p8 with the register files at the specification's power
-(59.2 mW in all). The worst point is a clock buffer at the queue's
-east register file, 7.56 mV (1.08 %) on VDD, and 7.18 mV (1.03 %) on VSS.
+script with the register files at the specification's power. On run p8
+(59.2 mW in all) the worst point was a clock buffer at the queue's east
+register file, 7.56 mV (1.08 %) on VDD, and 7.18 mV (1.03 %) on VSS.
 
-=================================  ========  ==========
-part                               budget    run p8
-=================================  ========  ==========
-M8 mesh and the V8 arrays          2 mV      0.84 mV
-M7 straps and V7                   2 mV      0.55 mV
-M6 straps and V6                   2 mV      0.50 mV
-M5 straps and V5                   2 mV      0.62 mV
-register-file hookup (M4, V4)      1 mV      0.24 mV
-rails and their stack (M1 to V3)   5 mV      3.63 mV
-=================================  ========  ==========
+=================================  ========  ==========  ==========  ==========
+part                               budget    run p8      run r3      run e6
+=================================  ========  ==========  ==========  ==========
+M8 mesh and the V8 arrays          2 mV      0.84 mV     1.68 mV     1.70 mV
+M7 straps and V7                   2 mV      0.55 mV     0.60 mV     0.60 mV
+M6 straps and V6                   2 mV      0.50 mV     1.23 mV     1.21 mV
+M5 straps and V5                   2 mV      0.62 mV     0.69 mV     0.69 mV
+register-file hookup (M4, V4)      1 mV      0.24 mV     0.43 mV     0.43 mV
+rails and their stack (M1 to V3)   5 mV      3.63 mV     6.53 mV     6.53 mV
+worst VDD drop                     14 mV     7.56 mV     10.02 mV    10.04 mV
+=================================  ========  ==========  ==========  ==========
 
-Every part is inside its share, so the grid stays as it is. The whole
-sign-off run on p18 reads 1.17 % (8.2 mV) on VDD and 1.15 % on VSS, and the
-release run r3 reads 1.43 % (10.0 mV) on VDD and 1.15 % (8.0 mV) on VSS.
-The worst VDD point of r3 lies at the east edge (x = 235 um, y = 90 um),
-where the output port cells now stand. Its parts were not measured again. Most of the drop
-lies in the rails between two M5 straps, which a wider rail can't help
-because the rails are the cells' own. Closer M5 straps would take signal
-tracks from M5, which carries the macro channels' wiring.
+The whole sign-off run on p18 reads 1.17 % (8.2 mV) on VDD and 1.15 % on
+VSS. On r3 (release 1.0) and e6 (release 1.1) it reads 1.43 % (10.0 mV) on
+VDD and 1.15 % (8.0 mV) on VSS. We measured the parts again on both, in
+the same way, with the drop script of each sign-off run rerun by hand and
+one part at a time set to 1e-6 ohm (the analysis refuses zero). The worst
+VDD point of both lies at the east edge (x = 235 um, y = 90 um), beside the
+queue's register files, where the output port cells now stand. There the
+rails take 6.5 mV, more than the 5 mV share that we gave them, while the
+whole drop stays 4 mV under the limit and the straps use less than their
+shares. Most of that drop lies in the rails between two M5 straps, which a
+wider rail can't help because the rails are the cells' own. Closer M5
+straps would take signal tracks from M5, which carries the macro channels'
+wiring, so the grid stays as it is and the rails' share is left over
+budget. On VSS the worst point is a clock buffer at the same edge (8.0 mV
+on both runs), where the rails take 4.7 mV. Making M6 ideal there raises
+the worst VSS figure by 0.2 mV, which is about the resolution of this way
+of splitting the drop.
 
 Timing budgets
 --------------

@@ -381,8 +381,8 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - +12.3 (sign-off)
      - 434 edges
      - 0
-     - 12,127.3
-     - 88,129
+     - 19,863
+     - 95,071
    * - e5
      - b03fc27
      - ECO to GDS, hold repair after routing on register paths only; hand-off views (97d0289). The flow's
@@ -393,8 +393,8 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - -49.7
      - 434 edges
      - 0
-     - 12,095.2
-     - 87,720
+     - 19,831
+     - 94,662
    * - e6
      - 0f5b50f
      - ECO to GDS, constraints read again on the propagated clock; release 1.1's layout
@@ -403,8 +403,20 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - +12.7
      - 387 edges
      - 0
-     - 12,094.7
-     - 87,634
+     - 19,830
+     - 94,576
+   * - r5
+     - 0f5b50f
+     - both levels from a clean checkout: release 1.0 (r3's routed DEF) and the ECO (e6's routed DEF), hand-off
+       views, whole sign-off of each (SIGNOFF PASS for ``l2pf`` and ``l2pf_eco1``), own checks;
+       ``signoff.csv`` written
+     - +0.5 final, +16.2 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - 387 edges
+     - 0
+     - 19,830
+     - 94,576
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run. The
 sign-off command writes it when run with ``--record`` (run p18, commit

@@ -132,3 +132,46 @@ view comparison, largest (ps)             0.72             0.72
 
 Sign-off's own figures for e6 are in ``signoff.csv`` (level
 ``l2pf_eco1``) and the README's targets table for release 1.1.
+
+r5: both levels from a clean checkout
+-------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean clone of
+commit 0f5b50f, with the lock beside it, took 65 minutes. It built release
+1.0 to r3's routed DEF (SHA-1 75fd0a60fbf876f665b537ca8c195d80916bc117) and
+the ECO to the same routed DEF as e6 in the work tree (SHA-1
+bfb4b7e52c5c054064eca1528f2571d76ebc3368), and ended::
+
+    SIGNOFF PASS l2pf: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS l2pf_eco1: 30 passed; not applicable: antenna, levels, faults, record
+    frozen: ports, pins, pin_order, outline, clock_tree, placement 0 changes;
+      0 frozen.except names that match no change
+    goals: cells_added 7218 (at most 8500), cells_removed 1553 (at most 1700),
+      cells_moved 0 (at most 0), nets_rerouted 14379 (at most 16800)
+
+Every check of the project's own on both layouts passed after it. The
+mutant check on the patched copy caught 30 of 30 and 18 of 20 in control
+(bar 14); survivors 105 (bank 7's pointer clock gate enable held at 1) and
+109 (the same-cycle retire term of bank 6's behind flag held at 0) are
+listed in the README. Sign-off's figures:
+
+========================================  ===============  ===============
+figure                                    release 1.0, r3  ECO, r5 (e6)
+========================================  ===============  ===============
+synthesis cells                           66,810           69,616
+registers                                 12,919           13,095
+setup slack, slow corner (ps)             +40.7            +16.2
+hold slack, fast corner (ps)              +9.9             +12.2
+clock skew (ps)                           47.0             51.8
+port register skew (ps)                   19.3             19.9
+clock slew, typical (ps)                  32.9             49.4
+static drop VDD / VSS                     1.43 / 1.15 %    1.43 / 1.15 %
+power at TT (mW)                          58.6             59.7
+routed wire (mm)                          874.9            915.4
+stock DRC markers not judged              57,958           58,929
+========================================  ===============  ===============
+
+The worst setup path now runs from bank 0's ``overwrite_event`` to a
+counter of the configuration unit, through new cells of the patched cone.
+The clock slew rose on the leaves that took the new flops (worst at bank
+15's ``newest_epoch[9]``, limit 60 ps).
