@@ -184,7 +184,10 @@ found them with the two rules taken out. The review found no case that
 breaks the change within the core's rules. Its findings were about what the
 documents said, and the documents were fixed as the table says. The status
 column is for the patched RTL and bench on the copy that ``make
-eco-sources`` builds.
+eco-sources`` builds. Rows M3 and B1 came later, from the two mutants that
+the sign-off command's mutant check left alive on the copy. M3 is a fault of
+the patched RTL that neither model could show, since they have no clock
+gates.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +264,27 @@ eco-sources`` builds.
        start), and 4 when the newest record stops the walk.
      - bench cases E8, E10 and E9
      - passes
+   * - M3
+     - A bank holds one record at E+1 and sits idle. A retire at E+3 reaches
+       it, and the newest check asks to empty the log, but the log pointers'
+       clock gate is closed (no record, walk or scan pending), so the
+       emptying is lost. A retire at E+514 in the next cycle makes E+1 read
+       younger again, and a squash at E+514 undoes the retired correct-path
+       update.
+     - serious
+     - The newest check also opens the pointers' clock gate.
+     - bench case E12, which fails on the RTL before the fix (``RESTORE_LAST``
+       4 for 3, the entry's update undone)
+     - passes
+   * - B1
+     - No case saw whether a walk that stops behind empties the log. With
+       the behind flag never set by a retire in the squash's cycle, the walk
+       stops at the same record and only its emptying is lost.
+     - minor
+     - Case E11 stops such a walk in every bank just before a retire at
+       E+516 and then squashes at E+516.
+     - bench case E11, which fails with that flag held at 0 in one bank on
+       the RTL before M3's fix. With that fix the newest check empties the
+       log one cycle after such a walk stops, and the flag makes no
+       difference at the ports (specification, Verification).
+     - passes; the mutant survives as equivalent

@@ -816,6 +816,8 @@ E1     squash    a new-path retire 10 cycles after the squash, during a walk,
                  in one bank and in all 16, and one past every logged record
 E2     squash    a second squash (E+514) joining such a walk: the walk keeps E
 E10    squash    a joining squash with a retire at its own epoch in the cycle
+E11    squash    a walk made behind that way stops just before a retire 511
+                 past its epoch, then a squash there: the log must be empty
 P3     epochs    a squash 512 or more after a record of the last 256 cycles
 P4     epochs    a retire younger than the squash 40 cycles after it
 E3     epochs    the retire epoch advancing four a cycle for 300 cycles with
@@ -827,17 +829,30 @@ E6     retire    the newest record retires and the log empties (no overwrite)
 E7     retire    records written after they have retired
 E8     retire    a squash in the cycle the newest check empties the log
 E9     retire    the walk stops at a retired record that reads younger
+E12    retire    the newest check in an idle bank, then a retire 511 later in
+                 the next cycle and a squash there
 =====  ========  ============================================================
 
-On the copy the bench passes all twelve runs (15 of 15 items), coverage is
-100 % of 832 lines and 211 branches, and 30 of 30 mutants and 18 of 20 in
-control logic are caught. Two mutants survive, and we found no stimulus
-within the core's rules that tells them apart. One never sets the behind
-flag at a walk's start or join. That needs a retire at the squash epoch in
-the same cycle, and then every record the walk would undo is younger than
-that retire too, and whatever the walk leaves is emptied by the newest check
-one cycle later. The other holds the log pointers' clock gate open, which
-costs power only. Both are open weaknesses of the bench, not of the design.
+On the copy the bench passes all twelve runs (15 of 15 items). Two
+mutants of the control logic first survived there. One held the log
+pointers' clock gate open, and looking for a case that tells it apart found
+a fault of the patched RTL: the newest check could ask to empty the log in
+a cycle when nothing else opened that gate, and the emptying was lost
+(design review, M3). The check now opens the gate too, and case E12 fails
+without that. With it, every pointer register holds its value in a cycle
+when the gate is closed (no B3 record, no walk, no scan and no newest
+check), so holding the gate open changes nothing.
+
+The other never set the behind flag at a walk's start or join. Case E11
+caught it on the RTL before the gate fix, where the log left by such a walk
+stayed until a retire 511 later made it read younger. With the fix it
+survives again. Such a flag needs a retire at the squash epoch in the
+squash's cycle (the core's rules put no retire past it), so the held retire
+is at or past every record that the walk leaves, and the newest check
+empties the log one cycle after the walk stops. A record written in that
+cycle is kept either way, and no port shows the cycle between. We take both
+mutants as equivalent by this reasoning, which no tool has proved.
+Coverage and the mutant figures of the release are in the README.
 
 Project checks that the sign-off command does not make, each shown to fail
 once on a bad input by its own self-test target:

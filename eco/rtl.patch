@@ -10,16 +10,17 @@
  module l2pf_bank #(
    parameter int BANKS = 16
  ) (
-@@ -482,6 +483,8 @@
+@@ -482,6 +483,9 @@
    logic [PAIRS-1:0]      log_grow;
    logic [PAIRS-1:0]      log_shrink;
    logic [PAIRS-1:0]      restore;
 +  logic [PAIRS-1:0]      free_all;
 +  logic [PAIRS-1:0]      written_retired;
++  logic [PAIRS-1:0]      newest_retired;
    logic [PAIRS-1:0]      retire_free;
    logic [PAIRS-1:0]      scan_pending;
    logic [PAIRS-1:0]      scan_head_kept;
-@@ -489,7 +492,7 @@
+@@ -489,15 +493,18 @@
  
    always_comb begin
      for (int p = 0; p < PAIRS; p++) begin
@@ -28,7 +29,19 @@
        log_grow[p] = b3_write[p] && log_count[p] != 6'd32;
        log_shrink[p] = retire_free[p] || restore[p];
      end
-@@ -509,9 +512,14 @@
+   end
+ 
++  // The newest check can empty the log in a cycle with no record, walk or
++  // scan, so it opens the gate too. Without it the emptying was lost, and a
++  // retire 511 later made the newest record read younger again.
+   l2pf_clock_gate u_pointer_gate (
+     .clk         (clk),
+-    .enable      (|b3_valid || |walk_active || |scan_pending || !reset_n),
++    .enable      (|b3_valid || |walk_active || |scan_pending || |newest_retired || !reset_n),
+     .test_enable (scan_en),
+     .gated_clk   (pointer_clk)
+   );
+@@ -509,9 +516,14 @@
          log_tail[p] <= 5'd0;
          log_count[p] <= 6'd0;
        end else begin
@@ -45,7 +58,7 @@
        end
      end
    end
-@@ -535,6 +543,37 @@
+@@ -535,6 +547,36 @@
      end
    end
  
@@ -71,7 +84,6 @@
 +  // empty, and so does a retire that reaches the newest record, since every
 +  // older record has retired with it.
 +  logic [PAIRS-1:0][9:0] newest_epoch;
-+  logic [PAIRS-1:0]      newest_retired;
 +
 +  always_comb begin
 +    for (int p = 0; p < PAIRS; p++) begin
@@ -83,7 +95,7 @@
    // Restore walk
    // The epoch compared in this cycle joins the walk before the examined
    // record is tested, so a record between the two squash epochs is undone.
-@@ -546,25 +585,50 @@
+@@ -546,25 +588,50 @@
    logic [PAIRS-1:0]      walk_continue;
    logic                  walk_epoch_clk;
  
@@ -137,7 +149,7 @@
      end
    end
  
-@@ -581,21 +645,20 @@
+@@ -581,21 +648,20 @@
      end
    end
  
@@ -172,7 +184,7 @@
    end
  
    // Retire scan of the log head
-@@ -604,7 +667,7 @@
+@@ -604,7 +670,7 @@
    always_comb begin
      for (int p = 0; p < PAIRS; p++) begin
        scan_read[p] = !pair_busy[p] && retire_held && log_count[p] != 6'd0 && !scan_pending[p];
@@ -181,7 +193,7 @@
      end
    end
  
-@@ -617,7 +680,7 @@
+@@ -617,7 +683,7 @@
    end
  
    always_ff @(posedge clk) begin

@@ -216,7 +216,7 @@
      cfg_read(ADDRESS_RESTORE_MAX, value);
      $display("squash %0d cycles, restore %0d cycles at most", squash_worst, value);
      if (figures) begin
-@@ -1033,6 +1122,209 @@
+@@ -1033,6 +1122,248 @@
      end
    endtask
  
@@ -421,12 +421,51 @@
 +    for (int b = 0; b < 16; b++) nexts[b] = probe_address[1][b] + 46'd1024;
 +    expect_probes(probe_pc[1], nexts, 1, "probe between the squashes");
 +    case_end("squash at E + 12, then a squash at E + 5 with a retire at E + 5 in the same cycle, in one bank and in all");
++
++    // Every bank logs E + 1 to E + 3 and E + 6 to E + 30, with a probe at E + 2, and walks as in E10 until it
++    // stops behind at E + 3 in cycle s + 28. A retire at E + 516 presented in cycle s + 27 reaches the banks just
++    // after the walk. E + 1 to E + 3 read younger than that retire, so only the emptying at the walk's end keeps
++    // the squash at E + 516 that follows from undoing them.
++    case_begin("E11");
++    settle();
++    train_probes(106, probe_pc[0], probe_address[0]);
++    settle();
++    e = epoch_now;
++    for (int j = 0; j < 30; j++) begin
++      if (j == 3 || j == 4) continue;
++      epoch_now = e + 1 + j;
++      for (int c = 0; c < 4; c++) begin
++        for (int i = 0; i < 4; i++) begin
++          int b;
++          b = 4 * c + i;
++          if (j == 1) put(i, probe_address[0][b] + 46'd1024, probe_pc[0][b]);
++          else put(i, fresh_address(), pc_of(b, j, random_below(8192)));
++        end
++        tick();
++      end
++    end
++    idle(4);
++    squash(e + 12);
++    s = cycle;
++    while (cycle < s + 8) tick();
++    squash(e + 5);
++    retire(e + 5);
++    while (cycle < s + 27) tick();
++    retire(e + 516);
++    idle(10);
++    squash(e + 516);
++    idle(30);
++    expect_read(ADDRESS_RESTORE_LAST, 3);
++    expect_event("walk stops behind");
++    for (int b = 0; b < 16; b++) nexts[b] = probe_address[0][b] + 46'd1152;
++    expect_probes(probe_pc[0], nexts, 0, "probe below the walk's stop");
++    case_end("walk behind stopping at E + 3 just before a retire at E + 516, then a squash at E + 516, in all banks");
 +  endtask
 +
    // 3. reset in mid-traffic
    task automatic run_reset();
      bit [31:0] value;
-@@ -1080,7 +1372,6 @@
+@@ -1080,7 +1411,6 @@
      epoch_now = 300;
      retired = 290;
      for (int c = 0; c < 1024; c++) epoch_at[c] = epoch_now;
@@ -434,7 +473,7 @@
      for (int i = 0; i < 4; i++) put(i, 46'(random64()), pc_of(i, random_below(128), random_below(8192)), training_kind());
      squash(296);
      retire(290);
-@@ -1125,7 +1416,6 @@
+@@ -1125,7 +1455,6 @@
      retire_lag = 0;
      retired = epoch_now;
      for (int c = 0; c < 1024; c++) epoch_at[c] = epoch_now;
@@ -442,7 +481,7 @@
      wait_sweep();
      read_counters();
      traffic = TRAFFIC_MIX;
-@@ -1673,19 +1963,264 @@
+@@ -1673,19 +2002,264 @@
      read_counters();
    endtask
  
@@ -712,7 +751,7 @@
      start_run();
  
      // retire at 99, records 100 to 610 in flight, squash at 99
-@@ -1765,97 +2300,200 @@
+@@ -1765,97 +2339,227 @@
      read_counters();
      cfg_read(ADDRESS_RESTORE_LAST, base);
  
@@ -989,10 +1028,37 @@
 +    for (int b = 0; b < 16; b++) nexts[b] = probe_address[b] + 46'd1152;
 +    expect_probes(probe_pc, nexts, 0, "probe");
 +    case_end("walk stopping at a retired record that reads younger than the squash, in one bank and in all");
++
++    // Bank 7 logs one record at E + 1 and sits idle. A retire at E + 3 reaches the newest record, and one at
++    // E + 514 follows in the next cycle, after which E + 1 reads younger again. The log must already be empty,
++    // so the squash at E + 514 undoes nothing. The gaps move the retires across the retire scan's two phases.
++    case_begin("E12");
++    for (int gap = 6; gap < 10; gap++) begin
++      settle();
++      pc[0] = pc_of(7, 100 + gap, 13'h0E7B);
++      address[0] = fresh_address();
++      train_entry(pc[0], address[0]);
++      settle();
++      e = epoch_now;
++      epoch_now = e + 1;
++      put(0, address[0] + 46'd1024, pc[0]);
++      tick();
++      idle(gap);
++      retire(e + 3);
++      tick();
++      retire(e + 514);
++      epoch_now = e + 514;
++      idle(10);
++      squash(e + 514);
++      idle(30);
++      expect_read(ADDRESS_RESTORE_LAST, 3);
++      expect_entries('{pc[0]}, '{address[0] + 46'd1152}, '{0}, "entry");
++    end
++    case_end("retires at E + 3 and E + 514 in consecutive cycles after a lone record at E + 1, then a squash at E + 514");
    endtask
  
    // 10. retire lag, overwrites and retire held during a walk
-@@ -1930,6 +2568,8 @@
+@@ -1930,6 +2634,8 @@
      idle(700);
      quiet_down(30);
      read_counters();
@@ -1001,7 +1067,7 @@
    endtask
  
    task automatic finish_run();
-@@ -2032,9 +2672,6 @@
+@@ -2032,9 +2738,6 @@
      retire_start = 0;
      epoch_step_percent = 25;
      for (int c = 0; c < 1024; c++) epoch_at[c] = 50;
