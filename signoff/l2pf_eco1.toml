@@ -61,6 +61,7 @@ except = [
   "g_bank*.u_bank.walk_behind*",
   "g_bank*.u_bank.scan_head_kept$_*",
   "_071615_",
+  "_071621_",
   "_071639_",
   "_071641_",
   "_071642_",
@@ -81,42 +82,51 @@ except = [
   "_075055_",
   "_075077_",
   "_075078_",
-  "_075153_",
-  "_075155_",
-  "_075156_",
   "_075184_",
   "_075204_",
   "_075206_",
-  "_075271_",
-  "_075287_",
+  "_075236_",
   "_075288_",
   "_075478_",
   "_075479_",
   "_075489_",
   "_075490_",
   "_075491_",
+  "_075493_",
+  "_075510_",
+  "_075511_",
   "_075512_",
+  "_075598_",
+  "_075620_",
   "_075622_",
-  "_075704_",
+  "_075677_",
   "_075711_",
+  "_075729_",
+  "_075731_",
   "_075732_",
   "_075733_",
   "_075734_",
-  "_075735_",
-  "_075736_",
-  "_075737_",
-  "_075738_",
-  "_075739_",
   "_075740_",
-  "_075742_",
-  "_075757_",
+  "_075741_",
+  "_075745_",
   "_075758_",
+  "_075759_",
+  "_075760_",
+  "_075761_",
   "_075762_",
   "_075763_",
+  "_075796_",
   "_075801_",
   "_075823_",
+  "_075824_",
+  "_075825_",
+  "_075826_",
+  "_075827_",
   "_075828_",
   "_075847_",
+  "_075848_",
+  "_075849_",
+  "_075850_",
   "_075851_",
   "_075867_",
   "_075885_",
@@ -132,37 +142,61 @@ except = [
   "_075909_",
   "_075910_",
   "_075914_",
+  "_076000_",
+  "_076538_",
   "_076590_",
   "_076726_",
-  "_076742_",
   "_076749_",
   "_076760_",
   "_076761_",
   "_076762_",
   "_076763_",
-  "_077559_",
-  "_077582_",
-  "_077592_",
-  "_077593_",
-  "_078528_",
+  "_076764_",
+  "_076765_",
+  "_076766_",
+  "_076767_",
+  "_076973_",
+  "_077542_",
+  "_077552_",
+  "_077579_",
+  "_077580_",
+  "_077581_",
+  "_077584_",
+  "_077655_",
+  "_078533_",
+  "_078554_",
   "_078555_",
   "_078556_",
   "_078557_",
   "_078558_",
   "_078561_",
+  "_078563_",
+  "_079354_",
+  "_079403_",
+  "_079405_",
   "_079410_",
   "_079431_",
   "_079432_",
-  "_079454_",
-  "_079455_",
-  "_079456_",
+  "_079433_",
+  "_079434_",
+  "_079435_",
   "_079457_",
   "_079516_",
   "_079517_",
   "_079527_",
+  "_079548_",
+  "_079549_",
   "_079559_",
   "_079560_",
-  "_083029_",
+  "_081576_",
+  "_081578_",
+  "_083126_",
+  "_083662_",
+  "_083664_",
+  "_083688_",
+  "_083690_",
+  "_084055_",
+  "_084537_",
   "_084818_",
   "_087456_",
   "_087457_",
@@ -190,6 +224,9 @@ except = [
   "_092528_",
   "_092532_",
   "_092533_",
+  "_092534_",
+  "_092535_",
+  "_092536_",
   "_092539_",
   "_092547_",
   "_092548_",
@@ -201,20 +238,26 @@ except = [
   "_092554_",
   "_092555_",
   "_092556_",
+  "_092560_",
+  "_092561_",
   "_092564_",
   "_092574_",
+  "_092582_",
   "_092585_",
   "_092586_",
   "_092590_",
-  "_092797_",
-  "_092798_",
+  "_092640_",
+  "_092641_",
+  "_092746_",
+  "_092748_",
+  "_092749_",
+  "_092757_",
+  "_092760_",
+  "_092766_",
+  "_092942_",
   "_092945_",
   "_092946_",
   "_092947_",
-  "_092948_",
-  "_092950_",
-  "_092951_",
-  "_092952_",
   "_092953_",
   "_092954_",
   "_092955_",
@@ -229,6 +272,9 @@ except = [
   "_092964_",
   "_092988_",
   "_093003_",
+  "_093004_",
+  "_093005_",
+  "_093006_",
   "_093007_",
   "_093026_",
   "_093027_",
@@ -236,10 +282,13 @@ except = [
   "_093071_",
   "_093072_",
   "_093073_",
-  "_093662_",
-  "_093664_",
-  "_093739_",
-  "_093742_",
+  "_093478_",
+  "_093479_",
+  "_093480_",
+  "_093689_",
+  "_093773_",
+  "_093774_",
+  "_093776_",
   "_093784_",
   "_093794_",
   "_093800_",
@@ -278,48 +327,56 @@ except = [
   "_093833_",
   "_093834_",
   "_093835_",
+  "_093969_",
   "_094048_",
-  "_094392_",
-  "_094418_",
-  "_094419_",
+  "_094085_",
+  "_094219_",
+  "_094220_",
+  "_094372_",
+  "_094374_",
+  "_094375_",
   "_094703_",
-  "_094729_",
-  "_097155_",
-  "_097158_",
-  "_097174_",
-  "_097177_",
-  "_097180_",
+  "_094716_",
+  "_094718_",
+  "_094722_",
+  "_096680_",
+  "_096683_",
+  "_096851_",
+  "_096852_",
+  "_096853_",
+  "_096907_",
+  "_096908_",
+  "_097168_",
+  "_097169_",
   "_097204_",
-  "_097205_",
-  "_097324_",
+  "_097323_",
   "_097327_",
-  "_097329_",
-  "_097330_",
-  "_097331_",
   "_097333_",
   "_099030_",
   "_099031_",
   "_099035_",
   "_099036_",
-  "_099170_",
-  "_099172_",
-  "_099173_",
+  "_099193_",
+  "_099195_",
+  "_099196_",
   "_099227_",
   "_099228_",
   "_099229_",
+  "_099231_",
   "_099232_",
+  "_099235_",
   "_099236_",
   "_099237_",
   "_099238_",
-  "_099240_",
   "_099270_",
+  "_099278_",
+  "_099279_",
+  "_099280_",
+  "_099281_",
   "_099289_",
   "_099290_",
   "_099294_",
   "_099295_",
-  "_099298_",
-  "_099300_",
-  "_099301_",
   "_099308_",
   "_099309_",
   "_099310_",
@@ -332,10 +389,7 @@ except = [
   "_099317_",
   "_099318_",
   "_099319_",
-  "_099343_",
-  "_099344_",
-  "_099650_",
-  "_099652_",
+  "_099486_",
   "_099686_",
   "_099687_",
   "_099688_",
@@ -350,7 +404,11 @@ except = [
   "_099697_",
   "_099869_",
   "_099870_",
-  "_099895_",
+  "_099891_",
+  "_099931_",
+  "_099932_",
+  "_099933_",
+  "_099934_",
   "_100024_",
   "_100025_",
   "_100026_",
@@ -362,7 +420,6 @@ except = [
   "_100033_",
   "_100034_",
   "_100035_",
-  "_100050_",
   "_100051_",
   "_100052_",
   "_100053_",
@@ -380,15 +437,14 @@ except = [
   "_100144_",
   "_100145_",
   "_100146_",
-  "_100176_",
   "_100180_",
   "_100181_",
   "_100725_",
-  "_100731_",
   "_100737_",
   "_100751_",
   "_101054_",
   "_101055_",
+  "_102273_",
   "_102274_",
   "_102289_",
   "_102290_",
@@ -405,6 +461,7 @@ except = [
   "_102303_",
   "_102304_",
   "_102305_",
+  "_102311_",
   "_102326_",
   "_102327_",
   "_102328_",
@@ -432,6 +489,7 @@ except = [
   "_102410_",
   "_102411_",
   "_102412_",
+  "_102435_",
   "_102436_",
   "_102437_",
   "_102438_",
@@ -447,6 +505,7 @@ except = [
   "_102613_",
   "_102614_",
   "_102621_",
+  "_102625_",
   "_102626_",
   "_102627_",
   "_102628_",
@@ -466,6 +525,7 @@ except = [
   "_102700_",
   "_102701_",
   "_102702_",
+  "_102703_",
   "_102704_",
   "_102705_",
   "_102706_",
@@ -493,14 +553,17 @@ except = [
   "_102976_",
   "_102980_",
   "_102981_",
+  "_102987_",
   "_102997_",
   "_103140_",
-  "_103161_",
   "_103174_",
   "_103175_",
   "_103176_",
   "_103177_",
   "_103178_",
+  "_103511_",
+  "_103512_",
+  "_103513_",
   "_103615_",
   "_103616_",
   "_103617_",
@@ -531,14 +594,13 @@ except = [
   "_103729_",
   "_103730_",
   "_104061_",
-  "_104072_",
-  "_104073_",
   "_104371_",
   "_104372_",
   "_104412_",
   "_104413_",
   "_104414_",
   "_104415_",
+  "_104807_",
   "_104808_",
   "_104845_",
   "_104846_",
@@ -659,13 +721,14 @@ except = [
   "_105963_",
   "_105994_",
   "_106142_",
+  "_106143_",
+  "_106144_",
   "_106158_",
   "_106159_",
   "_106160_",
   "_106161_",
   "_106162_",
   "_106163_",
-  "_106164_",
   "_106165_",
   "_106166_",
   "_106168_",
@@ -693,8 +756,9 @@ except = [
   "_108613_",
   "_108618_",
   "_108672_",
+  "_108685_",
+  "_108686_",
   "_108689_",
-  "_108787_",
   "_108792_",
   "_108793_",
   "_108794_",
@@ -714,7 +778,6 @@ except = [
   "_108815_",
   "_108816_",
   "_108817_",
-  "_108856_",
   "_108857_",
   "_109203_",
   "_109204_",
@@ -767,15 +830,22 @@ except = [
   "_109604_",
   "_109605_",
   "_109606_",
+  "_109607_",
   "_109608_",
   "_109609_",
   "_109610_",
+  "_109644_",
   "_109646_",
-  "_109671_",
   "_109674_",
   "_109675_",
   "_109732_",
+  "_109733_",
+  "_109818_",
   "_109822_",
+  "_109823_",
+  "_109825_",
+  "_109826_",
+  "_109827_",
   "_109828_",
   "_109829_",
   "_109949_",
@@ -959,6 +1029,8 @@ except = [
   "_113758_",
   "_113760_",
   "_113769_",
+  "_113770_",
+  "_113771_",
   "_113794_",
   "_113795_",
   "_113799_",
@@ -969,7 +1041,6 @@ except = [
   "_113830_",
   "_113831_",
   "_113832_",
-  "_113888_",
   "_113899_",
   "_113900_",
   "_113901_",
@@ -1013,6 +1084,8 @@ except = [
   "_114348_",
   "_114349_",
   "_114350_",
+  "_114351_",
+  "_114355_",
   "_114356_",
   "_114359_",
   "_114360_",
@@ -1148,7 +1221,6 @@ except = [
   "_114938_",
   "_114939_",
   "_114940_",
-  "_115025_",
   "_115026_",
   "_115027_",
   "_115028_",
@@ -1163,8 +1235,7 @@ except = [
   "_115041_",
   "_115042_",
   "_115045_",
-  "_115046_",
-  "_115047_",
+  "_115049_",
   "_115050_",
   "_115051_",
   "_115053_",
@@ -1272,7 +1343,7 @@ except = [
   "rebuffer11321",
   "rebuffer11341",
   "rebuffer11518",
-  "rebuffer12883",
+  "rebuffer12843",
   "rebuffer13283",
   "rebuffer13397",
   "rebuffer13417",
@@ -1287,8 +1358,10 @@ except = [
   "rebuffer14681",
   "rebuffer1718",
   "rebuffer1728",
+  "rebuffer3236",
+  "rebuffer3247",
+  "rebuffer7594",
   "rebuffer7595",
-  "rebuffer9252",
   "rebuffer9496",
   "rebuffer9702",
   "rebuffer9802",
@@ -1305,14 +1378,17 @@ except = [
   "remap14079",
   "remap14080",
   "remap14083",
+  "remap14084",
   "remap14085",
   "remap14086",
   "remap14094",
   "remap14114",
   "remap14963",
+  "remap14988",
   "remap14989",
   "remap15022",
   "remap15023",
+  "remap15024",
   "remap15025",
   "remap15026",
   "remap15030",
@@ -1348,7 +1424,9 @@ reason = "functional ECO 1: new flops on leaves of the tree, one renamed flop a 
 # cones, 176 flops, inverters and ties for reused nets) and removes 1,279; placement and the repair after
 # routing add about 1,100 buffers and resized copies, and fill is placed again where new cells went, so that
 # sign-off counted 7,713 cells added, 1,553 removed, none resized or moved, and 15,246 nets rerouted. Each
-# bound allows a tenth more than that; no cell of release 1.0 may move.
+# bound allows a tenth more than that; no cell of release 1.0 may move. The layout of release 1.1 (trial e7,
+# with the pointers' clock gates opened by the newest check) removes 1,355 in the patch, and sign-off counts
+# 5,938 added, 1,629 removed and 12,036 nets rerouted.
 [[goal]]
 figure = "cells_added"
 max = 8500
