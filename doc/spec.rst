@@ -665,17 +665,17 @@ own, so the views that it reads have their power groups taken out
 The power is sign-off's, from the sustained training workload of the
 testbench (four records a cycle at the signed-off period) on the routed
 netlist with extracted wires, at the typical corner. Run p8 counted the
-register files twice; runs p18, r3 and e6 count them at the specification's
+register files twice; runs p18, r3 and e7 count them at the specification's
 figure.
 
 =================  ==========  ==========  ==========  ==========  ========================================
-part               run p8      run p18     run r3      run e6      note
+part               run p8      run p18     run r3      run e7      note
 =================  ==========  ==========  ==========  ==========  ========================================
 clock network      5.9 mW      5.7 mW      5.9 mW      5.9 mW      tree, gates and register clock pins
 sequential         8.6 mW      8.7 mW      8.6 mW      8.9 mW
-combinational      14.9 mW     14.0 mW     14.1 mW     15.0 mW
+combinational      14.9 mW     14.0 mW     14.1 mW     14.8 mW
 register files     250.1 mW    30.0 mW     30.0 mW     30.0 mW     the specification's 29.8 mW, and their pins
-total              279.5 mW    58.4 mW     58.6 mW     59.7 mW
+total              279.5 mW    58.4 mW     58.6 mW     59.6 mW
 =================  ==========  ==========  ==========  ==========  ========================================
 
 We split the 14 mV between the parts of the path from the M9 straps to a
@@ -686,19 +686,19 @@ script with the register files at the specification's power. On run p8
 register file, 7.56 mV (1.08 %) on VDD, and 7.18 mV (1.03 %) on VSS.
 
 =================================  ========  ==========  ==========  ==========
-part                               budget    run p8      run r3      run e6
+part                               budget    run p8      run r3      run e7
 =================================  ========  ==========  ==========  ==========
-M8 mesh and the V8 arrays          2 mV      0.84 mV     1.68 mV     1.70 mV
+M8 mesh and the V8 arrays          2 mV      0.84 mV     1.68 mV     1.68 mV
 M7 straps and V7                   2 mV      0.55 mV     0.60 mV     0.60 mV
-M6 straps and V6                   2 mV      0.50 mV     1.23 mV     1.21 mV
+M6 straps and V6                   2 mV      0.50 mV     1.23 mV     1.20 mV
 M5 straps and V5                   2 mV      0.62 mV     0.69 mV     0.69 mV
-register-file hookup (M4, V4)      1 mV      0.24 mV     0.43 mV     0.43 mV
-rails and their stack (M1 to V3)   5 mV      3.63 mV     6.53 mV     6.53 mV
-worst VDD drop                     14 mV     7.56 mV     10.02 mV    10.04 mV
+register-file hookup (M4, V4)      1 mV      0.24 mV     0.43 mV     0.42 mV
+rails and their stack (M1 to V3)   5 mV      3.63 mV     6.53 mV     6.51 mV
+worst VDD drop                     14 mV     7.56 mV     10.02 mV    10.02 mV
 =================================  ========  ==========  ==========  ==========
 
 The whole sign-off run on p18 reads 1.17 % (8.2 mV) on VDD and 1.15 % on
-VSS. On r3 (release 1.0) and e6 (release 1.1) it reads 1.43 % (10.0 mV) on
+VSS. On r3 (release 1.0) and e7 (release 1.1) it reads 1.43 % (10.0 mV) on
 VDD and 1.15 % (8.0 mV) on VSS. We measured the parts again on both, in
 the same way, with the drop script of each sign-off run rerun by hand and
 one part at a time set to 1e-6 ohm (the analysis refuses zero). The worst

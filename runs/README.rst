@@ -397,7 +397,7 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - 94,662
    * - e6
      - 0f5b50f
-     - ECO to GDS, constraints read again on the propagated clock; release 1.1's layout
+     - ECO to GDS, constraints read again on the propagated clock
      - +0.5 final
      - 0
      - +12.7
@@ -417,6 +417,27 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - 0
      - 19,830
      - 94,576
+   * - e7
+     - 654ba4e
+     - ECO to GDS with the newest check opening the pointers' clock gate (c529c11); release 1.1's layout
+     - +3.2 final
+     - 0
+     - +12.6
+     - 254 edges
+     - 0
+     - 19,715
+     - 93,220
+   * - r6
+     - 654ba4e
+     - both levels from a clean checkout on e7: SIGNOFF PASS for ``l2pf`` and ``l2pf_eco1``, own checks,
+       ``signoff.csv`` written
+     - +3.2 final, +23.9 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 254 edges
+     - 0
+     - 19,715
+     - 93,220
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run. The
 sign-off command writes it when run with ``--record`` (run p18, commit
@@ -437,7 +458,7 @@ Records
 * Release 1.0: the hand-off views and the release run (r1).
 * Port cells at their pins and the tree's latency (p19 to p26).
 * Release 1.0 again, on the layout with port cells at their pins (r2, r3).
-* Functional ECO 1 on release 1.0's routed database (t6, e1 to e6; ``e1-e6-eco1.rst``).
+* Functional ECO 1 on release 1.0's routed database (t6, e1 to e7, r5, r6; ``e1-e7-eco1.rst``).
 
 Sizes
 -----

@@ -17,15 +17,15 @@ l2pf,wire_length_um,874907
 l2pf_eco1,bench_restore_cycles,35
 l2pf_eco1,bench_squash_cycles,2
 l2pf_eco1,bench_train_pct,91
-l2pf_eco1,cell_area_um2,12094.7
+l2pf_eco1,cell_area_um2,11979.5
 l2pf_eco1,core_area_um2,28872
 l2pf_eco1,die_area_um2,30179
 l2pf_eco1,excepted_endpoints,0
 l2pf_eco1,exceptions,2
-l2pf_eco1,hold_slack_ns,0.01221
+l2pf_eco1,hold_slack_ns,0.012003
 l2pf_eco1,period_ns,0.952
-l2pf_eco1,power_mw,59.7291
-l2pf_eco1,setup_slack_ns,0.016167
-l2pf_eco1,synth_cells,69616
+l2pf_eco1,power_mw,59.569
+l2pf_eco1,setup_slack_ns,0.023941
+l2pf_eco1,synth_cells,70003
 l2pf_eco1,timed_endpoints,59660
-l2pf_eco1,wire_length_um,915422
+l2pf_eco1,wire_length_um,910415

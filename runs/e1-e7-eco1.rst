@@ -1,4 +1,4 @@
-Functional ECO 1 on release 1.0's routed database (t6, e1 to e6)
+Functional ECO 1 on release 1.0's routed database (t6, e1 to e7)
 ================================================================
 
 The ECO stages (``eco/eco1.mk``, ``flow/eco1_*.tcl``) take release 1.0's
@@ -105,7 +105,7 @@ wires, as release 1.0's clock tree stage does; the budget is now -32.2 ps.
 e6: results
 -----------
 
-e6 (commit 0f5b50f) is the layout of release 1.1. The flow's final report
+e6 (commit 0f5b50f) was the layout of release 1.1 until e7. The flow's final report
 reads setup +0.5 ps and hold +12.7 ps, TNS 0 on both; the router left no
 marker. Before and after, from the project's checks on each layout (r3's
 figures for release 1.0, e6's from ``make eco1-checks`` on commit
@@ -175,3 +175,71 @@ The worst setup path now runs from bank 0's ``overwrite_event`` to a
 counter of the configuration unit, through new cells of the patched cone.
 The clock slew rose on the leaves that took the new flops (worst at bank
 15's ``newest_epoch[9]``, limit 60 ps).
+
+e7: the pointers' clock gate
+----------------------------
+
+The mutant check of r5 left two control mutants alive. The search for a
+case that tells bank 7's pointer clock gate, held open, from the design
+found a fault of the patched RTL: the newest check can ask to empty the log
+in a cycle with no record, walk or scan, and the gate then stays closed and
+the emptying is lost. A new bench case (E12) shows it on r5's RTL::
+
+    MISMATCH cycle 3951 (after reset 3944): register 0x024 read 0x00000004, expected 0x00000003
+    MISMATCH cycle 3975 (after reset 3968): line 0x03aa30cd5a (entry 0 kept) was not sent
+    CASE E12 fail: retires at E + 3 and E + 514 in consecutive cycles after a lone record at E + 1, ...
+
+The newest check now opens the gate too (commit c529c11), and E12 passes.
+The ECO stages ran again on it (commit 654ba4e)::
+
+    eco_cones: 32278 endpoints, 7651 of other structure, 496 of them changed in function
+      (464 registers, 16 clock gate enables, 16 macro inputs, 0 ports), 176 registers added,
+      16 renamed, 4529 cells in the new cones, 1787 nets of the layout reused (210 through an inverter)
+    eco: 1355 cells of the old cones removed
+    eco: 176 scan flops and 4801 cells added, 3381 nets touched
+
+The flow's final report reads setup +3.2 ps and hold +12.6 ps, and every
+check of the project's own passes. The routed DEF has SHA-1
+75b917d03e576225a7584a59a95ca03d6ea48ac1.
+
+r6: both levels from a clean checkout, release 1.1's layout e7
+--------------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean clone of
+commit 654ba4e, with the lock beside it, built release 1.0 to r3's routed
+DEF and the ECO to e7's, and ended::
+
+    SIGNOFF PASS l2pf: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS l2pf_eco1: 30 passed; not applicable: antenna, levels, faults, record
+    goals: cells_added 5938 (at most 8500), cells_removed 1629 (at most 1700),
+      cells_moved 0 (at most 0), nets_rerouted 12036 (at most 16800)
+
+Every check of the project's own passed on both layouts. The mutant check
+caught 30 of 30 and 19 of 20 in control; survivor 108 holds at 0 the term
+of bank 6's behind flag that a retire in the squash's cycle sets, which we
+take as equivalent (specification, Verification). The drop's parts were
+measured again on e7 (specification, Power). Figures, with r3 for release
+1.0 and e6 for the layout before the gate fix:
+
+========================================  ===============  ===============  ===============
+figure                                    release 1.0, r3  ECO, r5 (e6)     ECO, r6 (e7)
+========================================  ===============  ===============  ===============
+synthesis cells                           66,810           69,616           70,003
+cells without taps and fill               81,711           87,634           86,278
+cell area (um2)                           11,510.5         12,094.7         11,979.5
+setup slack, slow corner (ps)             +40.7            +16.2            +23.9
+hold slack, fast corner (ps)              +9.9             +12.2            +12.0
+insertion, slow corner (ps)               309.8 to 361.9   310.8 to 367.4   310.4 to 368.7
+skew at flops and macros, slow (ps)       52.1             56.6             58.3
+sign-off clock skew (ps)                  47.0             51.8             52.4
+clock slew, typical (ps)                  32.9             49.4             48.2
+ports against the neighbours (ps)         17.2 / 22.0      26.9 / 22.2      19.7 / 22.0
+hold buffers / SLVT share                 2.29 / 13.4 %    2.43 / 13.7 %    2.45 / 14.1 %
+static drop VDD / VSS (mV)                10.0 / 8.0       10.0 / 8.0       10.0 / 8.0
+power at TT (mW)                          58.6             59.7             59.6
+routed wire (mm)                          874.9            915.4            910.4
+========================================  ===============  ===============  ===============
+
+e7's worst setup path runs from bank 8's log register file to its
+``log_count``, so it rests on the register file's typical-only view. Its
+skew of 58.3 ps among the flops is 1.7 ps under the limit.

@@ -109,28 +109,35 @@ a copy in `build/eco1/src`. The ECO stages (`eco/eco1.mk`,
 `flow/eco1_*.tcl`) then run from release 1.0's finished database:
 
 1. synthesis of the patched RTL with release 1.0's script and settings;
-2. a compare of the register cones of both netlists (480 changed endpoints,
-   all in the banks, 176 new flops, 4,515 cells in the new cones), and the
-   patch, which carries the new cones into the routed database, reuses 1,744
-   of its nets and removes the 1,279 dead cells of the old cones;
+2. a compare of the register cones of both netlists (496 changed endpoints,
+   all in the banks, 16 of them clock gate enables, 176 new flops, 4,529
+   cells in the new cones), and the patch, which carries the new cones into
+   the routed database, reuses 1,787 of its nets and removes the 1,355 dead
+   cells of the old cones;
 3. each new flop on the nearest leaf of its own gated clock and into a scan
    chain near it (16 chains of 818 and 819 flops);
 4. placement of the new cells only, every cell of release 1.0 locked;
 5. incremental routing of the touched nets, repair on extracted wires,
    fill and GDS.
 
-The clock tree is not rebuilt. Layout e6 (commit 0f5b50f) is release 1.1's.
+The clock tree is not rebuilt. Layout e7 (commit 654ba4e) is release 1.1's.
 From a clean checkout of that commit, `make signoff` built both levels
-(release 1.0 to r3's DEF, the ECO to e6's DEF, SHA-1 bfb4b7e52c...) and
+(release 1.0 to r3's DEF, the ECO to e7's DEF, SHA-1 75b917d03e...) and
 ended with SIGNOFF PASS for `l2pf` (29 passed) and for `l2pf_eco1` (30
 passed, `frozen` among them), and every check of the project's own passed on
-both layouts (run r5, `runs/e1-e6-eco1.rst`). The ECO level's [frozen]
-table in `signoff/l2pf_eco1.toml` starts from release 1.0's routed DEF and
-keeps ports, pins, pin order, outline, clock tree and placement; its
-exceptions are the 1,279 removed cells (listed by `make eco1-except` from
-the patch stage's report and held there by `make eco1-except-check`), the
-176 new flops on the tree and one flop a bank that keeps its place under a
-new name. Sign-off found no other change.
+both layouts (run r6, `runs/e1-e7-eco1.rst`). An earlier layout, e6, had
+passed the same way (run r5), before the mutant check's survivors led to a
+fault of the patched RTL: the newest check could ask to empty the log while
+the pointers' clock gate stayed closed, so the emptying was lost and a
+retire 511 later let a squash undo a retired update (design review, M3).
+The newest check now opens the gate, and bench case E12 fails without that.
+
+The ECO level's [frozen] table in `signoff/l2pf_eco1.toml` starts from
+release 1.0's routed DEF and keeps ports, pins, pin order, outline, clock
+tree and placement. Its exceptions are the 1,355 removed cells (listed by
+`make eco1-except` from the patch stage's report and held there by `make
+eco1-except-check`), the 176 new flops on the tree and one flop a bank that
+keeps its place under a new name. Sign-off found no other change.
 
 The views of release 1.1 are built by `make eco1-handoff` into
 `build/eco1/handoff`, with the same view checks as release 1.0's, and the
@@ -138,7 +145,7 @@ LEF and Liberty views are committed in `views/eco1/` (`make
 eco1-release-views`) under [[rebuilt]] of `signoff/l2pf_eco1.toml`. The LEF
 is the same file as release 1.0's, and `make eco1-pin-order-check` holds it
 to the integration notes' pin table. Its Liberty views agree with the routed
-block within 0.72 ps with sharp edges and 0.47 ps with drivers. The scan
+block within 0.72 ps with sharp edges and 0.46 ps with drivers. The scan
 chains are longer and their polarity differs from release 1.0's
 (integration notes, Scan).
 
@@ -184,35 +191,35 @@ register files at the specification's power.
 
 ### Release 1.1
 
-Figures are from run r5, `make signoff` from a clean checkout of commit
-0f5b50f, on layout e6. The same estimates hold as for release 1.0. Rows
+Figures are from run r6, `make signoff` from a clean checkout of commit
+654ba4e, on layout e7. The same estimates hold as for release 1.0. Rows
 that release 1.0's table holds and the ECO cannot change (uncertainty,
 outline, the shift clock's budgets) are left out.
 
 | target | specification | result | source |
 |---|---|---|---|
-| clock, slow corner | 952 ps, setup slack >= 0 | met, +16.2 ps worst in mode `func` (bank 0's `overwrite_event` to a counter of the configuration unit) | sign-off `slack`, r5 |
-| hold, fast corner | >= 0 | met, +12.2 ps worst, both modes at both corners | sign-off `slack`, r5 |
-| scan shift | 100 MHz | met (mode `shift`, both corners, setup +6.66 ns) | sign-off `slack`, r5 |
-| port budgets | 520, 480, 380, 420 ps | in the SDC; against the neighbors' 380 ps clock worst setup 26.9 ps and hold 22.2 ps | sign-off `sdc`, `make eco1-port-check`, r5 |
-| insertion delay | <= 380 ps, slow corner | 310.8 to 367.4 ps (mean 340.5 ps) | `make eco1-insertion`, r5 |
-| skew | <= 60 ps, macro pins included | 56.6 ps slow, 38.5 ps fast, 43.0 ps typical; sign-off reads 51.8 ps clock skew and 19.9 ps at the port registers (limit 47.6 ps) | `make eco1-insertion`, sign-off `clocks`, r5 |
-| hold buffers | < 7 % of cell area | 2.43 % (4,619 cells, 294.4 of 12,094.7 um2) | `make eco1-layout-figures`, r5 |
-| SLVT share | <= 35 % of cells | 13.7 % (11,968 of 87,634 cells) | `make eco1-layout-figures`, r5 |
-| utilization | at most 70 % routed | 68.7 % | `make eco1-layout-figures`, r5 |
-| static IR drop | <= 2 % per rail | 1.43 % VDD (10.0 mV), 1.15 % VSS (8.0 mV); parts measured again, rails 6.5 mV against their 5 mV share (specification, Power) | sign-off `ir`, r5 |
-| power | (workload) | 59.7 mW at TT: clock 5.9, sequential 8.9, combinational 15.0, register files 30.0 mW | sign-off `power`, r5 |
-| scan | 16 chains, balanced within 10 % | 16 chains of 818 and 819 flops, shift simulated through all | `make eco1-scan-check`, r5 |
-| routing | M1 to M7 signals, M8 and M9 power | no signal above M7, no router violation, sign-off `drc` passes (65 of 325 windows) | sign-off `routing` and `drc`, r5 |
-| equivalence | ECO netlist equal to the patched RTL | sign-off `equiv` against the patched RTL's synthesis, and `make eco1-equiv` against the patched RTL, both with `scan_en` at 0 | r5 |
-| training rate, squash, restore | >= 90 %, <= 3, <= 37 cycles | 91.0 %, 2, 35 | sign-off `bench` on the patched copy, r5 |
-| coverage | 90 % of lines and branches | 100 % of 832 lines and of 211 branches | sign-off `coverage`, r5 |
-| mutants | 26 of 30, 14 of 20 in control | 100 % (30 of 30); 90 % in control (18 of 20), survivors 105 and 109 listed under Open items | sign-off `mutants`, r5 |
-| frozen layout | ports, pins, pin order, outline, clock tree, placement | 0 changes besides the listed exceptions | sign-off `frozen`, r5 |
-| size of the change (goals) | cells added <= 8,500, removed <= 1,700, moved 0, nets rerouted <= 16,800 | 7,218 added, 1,553 removed, 0 moved or resized, 14,379 nets rerouted | sign-off `frozen` and `goals`, r5 |
-| standard cells | | 69,616 synthesized, 87,634 routed without taps and fill | sign-off, r5 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, r5 |
-| hand-off views | as release 1.0 | built and checked, LEF equal to release 1.0's, views within 0.72 ps of the block, 0.47 ps with drivers | `make eco1-handoff`, sign-off `rebuilt`, r5 |
+| clock, slow corner | 952 ps, setup slack >= 0 | met, +23.9 ps worst in mode `func` (bank 8's log register file to its `log_count`, estimate) | sign-off `slack`, r6 |
+| hold, fast corner | >= 0 | met, +12.0 ps worst, both modes at both corners | sign-off `slack`, r6 |
+| scan shift | 100 MHz | met (mode `shift`, both corners, setup +6.65 ns) | sign-off `slack`, r6 |
+| port budgets | 520, 480, 380, 420 ps | in the SDC; against the neighbors' 380 ps clock worst setup 19.7 ps and hold 22.0 ps | sign-off `sdc`, `make eco1-port-check`, r6 |
+| insertion delay | <= 380 ps, slow corner | 310.4 to 368.7 ps (mean 340.1 ps) | `make eco1-insertion`, r6 |
+| skew | <= 60 ps, macro pins included | 58.3 ps slow, 39.5 ps fast, 44.4 ps typical; sign-off reads 52.4 ps clock skew and 19.9 ps at the port registers (limit 47.6 ps) | `make eco1-insertion`, sign-off `clocks`, r6 |
+| hold buffers | < 7 % of cell area | 2.45 % (4,605 cells, 293.6 of 11,979.5 um2) | `make eco1-layout-figures`, r6 |
+| SLVT share | <= 35 % of cells | 14.1 % (12,157 of 86,278 cells) | `make eco1-layout-figures`, r6 |
+| utilization | at most 70 % routed | 68.3 % | `make eco1-layout-figures`, r6 |
+| static IR drop | <= 2 % per rail | 1.43 % VDD (10.0 mV), 1.15 % VSS (8.0 mV); parts measured again, rails 6.5 mV against their 5 mV share (specification, Power) | sign-off `ir`, r6 |
+| power | (workload) | 59.6 mW at TT: clock 5.9, sequential 8.9, combinational 14.8, register files 30.0 mW | sign-off `power`, r6 |
+| scan | 16 chains, balanced within 10 % | 16 chains of 818 and 819 flops, shift simulated through all | `make eco1-scan-check`, r6 |
+| routing | M1 to M7 signals, M8 and M9 power | no signal above M7, no router violation, sign-off `drc` passes (65 of 325 windows) | sign-off `routing` and `drc`, r6 |
+| equivalence | ECO netlist equal to the patched RTL | sign-off `equiv` against the patched RTL's synthesis, and `make eco1-equiv` against the patched RTL, both with `scan_en` at 0 | r6 |
+| training rate, squash, restore | >= 90 %, <= 3, <= 37 cycles | 91.0 %, 2, 35 | sign-off `bench` on the patched copy, r6 |
+| coverage | 90 % of lines and branches | 100 % of 832 lines and of 211 branches | sign-off `coverage`, r6 |
+| mutants | 26 of 30, 14 of 20 in control | 100 % (30 of 30); 95 % in control (19 of 20), survivor 108 listed under Open items | sign-off `mutants`, r6 |
+| frozen layout | ports, pins, pin order, outline, clock tree, placement | 0 changes besides the listed exceptions | sign-off `frozen`, r6 |
+| size of the change (goals) | cells added <= 8,500, removed <= 1,700, moved 0, nets rerouted <= 16,800 | 5,938 added, 1,629 removed, 0 moved or resized, 12,036 nets rerouted | sign-off `frozen` and `goals`, r6 |
+| standard cells | | 70,003 synthesized, 86,278 routed without taps and fill | sign-off, r6 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, r6 |
+| hand-off views | as release 1.0 | built and checked, LEF equal to release 1.0's, views within 0.72 ps of the block, 0.46 ps with drivers | `make eco1-handoff`, sign-off `rebuilt`, r6 |
 
 Hold buffers are the cells that hold repair inserts and names `hold` with a
 number. Flat timing across a hierarchy does not apply: the block is one
@@ -267,9 +274,9 @@ the same routed DEF as the eight-thread build of its commit.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, on eight threads with an empty `HOME`: for release 1.0, sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones; then for release 1.1 the same function checks on the patched copy, the ECO stages, the except-list check, the project's checks on the ECO layout, its hand-off views and pin table, and sign-off's `frozen` and `rebuilt` checks. Release 1.0's part took 13 minutes from a clean clone of commit 92c07a5 (`ci: 30 passed, 0 failed`) |
+| `make ci` | the test command, on eight threads with an empty `HOME`: for release 1.0, sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones; then for release 1.1 the same function checks on the patched copy, the ECO stages, the except-list check, the project's checks on the ECO layout, its hand-off views and pin table, and sign-off's `frozen` and `rebuilt` checks. 20 minutes from a clean clone of commit d810de1 (`ci: 39 passed, 0 failed`); release 1.0's part alone took 13 minutes at commit 92c07a5 |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stage by stage; each stage is redone only when its inputs change |
-| `make signoff` | for each level in turn (`signoff-l2pf`, then `signoff-eco1`), the flow or the ECO stages, the hand-off views, the whole sign-off run (about 30 minutes with four jobs; one such run at a time), then the project's own checks; 65 minutes in all for r5. `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make signoff` | for each level in turn (`signoff-l2pf`, then `signoff-eco1`), the flow or the ECO stages, the hand-off views, the whole sign-off run (about 30 minutes with four jobs; one such run at a time), then the project's own checks; 65 and 71 minutes in all for r5 and r6. `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
 | `make eco1-finish` | the ECO stages from release 1.0's finished database to the ECO's GDS in `build/eco1` (about five minutes once release 1.0 is built); `make eco1-checks` runs the project's checks on that layout, and `make eco1-<check>` one of them |
 | `make eco1-handoff`, `make eco1-release-views` | release 1.1's hand-off views in `build/eco1/handoff` with their checks, and the copy of its LEF and Liberty views into `views/eco1/` |
 | `make eco1-except`, `make eco1-except-check` | writes the [frozen] except list of `signoff/l2pf_eco1.toml` from the patch stage's report, and fails where the committed list differs |
@@ -284,24 +291,30 @@ the same routed DEF as the eight-thread build of its commit.
 - Release 1.0 needs two rules on retire epochs that a server core breaks
   in normal running (specification, Protocol models). Release 1.1 drops
   them.
-- Release 1.1's mutant check leaves two control mutants alive, 18 of 20
-  caught against a bar of 14: 105 holds bank 7's pointer clock gate enable
-  at 1, and 109 holds at 0 the term of bank 6's behind flag that a retire
-  in the same cycle as the squash sets. Case E10 goes through the second
-  but sees no difference at the ports.
-- The drop's parts were measured again on r3 and e6. On both the rails
+- Release 1.1's mutant check leaves one control mutant alive, 19 of 20
+  caught against a bar of 14: 108 holds at 0 the term of bank 6's behind
+  flag that a retire in the squash's cycle sets. We take it as equivalent,
+  because the newest check then empties the log one cycle after the walk
+  stops and no port shows that cycle (specification, Verification). No tool
+  has proved it. The survivor before it, bank 7's pointer clock gate held
+  open, led to the fault that layout e7 fixes, and is equivalent on the
+  fixed RTL by the same kind of reasoning.
+- The protocol models have no clock gates, so they could not show that
+  fault. Only the bench at the RTL covers the gates' enables.
+- The drop's parts were measured again on r3 and e7. On both the rails
   take 6.5 mV at the worst VDD point, over the 5 mV share that the
   specification's split gives them, while the whole drop is 10.0 mV
   against 14 mV.
-- Release 1.1's worst setup path has 16.2 ps (release 1.0: 40.7 ps), and
-  its clock slew rose to 49.4 ps (limit 60 ps) on leaves that took new
-  flops. A later ECO has less room.
+- Release 1.1's worst setup path has 23.9 ps (release 1.0: 40.7 ps), its
+  skew among the flops is 58.3 ps (limit 60 ps), and its clock slew rose to
+  48.2 ps (limit 60 ps) on leaves that took new flops. A later ECO has less
+  room.
 - The databases of ECO trials t6 and e1 to e3 are gone; their figures are
   the ones read from their logs at the time.
 - Metal density fill is not inserted: the flow's density-fill step is off.
   Filler and decap cells are placed. Fill is left to the chip.
 - Sign-off's DRC deck ran on 65 of the die's 325 windows, as the command drew
-  them, and passed there; 57,958 markers (58,929 on release 1.1) in 14 rules
+  them, and passed there; 57,958 markers (58,438 on release 1.1) in 14 rules
   that stock blocks break too are not judged by it.
 - Power and drop take the register files at the specification's power: the
   kit's views carry a placeholder clock energy, which the sign-off views drop
