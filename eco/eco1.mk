@@ -178,6 +178,11 @@ ECO_CHECK = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_RE
 $(addprefix eco1-,$(ECO_CHECKS)): eco1-%: $(ECO_FINAL_GDS)
 	$(ECO_CHECK) $*
 
+# picture of the ECO layout, drawn as release 1.0's README picture
+.PHONY: eco1-picture
+eco1-picture: $(ECO_FINAL_GDS)
+	$(ECO_CHECK) $(ECO_REPORTS)/layout.png
+
 # hand-off views of release 1.1
 # The same views and view checks as release 1.0's, from the ECO's database, into their own folder. The LEF must
 # keep release 1.0's pins, which pin-order-check on it shows against the integration notes' table.

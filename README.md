@@ -139,6 +139,12 @@ tree and placement. Its exceptions are the 1,355 removed cells (listed by
 eco1-except-check`), the 176 new flops on the tree and one flop a bank that
 keeps its place under a new name. Sign-off found no other change.
 
+![Routed layout of run e7](doc/images/layout_eco1.png)
+
+Layout e7 (release 1.1, commit 654ba4e), drawn as release 1.0's picture
+above by `make eco1-picture`: the macro rows and channels are release
+1.0's, and so is the clock tree, with the 176 new flops on its leaves.
+
 The views of release 1.1 are built by `make eco1-handoff` into
 `build/eco1/handoff`, with the same view checks as release 1.0's, and the
 LEF and Liberty views are committed in `views/eco1/` (`make
