@@ -438,6 +438,17 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - 0
      - 19,715
      - 93,220
+   * - r7
+     - ea5ec27
+     - release run of level ``l2pf_eco1`` on r6's build (``--release``): SIGNOFF PASS, 31 passed, ``lock`` and
+       ``record`` included
+     - +23.9 (sign-off)
+     - 0
+     - +12.0 (sign-off)
+     - 254 edges
+     - 0
+     - 19,715
+     - 93,220
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run. The
 sign-off command writes it when run with ``--record`` (run p18, commit
@@ -458,7 +469,7 @@ Records
 * Release 1.0: the hand-off views and the release run (r1).
 * Port cells at their pins and the tree's latency (p19 to p26).
 * Release 1.0 again, on the layout with port cells at their pins (r2, r3).
-* Functional ECO 1 on release 1.0's routed database (t6, e1 to e7, r5, r6; ``e1-e7-eco1.rst``).
+* Functional ECO 1 on release 1.0's routed database (t6, e1 to e7, r5 to r7; ``e1-e7-eco1.rst``).
 
 Sizes
 -----

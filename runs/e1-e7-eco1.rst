@@ -243,3 +243,16 @@ routed wire (mm)                          874.9            915.4            910.
 e7's worst setup path runs from bank 8's log register file to its
 ``log_count``, so it rests on the register file's typical-only view. Its
 skew of 58.3 ps among the flops is 1.7 ps under the limit.
+
+r7: the release run of release 1.1
+----------------------------------
+
+On r6's build, after ``git pull`` to commit ea5ec27 (documents, run records
+and r6's ``signoff.csv``) and ``make handoff eco1-handoff``, the release run
+``signoff run signoff/l2pf_eco1.toml -j 4 --release`` took 34 minutes and
+ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS l2pf_eco1: 31 passed; not applicable: antenna, levels, faults
+
+Its figures equal r6's.

@@ -25,8 +25,8 @@ registers, the stream tracker and the merge. Signals are routed on M2 to M7
 `flow/layout_picture.tcl` and `flow/picture.tcl` (`make route-picture`) from
 run r3's routed DEF and copied here.
 
-Release 1.0 is signed off, and release 1.1, a functional ECO on release
-1.0's layout, is signed off at level `l2pf_eco1` (see Release 1.1). Only
+Release 1.0 is signed off, and so is release 1.1, a functional ECO on
+release 1.0's layout, at level `l2pf_eco1` (see Release 1.1). Only
 SIGNOFF PASS of the `signoff` command counts as signed off.
 
 ## Release 1.0
@@ -125,7 +125,13 @@ From a clean checkout of that commit, `make signoff` built both levels
 (release 1.0 to r3's DEF, the ECO to e7's DEF, SHA-1 75b917d03e...) and
 ended with SIGNOFF PASS for `l2pf` (29 passed) and for `l2pf_eco1` (30
 passed, `frozen` among them), and every check of the project's own passed on
-both layouts (run r6, `runs/e1-e7-eco1.rst`). An earlier layout, e6, had
+both layouts (run r6, `runs/e1-e7-eco1.rst`). The release run, `signoff
+run signoff/l2pf_eco1.toml --release` on that build after `make handoff
+eco1-handoff` at commit ea5ec27, ended with SIGNOFF PASS (31 passed, 3 not
+applicable: `antenna`, `levels` and `faults`), its `lock` and `record`
+checks included (run r7). Release 1.1 is commit ea5ec27, and the commits
+after it change only documents, the README's picture and its make target.
+An earlier layout, e6, had
 passed the same way (run r5), before the mutant check's survivors led to a
 fault of the patched RTL: the newest check could ask to empty the log while
 the pointers' clock gate stayed closed, so the emptying was lost and a
@@ -225,6 +231,7 @@ outline, the shift clock's budgets) are left out.
 | size of the change (goals) | cells added <= 8,500, removed <= 1,700, moved 0, nets rerouted <= 16,800 | 5,938 added, 1,629 removed, 0 moved or resized, 12,036 nets rerouted | sign-off `frozen` and `goals`, r6 |
 | standard cells | | 70,003 synthesized, 86,278 routed without taps and fill | sign-off, r6 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, r6 |
+| release | SIGNOFF PASS with `--release` | SIGNOFF PASS: 31 passed, 3 not applicable | `signoff run signoff/l2pf_eco1.toml --release`, r7 |
 | hand-off views | as release 1.0 | built and checked, LEF equal to release 1.0's, views within 0.72 ps of the block, 0.46 ps with drivers | `make eco1-handoff`, sign-off `rebuilt`, r6 |
 
 Hold buffers are the cells that hold repair inserts and names `hold` with a
