@@ -256,3 +256,14 @@ ended::
     SIGNOFF PASS l2pf_eco1: 31 passed; not applicable: antenna, levels, faults
 
 Its figures equal r6's.
+
+Protocol models and CI at the end
+---------------------------------
+
+The new machine had no model checker; with the ``rumur`` package installed,
+``make model THREADS=4`` on commit 1471cba took 19 minutes. Every run of
+both releases' models passed (the longest 188 s), and each broken variant
+failed, as before. The pointers' clock gate is not in the models, so these
+runs say nothing about the fault that e7 fixes. ``HOME= .ci/run`` from a
+clean clone of 1471cba ended with ``ci: 39 passed, 0 failed`` in 20
+minutes.

@@ -278,7 +278,8 @@ on the grid, which gives the outline that every run since p4 has used:
 ## Building and testing
 
 The build needs the tools listed in `tools/`, the OpenROAD flow scripts with
-the ASAP7 platform, OpenROAD, KLayout, Verilator, and the `signoff` command,
+the ASAP7 platform, OpenROAD, KLayout, Verilator, the Rumur model checker
+(for `make model` only, the `rumur` package), and the `signoff` command,
 which is the project's sign-off and must be installed. `build/` holds every
 result and can be a link to a scratch disk. Flow stages run on eight threads
 (`THREADS`), and their results repeat: the clean-checkout run r1 gave the
