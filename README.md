@@ -131,12 +131,13 @@ eco1-handoff` at commit ea5ec27, ended with SIGNOFF PASS (31 passed, 3 not
 applicable: `antenna`, `levels` and `faults`), its `lock` and `record`
 checks included (run r7). Release 1.1 is commit ea5ec27, and the commits
 after it change only documents, the README's picture and its make target.
-An earlier layout, e6, had
-passed the same way (run r5), before the mutant check's survivors led to a
-fault of the patched RTL: the newest check could ask to empty the log while
-the pointers' clock gate stayed closed, so the emptying was lost and a
-retire 511 later let a squash undo a retired update (design review, M3).
-The newest check now opens the gate, and bench case E12 fails without that.
+
+An earlier layout, e6, had passed the same way (run r5), before the mutant
+check's survivors led to a fault of the patched RTL. The newest check could
+ask to empty the log while the pointers' clock gate stayed closed, so the
+emptying was lost, and a retire 511 later let a squash undo a retired update
+(design review, M3). The newest check now opens the gate, and bench case
+E12 fails without that.
 
 The ECO level's [frozen] table in `signoff/l2pf_eco1.toml` starts from
 release 1.0's routed DEF and keeps ports, pins, pin order, outline, clock
