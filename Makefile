@@ -7,6 +7,15 @@ SYNTH_EFFORT ?= medium
 VARIANT ?= base
 TOP := l2pf
 
+# Another level (the 1.2 GHz grade) runs this file with its own settings, constraints and sign-off configuration,
+# and names its own scripts of each stage in LEVEL_FLOORPLAN_SCRIPTS, LEVEL_PLACE_SCRIPTS, LEVEL_CTS_SCRIPTS and
+# LEVEL_ROUTE_SCRIPTS.
+FLOW_CONFIG ?= flow/config.mk
+FLOW_CONFIG_FILES ?= $(FLOW_CONFIG)
+SDC_DIR ?= constraints
+SIGNOFF_CONFIG ?= signoff/l2pf.toml
+PENDING ?= signoff/pending
+
 include tools/tools.mk
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -30,9 +39,9 @@ endef
 # Each stage hashes only the common part of the flow settings and its own, so that a placement setting leaves
 # the floorplan as it is.
 config_section = $(STAMPS)/config-$(1).txt
-$(STAMPS)/config-%.txt: flow/config.mk FORCE
+$(STAMPS)/config-%.txt: $(FLOW_CONFIG_FILES) FORCE
 	@mkdir -p $(STAMPS)
-	@awk '/^# [a-z]+$$/ { keep = ($$2 == "common" || $$2 == "$*") } keep' $< > $@.new
+	@awk '/^# [a-z]+$$/ { keep = ($$2 == "common" || $$2 == "$*") } keep' $(FLOW_CONFIG_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # sources
@@ -56,7 +65,7 @@ synth: $(NETLIST)
 
 $(STAMPS)/synth: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL: design.json lists no files"; exit 1; }
-	$(call write_stamp,$(RTL_FILES) constraints/func.sdc tools/synth.tcl,BANKS=$(BANKS) SYNTH_EFFORT=$(SYNTH_EFFORT) "$(SYNTH_DONT_USE)")
+	$(call write_stamp,$(RTL_FILES) $(SDC_DIR)/func.sdc tools/synth.tcl,BANKS=$(BANKS) SYNTH_EFFORT=$(SYNTH_EFFORT) "$(SYNTH_DONT_USE)")
 
 $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(BUILD)/synth/reports
@@ -64,7 +73,7 @@ $(NETLIST): $(STAMPS)/synth
 	THREADS=$(THREADS) TOP=$(TOP) BANKS=$(BANKS) SYNTH_EFFORT=$(SYNTH_EFFORT) RTL_FILES="$(abspath $(RTL_FILES))" \
 	SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_LEFS="$(SYNTH_LEFS)" \
-	SDC=$(CURDIR)/constraints/func.sdc NETLIST=$(abspath $@).new \
+	SDC=$(CURDIR)/$(SDC_DIR)/func.sdc NETLIST=$(abspath $@).new \
 	SYNTH_STAGES=$(abspath $(BUILD))/synth/stages SYNTH_REPORTS=$(abspath $(BUILD))/synth/reports \
 	$(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	mv $@.new $@
@@ -72,20 +81,21 @@ $(NETLIST): $(STAMPS)/synth
 
 # floorplan
 FLOORPLAN_SCRIPTS := flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/regions.tcl \
-  flow/pdn.tcl flow/supply_check.tcl flow/checks.tcl flow/layer_rc.tcl
+  flow/pdn.tcl flow/supply_check.tcl flow/checks.tcl flow/layer_rc.tcl $(LEVEL_FLOORPLAN_SCRIPTS)
 floorplan: $(RESULTS)/2_floorplan.odb
 
 $(STAMPS)/floorplan: $(NETLIST) $(call config_section,floorplan) FORCE
-	$(call write_stamp,$(NETLIST) $(call config_section,floorplan) constraints/func.sdc constraints/layout.sdc $(FLOORPLAN_SCRIPTS))
+	$(call write_stamp,$(NETLIST) $(call config_section,floorplan) $(SDC_DIR)/func.sdc $(SDC_DIR)/layout.sdc $(FLOORPLAN_SCRIPTS))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 	@mkdir -p $(RESULTS)
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
-	cp constraints/layout.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(SDC_DIR)/layout.sdc $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT_RUN) do-1_synth do-floorplan
 
 # placement
-PLACE_SCRIPTS := flow/before_repair.tcl flow/scan_stitch.tcl flow/port_cells.tcl flow/regions_release.tcl flow/place_report.tcl flow/checks.tcl flow/layer_rc.tcl
+PLACE_SCRIPTS := flow/before_repair.tcl flow/scan_stitch.tcl flow/port_cells.tcl flow/regions_release.tcl flow/place_report.tcl flow/checks.tcl flow/layer_rc.tcl \
+  $(LEVEL_PLACE_SCRIPTS)
 PLACED_DEF := $(RESULTS)/3_place.def
 place: $(PLACED_DEF)
 
@@ -97,8 +107,8 @@ $(PLACED_DEF): $(STAMPS)/place $(RESULTS)/2_floorplan.odb
 	@cat $(REPORTS)/place_summary.txt
 
 # clock tree
-CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl tools/hooks/tree_even.tcl flow/layer_rc.tcl constraints/layout.sdc \
-  constraints/func.sdc
+CTS_SCRIPTS := flow/cts_prepare.tcl flow/cts_finish.tcl tools/hooks/tree_even.tcl flow/layer_rc.tcl $(SDC_DIR)/layout.sdc \
+  $(SDC_DIR)/func.sdc $(LEVEL_CTS_SCRIPTS)
 CTS_DB := $(RESULTS)/4_cts.odb
 cts: $(CTS_DB)
 
@@ -115,7 +125,7 @@ ROUTE_DB := $(RESULTS)/5_route.odb
 grt: $(GRT_DB)
 route: $(ROUTE_DB)
 
-ROUTE_SCRIPTS := flow/route_eco.tcl tools/hooks/route_incremental.tcl
+ROUTE_SCRIPTS := flow/route_eco.tcl tools/hooks/route_incremental.tcl $(LEVEL_ROUTE_SCRIPTS)
 $(STAMPS)/route: $(STAMPS)/cts $(call config_section,route) FORCE
 	$(call write_stamp,$(STAMPS)/cts $(call config_section,route) $(ROUTE_SCRIPTS))
 
@@ -164,7 +174,7 @@ $(LAYOUT_PICTURE): $(FINAL_DEF) flow/layout_picture.tcl
 	@echo "picture: $@"
 
 # checks
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --platform $(PLATFORM_DIR) --banks $(BANKS)
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py $(addprefix --config ,$(FLOW_CONFIG_FILES)) --platform $(PLATFORM_DIR) --banks $(BANKS)
 check-floorplan: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK) $(PLACED_DEF)
 
@@ -187,7 +197,7 @@ check-floorplan-selftest: $(PLACED_DEF)
 # The flow's stop checks, each on the saved floorplan as it is and then on one planted fault, which it must refuse
 # with its own message.
 FLOW_SELFTEST := $(BUILD)/checks/flow
-flow_selftest = FLOW_SCRIPTS=$(CURDIR)/flow FUNC_SDC=$(CURDIR)/constraints/func.sdc LAYOUT_SDC=$(CURDIR)/constraints/layout.sdc LIB_FILES="$(SYNTH_LIBS) $(MACRO_LIBS)" \
+flow_selftest = FLOW_SCRIPTS=$(CURDIR)/flow FUNC_SDC=$(CURDIR)/$(SDC_DIR)/func.sdc LAYOUT_SDC=$(CURDIR)/$(SDC_DIR)/layout.sdc LIB_FILES="$(SYNTH_LIBS) $(MACRO_LIBS)" \
   FLOORPLAN_ODB=$(abspath $(RESULTS))/2_floorplan.odb FAULT_DIR=$(abspath $(FLOW_SELFTEST)) CHECK=$(1) FAULT=$(2) \
   $(LAYOUT_SCRIPT_RUN) flow/checks_selftest.tcl > $(FLOW_SELFTEST)/$(1)-$(2).log 2>&1
 
@@ -237,15 +247,16 @@ macro-libs-selftest: $(MACRO_SIGNOFF_LIBS)
 # write runs/signoff.csv. The hand-off views come first, because sign-off compares the committed ones with them.
 # The own checks run even when the command fails, and make then fails with it.
 SIGNOFF_FLAGS ?=
-# make signoff runs release 1.0's level and then the ECO's (signoff-eco1, in eco/eco1.mk), and fails if either
-# does.
+# make signoff runs release 1.0's level, then the ECO's (signoff-eco1, in eco/eco1.mk) and the grade's
+# (signoff-grade, in grade/l2pf_1200.mk), and fails if any does.
 .PHONY: signoff-l2pf
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-l2pf || status=1; \
-	  $(MAKE) --no-print-directory signoff-eco1 || status=1; exit $$status
+	  $(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	  $(MAKE) --no-print-directory signoff-grade || status=1; exit $$status
 
 signoff-l2pf: finish macro-libs handoff
-	@status=0; $(SIGNOFF) run signoff/l2pf.toml -j 4 $(SIGNOFF_FLAGS) || status=$$?; \
+	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=$$?; \
 	  $(MAKE) --no-print-directory xcheck check-route equiv scan-check check-floorplan check-wiring layout-figures \
 	  insertion port-check port-mean handoff pin-order-check || status=1; exit $$status
 
@@ -253,7 +264,7 @@ signoff-l2pf: finish macro-libs handoff
 # fails unless a row there lists it, and a listed row that is met fails too.
 ROUTE_CHECK = python3 scripts/check_route.py --drc $(REPORTS)/5_route_drc.rpt --metrics $(LOGS)/6_report.json
 check-route: $(FINAL_DEF)
-	$(ROUTE_CHECK) --pending signoff/pending
+	$(ROUTE_CHECK) --pending $(PENDING)
 
 # The self-test gives the check a report with one negative slack and no pending rows.
 check-route-selftest: $(FINAL_DEF)
@@ -308,11 +319,11 @@ check-wiring-selftest: $(FINAL_DEF)
 # Every flop and register-file clock pin at each corner, which is also a hand-off view. A corner that misses a
 # limit leaves its report as .txt.new and stops make.
 INSERTION := $(REPORTS)/insertion
-insertion_run = CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(2) FUNC_SDC=$(CURDIR)/constraints/func.sdc \
+insertion_run = CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(2) FUNC_SDC=$(CURDIR)/$(SDC_DIR)/func.sdc \
   INSERTION_REPORT=$(abspath $(3)) $(LAYOUT_SCRIPT_RUN) flow/insertion_report.tcl
 insertion: $(foreach corner,slow fast typical,$(INSERTION)/$(corner).txt)
 
-$(INSERTION)/%.txt: $(FINAL_DEF) flow/insertion_report.tcl flow/corner_libs.tcl constraints/func.sdc
+$(INSERTION)/%.txt: $(FINAL_DEF) flow/insertion_report.tcl flow/corner_libs.tcl $(SDC_DIR)/func.sdc
 	@mkdir -p $(INSERTION)
 	$(call insertion_run,$*,$(abspath $(RESULTS))/6_final.odb,$@.new) > $(INSERTION)/$*.log 2>&1 \
 	  || { tail -5 $(INSERTION)/$*.log; exit 1; }
@@ -340,14 +351,14 @@ insertion-selftest: $(CTS_DB) $(FINAL_DEF)
 PORTS := $(REPORTS)/ports
 PORT_CASES := func_slow func_fast shift_slow shift_fast
 port_run = MODE=$(1) CORNER=$(2) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(abspath $(RESULTS))/6_final.odb \
-  SDC=$(CURDIR)/constraints/$(1).sdc INSERTION_DIR=$(abspath $(3)) PORT_REPORT=$(abspath $(4)) \
+  SDC=$(CURDIR)/$(SDC_DIR)/$(1).sdc INSERTION_DIR=$(abspath $(3)) PORT_REPORT=$(abspath $(4)) \
   $(LAYOUT_SCRIPT_RUN) flow/port_check.tcl
 PORT_CHECK = python3 scripts/check_ports.py
 port-check: $(foreach case,$(PORT_CASES),$(PORTS)/$(case).txt)
-	$(PORT_CHECK) --pending signoff/pending $^
+	$(PORT_CHECK) --pending $(PENDING) $^
 
 $(PORTS)/%.txt: $(INSERTION)/slow.txt $(INSERTION)/fast.txt flow/port_check.tcl flow/corner_libs.tcl \
-  constraints/func.sdc constraints/shift.sdc
+  $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc
 	@mkdir -p $(PORTS)
 	$(call port_run,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(INSERTION),$@.new) > $(PORTS)/$*.log 2>&1 \
 	  || { tail -5 $(PORTS)/$*.log; exit 1; }
@@ -358,7 +369,7 @@ $(PORTS)/%.txt: $(INSERTION)/slow.txt $(INSERTION)/fast.txt flow/port_check.tcl 
 port-mean: $(foreach case,$(PORT_CASES),$(PORTS)/$(case)_mean.txt)
 
 $(PORTS)/%_mean.txt: $(INSERTION)/slow.txt $(INSERTION)/fast.txt flow/port_check.tcl flow/corner_libs.tcl \
-  constraints/func.sdc constraints/shift.sdc
+  $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc
 	@mkdir -p $(PORTS)
 	PORT_AGAINST=mean $(call port_run,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)),$(INSERTION),$@.new) \
 	  > $(PORTS)/$*_mean.log 2>&1 || { tail -5 $(PORTS)/$*_mean.log; exit 1; }
@@ -394,9 +405,9 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_MODES := func shift
 handoff_run = CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(abspath $(RESULTS))/6_final.odb \
-  FUNC_SDC=$(CURDIR)/constraints/func.sdc HANDOFF_DIR=$(abspath $(HANDOFF)) $(LAYOUT_SCRIPT_RUN) flow/handoff_views.tcl
+  FUNC_SDC=$(CURDIR)/$(SDC_DIR)/func.sdc HANDOFF_DIR=$(abspath $(HANDOFF)) $(LAYOUT_SCRIPT_RUN) flow/handoff_views.tcl
 handoff_sdc_run = MODE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(abspath $(RESULTS))/6_final.odb \
-  SLOW_SPEF=$(abspath $(HANDOFF))/l2pf_slow.spef SDC=$(CURDIR)/constraints/$(1).sdc \
+  SLOW_SPEF=$(abspath $(HANDOFF))/l2pf_slow.spef SDC=$(CURDIR)/$(SDC_DIR)/$(1).sdc \
   HANDOFF_SDC=$(abspath $(HANDOFF))/l2pf_$(1).sdc $(LAYOUT_SCRIPT_RUN) flow/handoff_sdc.tcl
 HANDOFF_FILES := $(HANDOFF)/l2pf.gds $(HANDOFF)/l2pf.v $(HANDOFF)/l2pf_scan.txt $(HANDOFF)/l2pf_clock_tree.txt \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/l2pf_$(corner).lib $(HANDOFF)/insertion_$(corner).txt) \
@@ -404,7 +415,7 @@ HANDOFF_FILES := $(HANDOFF)/l2pf.gds $(HANDOFF)/l2pf.v $(HANDOFF)/l2pf_scan.txt 
 handoff: handoff-check view-compare
 	@ls -l $(HANDOFF)
 
-$(HANDOFF)/l2pf_%.lib: $(FINAL_DEF) flow/handoff_views.tcl tools/hooks/view_edits.tcl flow/corner_libs.tcl constraints/func.sdc
+$(HANDOFF)/l2pf_%.lib: $(FINAL_DEF) flow/handoff_views.tcl tools/hooks/view_edits.tcl flow/corner_libs.tcl $(SDC_DIR)/func.sdc
 	@mkdir -p $(HANDOFF)
 	$(call handoff_run,$*) > $(HANDOFF)/$*.log 2>&1 || { tail -5 $(HANDOFF)/$*.log; exit 1; }
 	@grep "^handoff:" $(HANDOFF)/$*.log
@@ -413,7 +424,7 @@ $(HANDOFF)/l2pf_%.lib: $(FINAL_DEF) flow/handoff_views.tcl tools/hooks/view_edit
 $(HANDOFF)/l2pf.lef: $(HANDOFF)/l2pf_slow.lib
 	@test -f $@
 
-$(HANDOFF)/l2pf_%.sdc: $(HANDOFF)/l2pf_slow.lib constraints/%.sdc flow/handoff_sdc.tcl flow/corner_libs.tcl
+$(HANDOFF)/l2pf_%.sdc: $(HANDOFF)/l2pf_slow.lib $(SDC_DIR)/%.sdc flow/handoff_sdc.tcl flow/corner_libs.tcl
 	$(call handoff_sdc_run,$*) > $(HANDOFF)/sdc_$*.log 2>&1 || { tail -5 $(HANDOFF)/sdc_$*.log; exit 1; }
 	@grep "^handoff:" $(HANDOFF)/sdc_$*.log
 
@@ -481,14 +492,14 @@ handoff-check-selftest: $(HANDOFF_FILES)
 VIEW_DIR ?= $(HANDOFF)
 VIEW_COMPARE ?= $(REPORTS)/view_compare
 view_compare_run = SIDE=$(1) CORNER=$(2) VIEW_DIR=$(abspath $(3)) COMPARE_DIR=$(abspath $(4)) COMPARE_TABLE=$(abspath $(5)) \
-  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(abspath $(RESULTS))/6_final.odb FUNC_SDC=$(CURDIR)/constraints/func.sdc \
+  PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(abspath $(RESULTS))/6_final.odb FUNC_SDC=$(CURDIR)/$(SDC_DIR)/func.sdc \
   $(LAYOUT_SCRIPT_RUN) flow/view_compare.tcl
 view-compare: $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_COMPARE)/$(corner).txt $(VIEW_COMPARE)/drivers/$(corner).txt)
 	@cat $^
 	@! grep -L "^view compare [a-z]*: PASS" $^ | grep .
 	@echo "view-compare: every corner within its limit, with and without drivers"
 
-$(VIEW_COMPARE)/%.txt: $(VIEW_DIR)/l2pf_%.lib flow/view_compare.tcl flow/corner_libs.tcl constraints/func.sdc
+$(VIEW_COMPARE)/%.txt: $(VIEW_DIR)/l2pf_%.lib flow/view_compare.tcl flow/corner_libs.tcl $(SDC_DIR)/func.sdc
 	@mkdir -p $(VIEW_COMPARE)
 	@rm -f $(VIEW_COMPARE)/block_$*.txt $@.new
 	$(call view_compare_run,block,$*,$(VIEW_DIR),$(VIEW_COMPARE)) > $(VIEW_COMPARE)/block_$*.log 2>&1 \
@@ -497,7 +508,7 @@ $(VIEW_COMPARE)/%.txt: $(VIEW_DIR)/l2pf_%.lib flow/view_compare.tcl flow/corner_
 	  || { tail -5 $(VIEW_COMPARE)/model_$*.log; exit 1; }
 	mv $@.new $@
 
-$(VIEW_COMPARE)/drivers/%.txt: $(VIEW_DIR)/l2pf_%.lib flow/view_compare.tcl flow/corner_libs.tcl constraints/func.sdc
+$(VIEW_COMPARE)/drivers/%.txt: $(VIEW_DIR)/l2pf_%.lib flow/view_compare.tcl flow/corner_libs.tcl $(SDC_DIR)/func.sdc
 	@mkdir -p $(VIEW_COMPARE)/drivers
 	@rm -f $(VIEW_COMPARE)/drivers/block_$*.txt $@.new
 	VIEW_DRIVERS=1 $(call view_compare_run,block,$*,$(VIEW_DIR),$(VIEW_COMPARE)/drivers) \
@@ -624,9 +635,9 @@ CI_TARGETS := xcheck xcheck-selftest finish check-route check-route-selftest equ
   macro-libs-selftest check-flow-selftest early handoff handoff-check-selftest view-compare-selftest \
   pin-order-check pin-order-check-selftest
 ci: tools-check macro-libs
-	$(SIGNOFF) run signoff/l2pf.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
 	$(MAKE) --no-print-directory $(CI_TARGETS)
-	$(SIGNOFF) run signoff/l2pf.toml -j $(THREADS) --only rebuilt --out $(BUILD)/signoff/rebuilt
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only rebuilt --out $(BUILD)/signoff/rebuilt
 	$(MAKE) --no-print-directory eco-sources
 	$(SIGNOFF) run signoff/l2pf_eco1.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/eco1-function
 	$(MAKE) --no-print-directory $(ECO_CI_TARGETS)
@@ -653,3 +664,4 @@ xcheck-selftest:
 	grep -q "XCHECK register" $(XCHECK_BAD).log
 	@echo "xcheck refused counters whose clock gates stay closed during reset"
 include eco/eco1.mk
+include grade/l2pf_1200.mk

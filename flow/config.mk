@@ -56,6 +56,7 @@ export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/regions.tcl
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export PDN_M5_PITCH = 5.4
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/supply_check.tcl
 
 # placement

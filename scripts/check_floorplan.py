@@ -558,7 +558,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("target", nargs="?")
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--config", action="append",
+                        help="flow settings, later files over earlier ones (default flow/config.mk)")
     parser.add_argument("--platform")
     parser.add_argument("--banks", type=int, default=16)
     parser.add_argument("--turn-macro", action="store_true", help="write a copy with one table turned, for the self-test")
@@ -584,7 +585,9 @@ def main():
         stray_wire(args.def_file, args.target, args.stray_wire)
         return
 
-    settings = read_settings(args.config)
+    settings = {}
+    for config in args.config or ["flow/config.mk"]:
+        settings.update(read_settings(config))
     sizes = read_lef_sizes(args.platform)
     design = read_def(args.def_file, sizes)
     faults = []
