@@ -14,7 +14,7 @@ SYNTH_RUN = $(GATESYN) $(CURDIR)/tools/synth.tcl
 # The flow's own rules would rebuild the netlist from the RTL by date, so we name both synthesis results as
 # up to date and drive the stages through their do- targets.
 LAYOUT_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(abspath $(BUILD)) \
   FLOW_VARIANT=$(VARIANT) \
   OPENROAD_EXE=$(LAYPNR) \
@@ -28,7 +28,7 @@ OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -thread
 LAYOUT_SCRIPT_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # sign-off
-SIGNOFF_EARLY = $(SIGNOFF) run signoff/l2pf.toml -j $(THREADS) --early
+SIGNOFF_EARLY = $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early
 
 # tool check
 # CI stops here with a plain message when a tool of this page is missing from the machine.
