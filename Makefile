@@ -665,3 +665,4 @@ xcheck-selftest:
 	@echo "xcheck refused counters whose clock gates stay closed during reset"
 include eco/eco1.mk
 include grade/l2pf_1200.mk
+include formal/formal.mk

@@ -850,8 +850,14 @@ survives again. Such a flag needs a retire at the squash epoch in the
 squash's cycle (the core's rules put no retire past it), so the held retire
 is at or past every record that the walk leaves, and the newest check
 empties the log one cycle after the walk stops. A record written in that
-cycle is kept either way, and no port shows the cycle between. We take both
-mutants as equivalent by this reasoning, which no tool has proved.
+cycle is kept either way, and no port shows the cycle between. We take the
+gate mutant as equivalent by this reasoning. The behind-flag mutant is
+proved equivalent by ``make formal-survivor``: sby compares one bank with
+its mutated copy from reset by k-induction, under the core's rules on
+squash and retire epochs, with ``scan_en`` at 0 and the register files
+left free, and two bounded runs reach the states where the copies differ
+(run record: Proof of release 1.1's surviving control mutant). The proof
+covers the RTL, not a netlist.
 Coverage and the mutant figures of the release are in the README.
 
 Project checks that the sign-off command does not make, each shown to fail
@@ -882,6 +888,11 @@ check                    what it holds
 ``port-check``           every port path of both modes at the slow and fast corners
                          against the neighbors' clock, worst setup and hold by port
                          group, against ``signoff/pending`` (S2)
+``formal-survivor``      release 1.1's surviving behind-flag mutant equal to the
+                         patched bank by k-induction, both states where the copies
+                         differ reached
+``grade-rtl-equiv``      the grade's RTL equal to release 1.1's at every register,
+                         port and macro pin
 ``make model``           the protocol models, outside CI
 =======================  =============================================================
 

@@ -227,7 +227,7 @@ outline, the shift clock's budgets) are left out.
 | equivalence | ECO netlist equal to the patched RTL | sign-off `equiv` against the patched RTL's synthesis, and `make eco1-equiv` against the patched RTL, both with `scan_en` at 0 | r6 |
 | training rate, squash, restore | >= 90 %, <= 3, <= 37 cycles | 91.0 %, 2, 35 | sign-off `bench` on the patched copy, r6 |
 | coverage | 90 % of lines and branches | 100 % of 832 lines and of 211 branches | sign-off `coverage`, r6 |
-| mutants | 26 of 30, 14 of 20 in control | 100 % (30 of 30); 95 % in control (19 of 20), survivor 108 listed under Open items | sign-off `mutants`, r6 |
+| mutants | 26 of 30, 14 of 20 in control | 100 % (30 of 30); 95 % in control (19 of 20), survivor 108 proved equivalent by `make formal-survivor` | sign-off `mutants`, r6 |
 | frozen layout | ports, pins, pin order, outline, clock tree, placement | 0 changes besides the listed exceptions | sign-off `frozen`, r6 |
 | size of the change (goals) | cells added <= 8,500, removed <= 1,700, moved 0, nets rerouted <= 16,800 | 5,938 added, 1,629 removed, 0 moved or resized, 12,036 nets rerouted | sign-off `frozen` and `goals`, r6 |
 | standard cells | | 70,003 synthesized, 86,278 routed without taps and fill | sign-off, r6 |
@@ -300,6 +300,7 @@ the same routed DEF as the eight-thread build of its commit.
 | `make release-views` | copies the built LEF and Liberty views into `views/` and generates the pin-order table `doc/pin_order.rst`, for a release commit; `make pin-order-check` holds the table to the committed LEF |
 | `make picture`, `make route-picture` | pictures of the placed and the routed design |
 | `make model` | the protocol models of both releases with their broken variants (about twenty minutes on four threads, outside CI) |
+| `make formal-survivor`, `make formal-survivor-selftest` | the proof of release 1.1's surviving mutant (about 3 minutes) and its self-test, the same term held at 1, which must give a port mismatch (about 2 minutes) |
 
 ## Open items and weak points
 
@@ -308,12 +309,15 @@ the same routed DEF as the eight-thread build of its commit.
   them.
 - Release 1.1's mutant check leaves one control mutant alive, 19 of 20
   caught against a bar of 14: 108 holds at 0 the term of bank 6's behind
-  flag that a retire in the squash's cycle sets. We take it as equivalent,
-  because the newest check then empties the log one cycle after the walk
-  stops and no port shows that cycle (specification, Verification). No tool
-  has proved it. The survivor before it, bank 7's pointer clock gate held
+  flag that a retire in the squash's cycle sets. `make formal-survivor`
+  proves it equivalent to the patched bank by k-induction (sby with
+  Yices), under the core's rules on squash and retire epochs, with
+  `scan_en` at 0 and the register files left free. The proof covers the
+  RTL, not a netlist, and ABC's pdr left the same miter undecided after
+  30 minutes. The survivor before it, bank 7's pointer clock gate held
   open, led to the fault that layout e7 fixes, and is equivalent on the
-  fixed RTL by the same kind of reasoning.
+  fixed RTL by reasoning only (specification, Verification), which no tool
+  has proved.
 - The protocol models have no clock gates, so they could not show that
   fault. Only the bench at the RTL covers the gates' enables.
 - The drop's parts were measured again on r3 and e7. On both the rails
