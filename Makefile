@@ -635,14 +635,26 @@ CI_TARGETS := xcheck xcheck-selftest finish check-route check-route-selftest equ
   macro-libs-selftest check-flow-selftest early handoff handoff-check-selftest view-compare-selftest \
   pin-order-check pin-order-check-selftest
 ci: tools-check macro-libs
+	$(MAKE) --no-print-directory eco-sources grade-sources
+	@status=0; \
+	  $(MAKE) --no-print-directory ci-grade > $(BUILD)/ci-grade.log 2>&1 & grade=$$!; \
+	  $(MAKE) --no-print-directory ci-releases || status=1; \
+	  wait $$grade || status=1; \
+	  echo "ci: the grade's part, from $(BUILD)/ci-grade.log:"; cat $(BUILD)/ci-grade.log; exit $$status
+	@echo "ci: $(words tools-check $(CI_RELEASE_STEPS) $(GRADE_CI_STEPS)) passed, 0 failed"
+
+# The two releases' part runs at eight threads and the grade's at its own six, side by side.
+CI_RELEASE_STEPS := function $(CI_TARGETS) rebuilt eco1-function $(ECO_CI_TARGETS) eco1-rebuilt formal-survivor \
+  formal-survivor-selftest
+.PHONY: ci-releases
+ci-releases:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
 	$(MAKE) --no-print-directory $(CI_TARGETS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only rebuilt --out $(BUILD)/signoff/rebuilt
-	$(MAKE) --no-print-directory eco-sources
 	$(SIGNOFF) run signoff/l2pf_eco1.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/eco1-function
 	$(MAKE) --no-print-directory $(ECO_CI_TARGETS)
 	$(SIGNOFF) run signoff/l2pf_eco1.toml -j $(THREADS) --only frozen,rebuilt --out $(BUILD)/signoff/eco1-rebuilt
-	@echo "ci: $(words tools-check function $(CI_TARGETS) rebuilt eco1-function $(ECO_CI_TARGETS) eco1-rebuilt) passed, 0 failed"
+	$(MAKE) --no-print-directory formal-survivor formal-survivor-selftest
 
 # four-state reset check
 # With every register unknown at the start, no control output may stay unknown once reset has acted, and

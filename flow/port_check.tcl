@@ -54,6 +54,12 @@ set slow_mean [mean_insertion $insertion_dir slow]
 set own_mean [mean_insertion $insertion_dir $corner]
 set latency [expr {$neighbour_slow * $own_mean / $slow_mean}]
 
+# A tree of another shape scales differently between corners, so NEIGHBOUR_RATIO can put the neighbours at
+# another block's ratio of fast to slow mean instead, such as release 1.0's.
+if {[info exists ::env(NEIGHBOUR_RATIO)] && $against eq "neighbours" && $corner ne "slow"} {
+  set latency [expr {$neighbour_slow * $::env(NEIGHBOUR_RATIO)}]
+}
+
 # libraries and design
 source [file dirname [info script]]/corner_libs.tcl
 read_corner_libs $::env(PLATFORM_DIR) $corner

@@ -22,7 +22,10 @@ $(GRADE_DESIGN): $(ECO_DESIGN) $(GRADE_PATCHES) scripts/eco_design.py
 	python3 scripts/eco_design.py design.json $(GRADE_DIR)/src $@ --period-ns 0.833
 
 # flow and checks
-GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) FLOW_CONFIG=flow/$(GRADE)/config.mk \
+# The grade's results repeat at a fixed thread count, which is its own so that it can run beside release 1.0's
+# eight threads.
+GRADE_THREADS := 6
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) THREADS=$(GRADE_THREADS) FLOW_CONFIG=flow/$(GRADE)/config.mk \
   FLOW_CONFIG_FILES="flow/config.mk flow/$(GRADE)/config.mk" SDC_DIR=constraints/$(GRADE) \
   SIGNOFF_CONFIG=signoff/$(GRADE).toml RTL_FILES="$(GRADE_RTL_FILES)" \
   LEVEL_FLOORPLAN_SCRIPTS="$(GRADE_FLOORPLAN_SCRIPTS)" LEVEL_CTS_SCRIPTS="$(GRADE_CTS_SCRIPTS)"
@@ -100,4 +103,28 @@ grade-release-views: grade-handoff
 # fails, and make then fails with it.
 signoff-grade: grade-finish macro-libs grade-handoff
 	@status=0; $(SIGNOFF) run signoff/$(GRADE).toml -j 4 $(SIGNOFF_FLAGS) || status=$$?; \
-	  $(MAKE) --no-print-directory grade-checks grade-rtl-equiv grade-pin-order-check || status=1; exit $$status
+	  $(MAKE) --no-print-directory grade-checks grade-port-check-release-ratio grade-rtl-equiv grade-pin-order-check \
+	  || status=1; exit $$status
+
+# port check at release 1.0's corner ratio
+# The grade's trunk may scale between corners unlike the neighbours' trees, so the port paths are also timed with
+# the neighbours at release 1.0's ratio of fast to slow mean insertion (run r3: 184.8 / 339.6 ps).
+GRADE_PORTS_RELEASE_RATIO := $(GRADE_DIR)/reports/asap7/$(TOP)/$(VARIANT)/ports_release_ratio
+.PHONY: grade-port-check-release-ratio
+grade-port-check-release-ratio: $(GRADE_DESIGN)
+	NEIGHBOUR_RATIO=0.5442 $(GRADE_MAKE) PORTS=$(GRADE_PORTS_RELEASE_RATIO) port-check
+
+# continuous integration of the grade
+# Sign-off's function checks on the grade's RTL, the proof against release 1.1's RTL and its self-test, the flow at
+# full size through detailed routing and the GDS, the route check against signoff/pending, the equivalence of the
+# routed netlist, the early sign-off on the placed DEF, the project's layout checks, the hand-off views with the
+# pin table, and sign-off's frozen and rebuilt checks. make ci runs it beside the releases' part.
+GRADE_CI_TARGETS := grade-rtl-equiv grade-rtl-equiv-selftest grade-finish grade-xcheck grade-check-route grade-equiv \
+  grade-scan-check grade-check-floorplan grade-check-wiring grade-layout-figures grade-insertion grade-port-check \
+  grade-port-check-release-ratio grade-early grade-pin-order-check
+GRADE_CI_STEPS := grade-function $(GRADE_CI_TARGETS) grade-rebuilt
+.PHONY: ci-grade
+ci-grade: macro-libs
+	$(SIGNOFF) run signoff/$(GRADE).toml -j $(GRADE_THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/grade-function
+	$(MAKE) --no-print-directory $(GRADE_CI_TARGETS)
+	$(SIGNOFF) run signoff/$(GRADE).toml -j $(GRADE_THREADS) --only frozen,rebuilt --out $(BUILD)/signoff/grade-rebuilt

@@ -32,6 +32,13 @@ name = "fakeregfile_64x64"
 lib = "build/macros/fakeregfile_64x64.lib"
 model = ["macros/fakeregfile_64x64.v"]
 
+# Directed cases on the bank's stride fit test, which the grade computes without a carry chain. The main bench
+# never steps an entry by 4 KB or more, so a mutant of the fit test survived it (grade trial g3). The sign-off
+# command counts an extra bench for the bench, coverage and mutant checks, but not at a release.
+[[extra_bench]]
+top = "l2pf_stride_fit_tb"
+files = ["tests/stride_fit_tb.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
