@@ -8,8 +8,8 @@ VARIANT ?= base
 TOP := l2pf
 
 # Another level (the 1.2 GHz grade) runs this file with its own settings, constraints and sign-off configuration,
-# and names its own scripts of each stage in LEVEL_FLOORPLAN_SCRIPTS, LEVEL_PLACE_SCRIPTS, LEVEL_CTS_SCRIPTS and
-# LEVEL_ROUTE_SCRIPTS.
+# names its own scripts of each stage in LEVEL_FLOORPLAN_SCRIPTS, LEVEL_PLACE_SCRIPTS, LEVEL_CTS_SCRIPTS and
+# LEVEL_ROUTE_SCRIPTS, and the file that sets its check settings in LEVEL_SETTINGS.
 FLOW_CONFIG ?= flow/config.mk
 FLOW_CONFIG_FILES ?= $(FLOW_CONFIG)
 SDC_DIR ?= constraints
@@ -319,11 +319,13 @@ check-wiring-selftest: $(FINAL_DEF)
 # Every flop and register-file clock pin at each corner, which is also a hand-off view. A corner that misses a
 # limit leaves its report as .txt.new and stops make.
 INSERTION := $(REPORTS)/insertion
+# A level whose tree scales otherwise between corners gives its own window in INSERTION_WINDOW_fast or _typical.
 insertion_run = CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(2) FUNC_SDC=$(CURDIR)/$(SDC_DIR)/func.sdc \
+  $(if $(INSERTION_WINDOW_$(1)),INSERTION_WINDOW="$(INSERTION_WINDOW_$(1))") \
   INSERTION_REPORT=$(abspath $(3)) $(LAYOUT_SCRIPT_RUN) flow/insertion_report.tcl
 insertion: $(foreach corner,slow fast typical,$(INSERTION)/$(corner).txt)
 
-$(INSERTION)/%.txt: $(FINAL_DEF) flow/insertion_report.tcl flow/corner_libs.tcl $(SDC_DIR)/func.sdc
+$(INSERTION)/%.txt: $(FINAL_DEF) flow/insertion_report.tcl flow/corner_libs.tcl $(SDC_DIR)/func.sdc $(LEVEL_SETTINGS)
 	@mkdir -p $(INSERTION)
 	$(call insertion_run,$*,$(abspath $(RESULTS))/6_final.odb,$@.new) > $(INSERTION)/$*.log 2>&1 \
 	  || { tail -5 $(INSERTION)/$*.log; exit 1; }

@@ -39,29 +39,37 @@ throughput and latency goals are release 1.1's in cycles (training at least
 Timing budgets
 --------------
 
-A budget is the period less the uncertainty, the port's delay and, for a
-register-file path, the macro's read time (218 ps plus its 10 % derate) and
-the capturing flop's setup. The used figure is the budget at 952 ps less the
-slack of run r3 (release 1.0) or, for the log path, of layout e7 (release
-1.1), where it is the worst path.
+A budget is the period less the uncertainty and the port's delay, and for a
+register-file path also the macro's read time (218 ps plus its 10 % derate)
+and the capturing flop's setup (25 ps). The used figure is the budget at
+952 ps less the slack of run r3 (release 1.0), or for the log path of layout
+e7 (release 1.1). Port budgets count from this block's mean clock arrival,
+as sign-off times them, but the project's port check times every input from
+the neighbours' 380 ps. At a mean of 340 ps that takes 40 ps more from each
+input, and gives each output 40 ps of hold at the slow corner.
 
-===========================================  =========  ===========  =========
-path                                         used       budget at    cut
-                                             at 952 ps  833 ps
-===========================================  =========  ===========  =========
-training inputs to T0                        344.6 ps   348 ps       none
-``squash_*``, ``retire_*``, ``rst_n``        369.6 ps   383 ps       none
-``l2req_ready`` to L and the pick enable     485.1 ps   470.5 ps     14.6 ps
-table read to the B3 register (B2)           616.3 ps   538 ps       78.3 ps
-log read to ``log_count``                    898.1 ps   803 ps       95.1 ps
-===========================================  =========  ===========  =========
+===========================================  =========  =========  ==========  ===============
+path                                         used at    budget at  against     against the
+                                             952 ps     833 ps     the mean    neighbours
+===========================================  =========  =========  ==========  ===============
+training inputs to T0                        344.6 ps   348 ps     +3.4 ps     -36.6 ps
+``squash_*``, ``retire_*``, ``rst_n``        369.6 ps   383 ps     +13.4 ps    -26.6 ps
+``l2req_ready`` to L and the pick enable     485.1 ps   470.5 ps   -14.6 ps    -54.6 ps
+``cfg_*`` inputs, ``cfg_out_ready``          399.0 ps   435.5 ps   +36.5 ps    -3.5 ps
+L flops to ``l2req_*``                       342.3 ps   470.5 ps   +128.2 ps
+``cfg_*`` outputs                            283.1 ps   435.5 ps   +152.4 ps
+table read to the B3 register (B2)           616.3 ps   538 ps     -78.3 ps
+log read to ``log_count``                    633.1 ps   538 ps     -95.1 ps
+===========================================  =========  =========  ==========  ===============
 
-The logic between registers is not pipelined further, because every stage
-that a port sees is fixed. A stage could only move where no port sees it,
-and none of the paths above has such room: the B2 stage ends in the
-register that the bypass of the next record reads, and the log read decides
-in the same cycle whether the walk goes on. The cuts come from these
-sources, in the order that the runs showed them.
+These are release 1.0's path delays. The layout is repaired again at the new
+budgets, so most of the port paths shrink by sizing alone, and the runs
+give the grade's own figures. The logic between registers is not pipelined
+further, because every stage that a port sees is fixed. A stage could only
+move where no port sees it, and none of the paths above has such room: the
+B2 stage ends in the register that the bypass of the next record reads, and
+the log read decides in the same cycle whether the walk goes on. The cuts
+come from these sources, in the order that the runs showed them.
 
 Vt and sizing
    Release 1.0 used SLVT on 13.4 % of its cells against 35 % allowed. The
@@ -80,21 +88,35 @@ The B2 stride compare
    less the stored stride is 0 in 13 bits, which a carry-save adder and a
    test that each bit takes the carry that the bit below gives settle in a
    few gate levels. Whether the stride fits in 13 bits is found the same way
-   from the high parts (equal, one above with a borrow, one below without
-   one) and a 12-bit magnitude compare. Only the observed stride's own flop
-   still waits for the subtraction. The patch changes no register, and the
-   grade's RTL is proved equal to release 1.1's register by register
-   (``make grade-rtl-equiv``).
+   from the high parts (equal, one above with a borrow out of the low 12
+   bits, or one below without one, each in 11 bits so that they wrap at the
+   top of the 23-bit address), beside a 12-bit magnitude compare for the
+   borrow. As in release 1.1, a stride that does not fit repeats only when the
+   stored stride is 0. Only the observed stride's own flop still waits for
+   the subtraction, through no compare after it. The patch changes no
+   register, and the grade's RTL is proved equal to release 1.1's at every
+   register, port and macro pin (``make grade-rtl-equiv``).
+
+The log read
+   The log read decides the walk's next step and the log pointers in one
+   cycle, through up to four epoch compares in a row, each a 10-bit
+   subtraction (run g3: 200 ps of the path). Its cut comes from the
+   register files' clock and from sizing. A parallel prefix for the
+   compares' borrow was tried on the RTL and left out: it gave the mutant
+   check five survivors among its bit terms, on epoch cases that the bench
+   does not reach.
 
 The register files' clock
    On r3's worst path the register file's clock pin received the edge 58 ps
-   after the B3 flop that captures its data, and in run g1 53 ps after. Every
-   read path loses that gap and every write path gains it. The grade's
-   clock tree brings the register files' clock pins to the early side of the
-   sinks, within the skew limit, which gives the read paths (B2, the log
-   read and the queue and filter reads) that time back. The write paths
-   start at flops beside the macros and had more room (the filter and queue
-   writes, and the B3 writes of table and log).
+   after the B3 flop that captures its data, in run g1 53 ps after and in
+   run g3 50 to 53 ps after. Every read path loses that gap, and every path
+   that ends at a macro pin gains it. The grade's tree brings the stride
+   table and log macros' clock pins to the early side of the sinks, within
+   the skew limit, which gives the B2 and log read paths that time back.
+   Their write side starts at flops in the bank channel beside the macros.
+   The queue and filter macros stay at the flops' mean, because the issue
+   pick, which ``l2req_ready`` enables, ends at the queue macros' read
+   address, and the filter's F2 path runs from macro to macro.
 
 Placement of the bank logic
    Each bank's read-modify-write logic already takes an exclusive region of
@@ -125,11 +147,64 @@ clock pin at mid-south to each bank channel, to the east end and to the west
 strip, and the tree builder builds only the leaves below the trunk's ends.
 Release 1.0 left the whole tree to the builder, whose latency moved 60 ps
 between two netlists that differed a little (trials p24 and p25), and
-release 1.1 sits at 58.3 ps of skew against 60 ps.
+release 1.1 sits at 58.3 ps of skew against 60 ps. On the grade's netlist
+release 1.0's scripts gave a tree at a 280 ps mean (trial gt0), 60 ps below
+release 1.0's, because the builder's tree at 833 ps came out shallower.
 
-The trunk's levels, cells and places, the leaves and the measured latency
-of two runs whose netlists differ are given in the run record of the trunk
-and summarized here once they are measured.
+The trunk has five levels. The clock input buffer (BUFx12f) stands at the
+pin, and one wire takes the clock up to a root buffer at the middle of the
+core's height. The root drives a west and an east hub on the middle band,
+each at the mean place of its five columns. Each column buffer stands on the
+middle band at a bank slot's channel, at the east end or at the west strip,
+and drives that column's two ends. There are 20 ends: one in each bank
+channel, in the gap between the table and the log at half the table's
+height, and two each at the east end and in the west strip, one for each
+half of the core's height. All places come from the macros' places, found
+by name. Every sink of the root net goes to its nearest end, whose buffer
+then stands at the mean place of its sinks. The trunk's 34 cells are RVT
+buffers.
+
+A clock gate whose registers reach into another end, more than 20 um from
+its main group, gets a copy with the same inputs for them, named as the lane
+gates' copies are. The tree builder builds the branches behind the gates
+first and then the leaves below each end, with a skew limit of 20 ps of its
+own. Named in one call, the two kinds of net came out 254 ps apart, and
+given the end nets alone the builder left the gated registers unbuilt.
+
+Once the leaves stand, each trunk buffer, hubs first and ends last, takes
+the size from BUFx4f to BUFx24 that brings the middle of the arrivals below
+it nearest the median of the ends. The ends of the west strip and the east
+end, which hold the port registers, aim 10 ps later than the others,
+because every input is timed from the neighbours' 380 ps and the outputs
+keep 90 ps of hold at the slow corner. Each register file has a BUFx12f of
+its own, where release 1.0's BUFx4f gave its two clock pins about 150 ps of
+slew. The stride-table and log register files' buffers then move up the
+leaves as far as their clock pins stay no more than 5 ps before the
+earliest flop. The queue and filter register files stay at the flops' mean.
+
+The trunk's RVT cells scale between corners otherwise than the builder's
+tree. The ratio of fast to slow mean insertion is 0.57 in trial gt6 against
+0.544 in run r3, and typical to slow 0.72 against 0.70. So the grade's fast
+and typical windows are the slow one scaled by its own ratios and widened
+as release 1.0's are: 155 to 230 ps and 205 to 290 ps. The port check
+computes the neighbours' fast latency from the grade's own ratio, and also
+runs at release 1.0's ratio (206.8 ps), since the neighbours' trees are
+built as release 1.0's was. The grade's own ratio gives the neighbours the
+later fast clock, so it is the stricter of the two for output hold.
+
+In trial gt6 the sinks arrive at 319.9 to 364.3 ps at the slow corner, mean
+337.5 ps and skew 44.4 ps, at 172.9 to 212.0 ps at the fast corner and at
+226.6 to 266.2 ps at the typical corner. The tables' read clock reaches them
+6.1 ps before the B3 flops on average, where release 1.0's scripts had it
+24.0 ps after, and the logs' clock reaches them 6.0 ps before
+``log_count`` instead of 11.6 ps after. Between two netlists of the same RTL,
+synthesized at medium and at high effort (trials gt7a and gt7c), the slow
+latency moved 0.0 ps at its earliest sink, 4.7 ps at its latest and 4.5 ps
+in its mean, where release 1.0's builder moved 60 ps between p24 and p25.
+The high-effort netlist still passed the slow window and missed release
+1.0's fast window at 16 flops of one stream entry (232.9 ps), whose
+registers the placement spread 40 um along the west edge. The run record
+of the trunk gives every trial.
 
 Power and drop
 --------------

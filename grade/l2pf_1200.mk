@@ -28,9 +28,18 @@ GRADE_THREADS := 6
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) THREADS=$(GRADE_THREADS) FLOW_CONFIG=flow/$(GRADE)/config.mk \
   FLOW_CONFIG_FILES="flow/config.mk flow/$(GRADE)/config.mk" SDC_DIR=constraints/$(GRADE) \
   SIGNOFF_CONFIG=signoff/$(GRADE).toml RTL_FILES="$(GRADE_RTL_FILES)" \
-  LEVEL_FLOORPLAN_SCRIPTS="$(GRADE_FLOORPLAN_SCRIPTS)" LEVEL_CTS_SCRIPTS="$(GRADE_CTS_SCRIPTS)"
+  LEVEL_FLOORPLAN_SCRIPTS="$(GRADE_FLOORPLAN_SCRIPTS)" LEVEL_CTS_SCRIPTS="$(GRADE_CTS_SCRIPTS)" \
+  LEVEL_ROUTE_SCRIPTS="$(GRADE_ROUTE_SCRIPTS)" \
+  INSERTION_WINDOW_fast="$(GRADE_WINDOW_fast)" INSERTION_WINDOW_typical="$(GRADE_WINDOW_typical)" \
+  LEVEL_SETTINGS=grade/$(GRADE).mk
+# The trunk's RVT buffers scale between corners otherwise than the builder's tree, so the fast and typical windows
+# are the slow one scaled by the grade's own ratios of mean insertion (0.57 and 0.72 in trial gt6) and widened as
+# release 1.0's are.
+GRADE_WINDOW_fast := 155 230
+GRADE_WINDOW_typical := 205 290
 GRADE_FLOORPLAN_SCRIPTS = $(sort $(wildcard flow/$(GRADE)/outline.tcl flow/$(GRADE)/pdn.tcl))
 GRADE_CTS_SCRIPTS = $(sort $(wildcard flow/$(GRADE)/clock*.tcl tools/hooks/grade_clock*.tcl))
+GRADE_ROUTE_SCRIPTS = flow/$(GRADE)/route_repair.tcl tools/hooks/repair_routed.tcl
 GRADE_STAGES := synth floorplan place cts grt route finish
 GRADE_CHECKS := xcheck check-route equiv scan-check check-floorplan check-wiring layout-figures insertion port-check \
   port-mean

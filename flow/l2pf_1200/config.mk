@@ -19,3 +19,14 @@ export PRE_FLOORPLAN_TCL = $(GRADE_SCRIPTS)/outline.tcl
 export PDN_M5_PITCH = 3.6
 
 # cts
+# The grade builds the tree's upper levels itself, from the clock pin to the bank channels, the east end and the
+# west strip, and leaves only the leaves below them to the tree builder (clock_trunk.tcl).
+export PRE_CTS_TCL = $(GRADE_SCRIPTS)/clock_prepare.tcl
+export POST_CTS_TCL = $(GRADE_SCRIPTS)/clock_finish.tcl
+# Each end's leaves are a small tree, so a tighter limit than release 1.0's costs them little depth.
+export CTS_ARGS = -max_skew 20
+
+# route
+export POST_DETAIL_ROUTE_TCL = $(GRADE_SCRIPTS)/route_repair.tcl
+export ROUTE_SETUP_MARGIN = 5
+export ROUTE_HOLD_MARGIN = 10
