@@ -286,7 +286,7 @@ clean:
 
 # layout figures
 # Utilization, SLVT share, hold-buffer share of cell area and chain balance of the routed layout.
-LAYOUT_FIGURES = python3 scripts/layout_figures.py --platform $(PLATFORM_DIR)
+LAYOUT_FIGURES = python3 scripts/layout_figures.py --platform $(PLATFORM_DIR) $(LAYOUT_FIGURES_OPTIONS)
 FIGURE_LOGS := $(LOGS)/4_1_cts.log $(LOGS)/5_1_grt.log
 
 layout-figures: $(FINAL_DEF)

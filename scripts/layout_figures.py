@@ -162,6 +162,7 @@ def swap_slvt(source, target, share):
 
 
 def main():
+    global UTILIZATION_LIMIT
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("target", nargs="?")
@@ -170,7 +171,10 @@ def main():
     parser.add_argument("--log", action="append", default=[], help="a repair log, for the count of hold buffers it added")
     parser.add_argument("--swap-slvt", type=float, metavar="SHARE",
                         help="write a copy with cells swapped to SLVT up to SHARE, for the self-test")
+    parser.add_argument("--utilization-limit", type=float, default=UTILIZATION_LIMIT,
+                        help="highest share of the core placed or routed, for a level on another's outline")
     args = parser.parse_args()
+    UTILIZATION_LIMIT = args.utilization_limit
 
     if args.swap_slvt:
         swap_slvt(args.def_file, args.target, args.swap_slvt)
