@@ -60,9 +60,10 @@ awk -v top="$TOP" -v port="$scan_out" '
   }' "$netlist" > in/netlist.v
 
 # copies of clock gates
-# The layout splits each training lane's clock gate into three; the copies are folded back into their gate
-# where the netlist shows the same enable, clock and test enable, and refused otherwise.
-python3 "$(dirname "$(realpath "$0")")/merge_gate_copies.py" in/netlist.v in/netlist_merged.v \
+# The layout splits clock gates into copies; the copies are folded back into their gate where the netlist
+# shows the same enable, clock and test enable, by trace or by the cells' Liberty functions, and refused
+# otherwise.
+python3 "$(dirname "$(realpath "$0")")/merge_gate_copies.py" in/netlist.v in/netlist_merged.v $LIBS \
   || { echo "equiv: the copies of clock gates could not be folded"; exit 5; }
 mv in/netlist_merged.v in/netlist.v
 
