@@ -570,7 +570,7 @@ equiv-selftest: equiv
 	  test $$status -eq 1 || { echo "equiv-selftest: exit $$status, where a refusal (1) was due"; exit 1; }
 	@echo "equiv-selftest: the netlist with a planted fault was refused"
 	sed '0,/u_icg_part1  (.ENA(/s//u_icg_part1  (.ENA(scan_en), .X(/' $(EQUIV_NETLIST) > $(EQUIV_DIR)/copy_fault.v
-	! python3 tools/merge_gate_copies.py $(EQUIV_DIR)/copy_fault.v $(EQUIV_DIR)/copy_fault_merged.v
+	! python3 tools/merge_gate_copies.py $(EQUIV_DIR)/copy_fault.v $(EQUIV_DIR)/copy_fault_merged.v $(SYNTH_LIBS)
 	@echo "equiv-selftest: a copy of a clock gate on another enable was refused"
 
 # scan shift check
