@@ -288,3 +288,135 @@ gates.
        log one cycle after such a walk stops, and the flag makes no
        difference at the ports (specification, Verification).
      - passes; the mutant survives as equivalent
+
+1.2 GHz grade
+-------------
+
+The plan of the 1.2 GHz grade (Puelo-L2PF 1.2 GHz grade) was reviewed by a
+reviewer who had no part in it and got only the specification, the
+interface and the plan. The reviewer checked the stride compare's
+arithmetic on 500,000 random and edge cases and found it right, and found
+the budgets of the table, the goals in cycles, the shift margin, the reset
+gating margin and the SLVT share sound. The rows below are the faults shown.
+The status column is for the grade's layout of run g9 and its RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - The input budgets were counted from this block's mean clock arrival,
+       but the port check times inputs from the neighbours' 380 ps. At a
+       340 ps mean that costs 40 ps: training inputs +3.4 become -36.6 ps,
+       ``squash_*`` -26.6, ``l2req_ready`` -54.6 and the ``cfg_*`` inputs
+       (a row the table lacked) -3.5 ps, on release 1.0's path delays.
+     - serious
+     - The table gives both figures for every port group, and the plan
+       names the cut for each. The tree's mean is set by the trunk, close
+       to the neighbours' latency, within the window and the output hold
+       that the fast corner leaves.
+     - ``make grade-port-check`` at both corners in both modes
+     - passes, worst setup 5.5 ps (``train_*``) against the neighbours
+   * - G2
+     - Moving the register files' clock early costs every path that ends at
+       a macro pin. The queue's read address and enable come from the issue
+       pick, which ``l2req_ready`` enables (-14.6 ps by the table), and the
+       filter's F2 path runs from one macro to another, so it gains nothing.
+     - serious
+     - Only the stride-table and log macros are brought early. The queue and
+       filter macros stay at the flops' mean.
+     - timing of every path that ends at a macro pin, and the port check on
+       ``l2req_ready``
+     - passes: stride-table and log clocks 6 ps ahead of their capturing
+       flops (trial gt6), ``l2req_ready`` 15.9 ps against the neighbours
+   * - G3
+     - A trunk fixed before the leaves exist balances nothing between its
+       ends. A lane gate of the west strip under one end against a bank's
+       gate and leaf under another differ by a cell level, about 35 to 40 ps
+       at the slow corner, on top of the builder's 44 ps, and scan links
+       between ends carry that offset as hold at the fast corner.
+     - serious
+     - The leaves are built first, each end's mean is measured, and the
+       trunk's ends are trimmed to match before routing.
+     - the insertion report at three corners on two netlists that differ
+       a little, and scan shift hold at the fast corner
+     - passes: skew 49.7 ps slow; 4.5 ps move of the mean between two
+       netlists (trials gt7a, gt7c); shift hold as the functional mode's
+   * - G4
+     - The neighbours' fast latency is 380 ps times this block's own ratio
+       of fast to slow mean. A designed trunk changes that ratio: at 0.50
+       instead of r3's 0.544 the neighbours' fast latency falls from
+       206.8 ps to 190 ps and output hold is judged 16.8 ps too kindly.
+     - moderate
+     - The grade's port check is also run with the neighbours at release
+       1.0's ratio (206.8 ps at the fast corner).
+     - ``make grade-port-check`` with the fast latency from both ratios
+     - passes: output hold 31.4 ps at the grade's ratio (215.1 ps), 39.7 ps
+       at release 1.0's (206.8 ps)
+   * - G5
+     - The register files have a typical view only. If they slowed like the
+       cells (typical to slow 0.70), a read would take 311 ps at the slow
+       corner, not 240 ps, and the B2 and log paths would fail.
+     - moderate
+     - None in the layout: the 10 % derate is the specification's for a
+       typical-only view. Every register-file path figure is marked as an
+       estimate, and the integration notes say so.
+     - none; open as an estimate
+     - open
+   * - G6
+     - (a) The plan did not state the repeat rule when the stride does not
+       fit (then the entry repeats only if its stored stride is 0), (b) nor
+       that the high parts' +1 and -1 wrap in 11 bits (last address
+       0x7ffff0, next 0x000010), and (c) the observed stride's own flop
+       still waits for the ripple subtraction.
+     - moderate
+     - The plan states (a) and (b), which the RTL does as release 1.1, and
+       the grade's proof holds the patch equal to release 1.1 at every
+       register. (c) is timed in the runs.
+     - ``make grade-rtl-equiv``; the table-read paths to
+       ``b3_observed_stride`` in the runs
+     - passes
+   * - G7
+     - The bench never steps an entry by 4 KB or more, so mutants of the fit
+       test survive it, and the proof's black-boxed macros must have their
+       pins compared.
+     - moderate
+     - A directed bench of the fit test's edges and beyond (differences
+       +4095, -4097, stride plus k x 8192 with and without a borrow, the
+       top and bottom of the 23-bit space) is an extra bench of the grade.
+       The proof compares every net at a macro pin, since the macros are
+       cells of both designs.
+     - ``tests/stride_fit_tb.sv`` (41 cases), the sign-off mutant check,
+       ``make grade-rtl-equiv``
+     - passes; with the extra bench no mutant of 50 survives. The sign-off
+       command leaves an extra bench out at a release
+   * - G8
+     - The budget table's log row counted the read into its budget while the
+       others did not, the outputs, ``cfg_*`` and clock gate enables were
+       missing, and the log path's cut had no source.
+     - minor
+     - The table is redone on one definition with every port group, and
+       the log path's cut is named.
+     - the plan's table against the runs
+     - fixed
+   * - G9
+     - The power estimate leaves out leakage from more SLVT cells and the
+       added repair cells.
+     - minor
+     - The drop is taken from the sign-off power of the grade's layout.
+     - the sign-off power and drop checks on the grade
+     - see G7 run
+   * - G10
+     - M5 straps at 3.6 um everywhere take about 10.7 % of M5 instead of
+       7.1 %, and in a 7 um bank channel two strap pairs where one stood.
+     - minor
+     - Kept everywhere: the rails' drop stands in every gap between straps,
+       and routing shows no congestion on M5.
+     - global route congestion by layer and the drop's parts
+     - see G7 run

@@ -302,3 +302,62 @@ program must take the one of the release that it tests.
 In shift mode the scan ports keep the budgets of 30 % of the 10 ns period,
 and the block meets setup by 6.6 ns at the slow corner and hold by 9.5 ps at
 the fast corner. Capture uses the functional clock with ``scan_en`` at 0.
+
+The 1.2 GHz grade
+-----------------
+
+The grade (level ``l2pf_1200``) is release 1.1's function at 833 ps at the
+slow corner, in the same place on the floor. Its LEF is byte for byte
+release 1.0's (``views/l2pf_1200/l2pf.lef``), so the outline, the pins and
+their order, the layers, the supplies and the M8 straps are as above. Reset,
+the ports' behaviour in every cycle and the core's rules are release 1.1's:
+the first three rules of the interface, and nothing more.
+
+What changes for the chip:
+
+=====================================  ====================  ====================
+item                                   release 1.1           grade
+=====================================  ====================  ====================
+clock, slow corner                     952 ps                833 ps
+``train_*`` input delay                520 ps                455 ps
+``squash_*``, ``retire_*``, ``rst_n``  480 ps                420 ps
+``l2req_*`` in and out                 380 ps                332.5 ps
+``cfg_*`` in and out                   420 ps                367.5 ps
+``scan_*``                             30 % of the period    30 % of the period
+register files' power (each)           1.1, 0.5, 0.7 mW      1.26, 0.58, 0.80 mW
+views                                  ``views/eco1/``       ``views/l2pf_1200/``
+=====================================  ====================  ====================
+
+The neighbours keep their latency of 380 ps at the slow corner. The grade's
+clock tree is designed in its upper levels, and its sinks arrive at 312.8
+to 362.5 ps at the slow corner (mean 334.1 ps, run g9), 169.7 to 207.3 ps
+at the fast corner and 221.7 to 261.2 ps at the typical corner. Its ratio
+of fast to slow mean, 0.566, is higher than release 1.0's 0.544, so the
+port check puts the neighbours at 215.1 ps at the fast corner, and also at
+206.8 ps, as for release 1.0. Against the neighbours the worst slacks of
+the functional mode in run g9 are as follows, in ps (``make
+grade-port-check``).
+
+======================================  =====  =====  =====  =====
+port group and direction                setup  hold   setup  hold
+                                        slow   slow   fast   fast
+======================================  =====  =====  =====  =====
+``train_*`` in                          5.5    148.6  170.6  77.5
+``squash_*``, ``retire_*``, ``rst_n``   31.6   153.0  196.7  82.6
+``l2req_ready`` in                      15.9   194.3  225.6  79.8
+``l2req_*`` out                         200.1  89.3   351.1  36.1
+``cfg_*`` in                            20.1   177.6  214.9  83.7
+``cfg_*`` out                           228.8  82.5   339.9  31.4
+``scan_*`` in                           207.0  168.0  392.5  78.2
+``scan_out*``                           301.3  96.5   438.5  35.0
+======================================  =====  =====  =====  =====
+
+The grade's 16 chains hold the same flops as release 1.1's, stitched anew
+on the grade's own placement: chains 0 to 6 have 819 flops and give the
+pattern back inverted, and chains 7 to 15 have 818 and give it back true,
+as in release 1.1. The order of the flops differs, and the grade's scan
+description (``l2pf_scan.txt`` of ``make grade-handoff``) gives it. The
+block takes more power at the faster clock (sign-off's figure is in the
+README), and its static drop stays within the specification's 2 % on each
+rail. The register-file paths and power rest on typical-only views, as for
+the releases, and are estimates.

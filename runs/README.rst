@@ -449,6 +449,67 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - 0
      - 19,715
      - 93,220
+   * - g1
+     - 83374ba
+     - grade, release 1.1's RTL with release 1.0's scripts at 833 ps, to GDS; tree at a 280 ps mean, below its
+       window
+     - -8.9 final
+     - -35.9
+     - +10.3
+     - 377 edges
+     - 0
+     - not read
+     - 92,473
+   * - g3
+     - 83374ba
+     - grade with the stride compare patch, a first trunk and M5 straps at 3.6 um, to GDS; port check -0.6 ps
+     - not read
+     - not read
+     - not read
+     - 202 edges
+     - 0
+     - not read
+     - not read
+   * - g5
+     - 5580c27
+     - grade with the trunk's final scripts, to GDS; port check +1.5 ps
+     - +1.5 final
+     - 0
+     - +10.1
+     - not read
+     - 0
+     - not read
+     - not read
+   * - g6
+     - 5580c27
+     - port ends aimed 10 ps later; port check -11.2 ps on the ``cfg_*`` inputs
+     - -11.2 final
+     - -11.2
+     - +6.2
+     - not read
+     - 0
+     - not read
+     - not read
+   * - g7
+     - 5580c27
+     - repair of both corners on extracted wires after routing; 31 port cells off their pins
+     - +5.7 final
+     - 0
+     - +11.9
+     - not read
+     - 0
+     - 20,314
+     - 98,375
+   * - g9
+     - 7bfce79
+     - port cells locked from the clock tree on; the grade's committed views
+     - +5.5 final
+     - 0
+     - +12.4
+     - not read
+     - 0
+     - 20,164
+     - 96,202
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run. The
 sign-off command writes it when run with ``--record`` (run p18, commit
