@@ -19,7 +19,9 @@ so that a stride must repeat before it proposes.
 The ports, the access-type codes, the register map, the counters and every
 cycle that a testbench can see are fixed in the Puelo-L2PF port and register
 interface. This document gives the design behind them, its sizes
-and margins, and the decisions that the plan left open.
+and margins, and the decisions that the plan left open. The 1.2 GHz grade
+of release 1.1 (level ``l2pf_1200``) has a plan of its own, Puelo-L2PF
+1.2 GHz grade, which names what it changes.
 
 Main sizes
 ----------

@@ -14,6 +14,21 @@ l2pf,setup_slack_ns,0.040742
 l2pf,synth_cells,66810
 l2pf,timed_endpoints,58956
 l2pf,wire_length_um,874907
+l2pf_1200,bench_restore_cycles,35
+l2pf_1200,bench_squash_cycles,2
+l2pf_1200,bench_train_pct,91
+l2pf_1200,cell_area_um2,12428.9
+l2pf_1200,core_area_um2,28872
+l2pf_1200,die_area_um2,30179
+l2pf_1200,excepted_endpoints,0
+l2pf_1200,exceptions,2
+l2pf_1200,hold_slack_ns,0.012072
+l2pf_1200,period_ns,0.833
+l2pf_1200,power_mw,70.6569
+l2pf_1200,setup_slack_ns,0.020128
+l2pf_1200,synth_cells,72173
+l2pf_1200,timed_endpoints,59784
+l2pf_1200,wire_length_um,780759
 l2pf_eco1,bench_restore_cycles,35
 l2pf_eco1,bench_squash_cycles,2
 l2pf_eco1,bench_train_pct,91

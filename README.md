@@ -162,6 +162,44 @@ block within 0.72 ps with sharp edges and 0.46 ps with drivers. The scan
 chains are longer and their polarity differs from release 1.0's
 (integration notes, Scan).
 
+## Release 2.0 (the 1.2 GHz grade)
+
+Release 2.0 is a faster grade of release 1.1, level `l2pf_1200`: release
+1.1's function cycle for cycle at the ports, at 833 ps at the slow corner
+(1.2 GHz), in release 1.0's outline and pins, so that it drops into the same
+place on the floor with the same LEF. The port budgets keep their share of
+the period (release 1.1's times 833/952), and the register files' power
+scales with the clock. Its plan is the document Puelo-L2PF 1.2 GHz grade,
+reviewed as rows G1 to G10 of the design review.
+
+Releases 1.0 and 1.1 stay as they were and still build to r3's and e7's
+routed DEFs (SHA-1 75fd0a60fb... and 75b917d03e...), which make showed again
+after the grade's changes to the Makefile and the shared scripts. The
+grade's RTL is release 1.1's patched copy with `grade/rtl.patch` on top,
+which make applies to a copy in `build/l2pf_1200/src`. Its bench and model
+are release 1.1's, unchanged. The grade's make include (`grade/l2pf_1200.mk`)
+runs release 1.0's Makefile again in `build/l2pf_1200` at six threads with
+the grade's constraints (`constraints/l2pf_1200/`), settings and scripts
+(`flow/l2pf_1200/`). What changed, and why:
+
+1. The stride compare of B2 tests the repeat and the fit of the stride
+   without forming the difference, since the ripple subtraction and compare
+   took 482 ps of the worst register-file path (run g1). `make
+   grade-rtl-equiv` proves the grade's RTL equal to release 1.1's at every
+   register, port and macro pin with Yosys, and a directed bench of the fit
+   test (`tests/stride_fit_tb.sv`) joins the grade's bench.
+2. The clock tree's upper levels are designed: a trunk of 34 buffers from
+   the pin to each bank channel, the east end and the west strip, placed and
+   sized by script, with the tree builder on the leaves alone. The
+   stride-table and log macros take their clock on the early side, the
+   port registers' ends aim 10 ps late. Between two netlists of the same RTL
+   the mean latency moved 4.5 ps, where release 1.0's builder moved 60 ps.
+3. The port cells are locked at their pins from the clock tree stage until
+   routing ends, and the routed layout is repaired once more at both corners
+   on extracted wires (`flow/l2pf_1200/route_repair.tcl`).
+4. The M5 straps stand at 3.6 um instead of 5.4 um, for the rails' share of
+   the drop at the grade's power.
+
 ## Targets and results
 
 ### Release 1.0
@@ -268,12 +306,15 @@ on the grid, which gives the outline that every run since p4 has used:
 | `model/`, `tb/` | the reference model, the self-checking testbench and the reset check |
 | `protocol/` | the squash-recovery protocol models |
 | `eco/` | release 1.1's RTL, model and bench changes as patches, and the make rules of the ECO stages |
-| `constraints/` | one SDC per mode, `func` and `shift`, and the layout's constraints |
-| `flow/` | floorplan, pins, macros, bank regions, power grid, scan, clock tree, checks, reports and pictures |
+| `grade/` | the 1.2 GHz grade's RTL patch on release 1.1 and its make rules |
+| `tests/` | the grade's directed bench of the stride fit test |
+| `formal/` | the proof of release 1.1's surviving control mutant |
+| `constraints/` | one SDC per mode, `func` and `shift`, and the layout's constraints; the grade's in `constraints/l2pf_1200/` |
+| `flow/` | floorplan, pins, macros, bank regions, power grid, scan, clock tree, checks, reports and pictures; the grade's settings, clock trunk and repair after routing in `flow/l2pf_1200/` |
 | `scripts/` | the project's own checks of the layout |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `views/` | the committed LEF abstract and Liberty views of release 1.0, written by `make handoff`, and those of release 1.1 in `views/eco1/` |
+| `views/` | the committed LEF abstract and Liberty views of release 1.0, written by `make handoff`, those of release 1.1 in `views/eco1/` and those of the grade in `views/l2pf_1200/` |
 | `tools/` | everything that names our synthesis, layout, simulation and equivalence tools, with their versions |
 
 ## Building and testing
@@ -289,9 +330,9 @@ the same routed DEF as the eight-thread build of its commit.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, on eight threads with an empty `HOME`: for release 1.0, sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones; then for release 1.1 the same function checks on the patched copy, the ECO stages, the except-list check, the project's checks on the ECO layout, its hand-off views and pin table, and sign-off's `frozen` and `rebuilt` checks. 20 minutes from a clean clone of commit d810de1 (`ci: 39 passed, 0 failed`); release 1.0's part alone took 13 minutes at commit 92c07a5 |
+| `make ci` | the test command, with an empty `HOME`, in two parts side by side (the grade's part's output follows the other's). At eight threads, for release 1.0: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones; then for release 1.1 the same function checks on the patched copy, the ECO stages, the except-list check, the project's checks on the ECO layout, its hand-off views and pin table, and sign-off's `frozen` and `rebuilt` checks, and the survivor proof with its self-test. At six threads, for the grade: sign-off's function checks on the grade's RTL, the RTL proof against release 1.1's with its self-test, the flow through detailed routing and the GDS, the route check, equivalence, the reset, scan, floorplan, wiring, figures, insertion and both port checks, the early sign-off, the hand-off views with the pin table, and sign-off's `frozen` and `rebuilt` checks. Release 1.0's and 1.1's part alone took 20 minutes from a clean clone of commit d810de1 |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stage by stage; each stage is redone only when its inputs change |
-| `make signoff` | for each level in turn (`signoff-l2pf`, then `signoff-eco1`), the flow or the ECO stages, the hand-off views, the whole sign-off run (about 30 minutes with four jobs; one such run at a time), then the project's own checks; 65 and 71 minutes in all for r5 and r6. `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make signoff` | for each level in turn (`signoff-l2pf`, `signoff-eco1`, then `signoff-grade`), the flow or the ECO stages, the hand-off views, the whole sign-off run (about 30 minutes with four jobs; one such run at a time), then the project's own checks; 65 and 71 minutes in all for r5 and r6. `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
 | `make eco1-finish` | the ECO stages from release 1.0's finished database to the ECO's GDS in `build/eco1` (about five minutes once release 1.0 is built); `make eco1-checks` runs the project's checks on that layout, and `make eco1-<check>` one of them |
 | `make eco1-handoff`, `make eco1-release-views` | release 1.1's hand-off views in `build/eco1/handoff` with their checks, and the copy of its LEF and Liberty views into `views/eco1/` |
 | `make eco1-except`, `make eco1-except-check` | writes the [frozen] except list of `signoff/l2pf_eco1.toml` from the patch stage's report, and fails where the committed list differs |
@@ -300,6 +341,8 @@ the same routed DEF as the eight-thread build of its commit.
 | `make release-views` | copies the built LEF and Liberty views into `views/` and generates the pin-order table `doc/pin_order.rst`, for a release commit; `make pin-order-check` holds the table to the committed LEF |
 | `make picture`, `make route-picture` | pictures of the placed and the routed design |
 | `make model` | the protocol models of both releases with their broken variants (about twenty minutes on four threads, outside CI) |
+| `make grade-finish`, `make grade-<target>` | the grade's flow to its GDS in `build/l2pf_1200`, and any target of the Makefile on the grade (`grade-checks`, `grade-handoff`, `grade-port-check`, `grade-route-picture`, ...); `make grade-release-views` copies its views into `views/l2pf_1200/` |
+| `make grade-rtl-equiv` | the proof that the grade's RTL equals release 1.1's at every register, port and macro pin (about two minutes), with a self-test |
 | `make formal-survivor`, `make formal-survivor-selftest` | the proof of release 1.1's surviving mutant (about 3 minutes) and its self-test, the same term held at 1, which must give a port mismatch (about 2 minutes) |
 
 ## Open items and weak points
