@@ -298,7 +298,7 @@ interface and the plan. The reviewer checked the stride compare's
 arithmetic on 500,000 random and edge cases and found it right, and found
 the budgets of the table, the goals in cycles, the shift margin, the reset
 gating margin and the SLVT share sound. The rows below are the faults shown.
-The status column is for the grade's layout of run g9 and its RTL.
+The status column is for the grade's layout of run g9, which run r8 built again from a clean checkout, and its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +411,8 @@ The status column is for the grade's layout of run g9 and its RTL.
      - minor
      - The drop is taken from the sign-off power of the grade's layout.
      - the sign-off power and drop checks on the grade
-     - see G7 run
+     - passes: 70.7 mW, 19 % above e7's; drop 0.94 % VDD, 1.00 % VSS (run
+       r8)
    * - G10
      - M5 straps at 3.6 um everywhere take about 10.7 % of M5 instead of
        7.1 %, and in a 7 um bank channel two strap pairs where one stood.
@@ -419,4 +420,5 @@ The status column is for the grade's layout of run g9 and its RTL.
      - Kept everywhere: the rails' drop stands in every gap between straps,
        and routing shows no congestion on M5.
      - global route congestion by layer and the drop's parts
-     - see G7 run
+     - passes: M5 32 % used, no overflow (g3); rails 2.18 mV of their 5 mV
+       share on VDD, 3.85 mV on VSS (r8)

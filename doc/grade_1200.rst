@@ -27,14 +27,14 @@ training inputs                     520 ps                       455 ps
 register files (mW)                 1.1, 0.5, 0.7                1.26, 0.58, 0.80
 ==================================  ===========================  ==========================
 
-Uncertainty (30 ps setup, 8 ps hold), shift at 10 ns, the 2 % drop per
-rail, at most 164,000 cells, M1 to M7 for signals, the insertion cap of 380 ps, skew of 60 ps with
-macro pins, hold cells under 7 % of cell area, SLVT on at most 35 % of cells
-and 16 chains within 10 % stay as they are. The neighbours keep their 380 ps
-latency, so the project's port check times the new budgets against it. The
-throughput and latency goals are release 1.1's in cycles (training at least
-90 %, squash at most 3 cycles, restore at most 37), and the die stays at
-30,179 um2.
+Uncertainty (30 ps setup, 8 ps hold), shift at 10 ns, the 2 % drop per rail,
+at most 164,000 cells, M1 to M7 for signals, the insertion cap of 380 ps,
+skew of 60 ps with macro pins, hold cells under 7 % of cell area, SLVT on at
+most 35 % of cells and 16 chains within 10 % stay as they are. The
+neighbours keep their 380 ps latency, so the project's port check times the
+new budgets against it. The throughput and latency goals are release 1.1's
+in cycles (training at least 90 %, squash at most 3 cycles, restore at most
+37), and the die stays at 30,179 um2.
 
 Timing budgets
 --------------
@@ -91,8 +91,8 @@ The B2 stride compare
    from the high parts (equal, one above with a borrow out of the low 12
    bits, or one below without one, each in 11 bits so that they wrap at the
    top of the 23-bit address), beside a 12-bit magnitude compare for the
-   borrow. As in release 1.1, a stride that does not fit repeats only when the
-   stored stride is 0. Only the observed stride's own flop still waits for
+   borrow. As in release 1.1, a stride that does not fit repeats only when
+   the stored stride is 0. Only the observed stride's own flop still waits for
    the subtraction, through no compare after it. The patch changes no
    register, and the grade's RTL is proved equal to release 1.1's at every
    register, port and macro pin (``make grade-rtl-equiv``).
@@ -221,8 +221,53 @@ and at the grade's power they would take about 7.4 mV. A rail is fed at each
 M5 strap, so its drop falls with the square of the strap pitch. The grade
 puts its M5 straps at 3.6 um instead of 5.4 um, which takes the rails' share
 to about 7.4 x (3.6/5.4)^2 = 3.3 mV, and adds half as many stacks again. The
-straps then take about 10 % of the M5 tracks instead of 7 %. Each part is
-measured again on the grade's layout, in the same way as on r3 and e7.
+straps then take about 10 % of the M5 tracks instead of 7 %. The reviewer's
+point that the worst points lay at the east edge alone would have allowed
+closer straps there only, but the rails' drop stands in every gap between
+two straps, so the pitch changed everywhere. Global routing then used 32 %
+of M5 with no overflow on any layer (trial g3).
+
+Sign-off on the grade's layout (run r8) counts 70.7 mW on the workload at
+the typical corner: clock network 10.3, sequential 10.2, combinational 15.8
+and register files 34.4 mW, with 0.3 mW of leakage. That is 19 % above
+e7's, more than the 14 % of the clock alone, because the trunk, the gate
+copies and the larger register-file clock buffers add to the clock
+network. The drop is 6.55 mV (0.94 %) on VDD and 6.99 mV (1.00 %) on VSS,
+against e7's 10.0 and 8.0 mV. We measured the parts as on r3 and e7, with
+sign-off's drop script run again by hand and one part at a time set to
+1e-6 ohm.
+
+=================================  ========  ==========  ==========  ==========
+part                               budget    e7, VDD     r8, VDD     r8, VSS
+=================================  ========  ==========  ==========  ==========
+M8 mesh and the V8 arrays          2 mV      1.68 mV     0.75 mV     0.45 mV
+M7 straps and V7                   2 mV      0.60 mV     0.57 mV     0.87 mV
+M6 straps and V6                   2 mV      1.20 mV     0.18 mV     0.22 mV
+M5 straps and V5                   2 mV      0.69 mV     0.32 mV     0.52 mV
+register-file hookup (M4, V4)      1 mV      0.42 mV     0.46 mV     0.34 mV
+rails and their stack (M1 to V3)   5 mV      6.51 mV     2.18 mV     3.85 mV
+worst drop                         14 mV     10.02 mV    6.55 mV     6.99 mV
+=================================  ========  ==========  ==========  ==========
+
+Every part is within its share. The worst VDD point is now a clock buffer
+beside bank 15 at the south edge (x = 199 um, y = 18 um), and the worst
+VSS point is the clock buffer of a filter register file at the north edge
+(x = 213 um, y = 119 um).
+
+Results
+-------
+
+Make built the grade from a clean checkout in run r8 (layout g9), and the
+sign-off command passed it with every check. The worst setup path is a log
+read in bank 15, from the log's read data to ``log_head`` (+20.1 ps, an
+estimate on the register file's typical view), and hold has 12.1 ps. The
+port check against the neighbours passes with 5.5 ps of setup on the
+training inputs and 31.4 ps of output hold at the fast corner. The sinks
+arrive at 312.8 to 362.5 ps at the slow corner, skew 49.7 ps, and sign-off
+reads 44.2 ps of clock skew and 20.1 ps at the port registers. SLVT stands
+at 21.8 % of the cells, hold cells at 1.70 % of cell area, and the routed
+layout fills 69.8 % of the core. Releases 1.0 and 1.1 built to their
+routed DEFs in the same run.
 
 Verification
 ------------

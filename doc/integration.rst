@@ -357,7 +357,9 @@ on the grade's own placement: chains 0 to 6 have 819 flops and give the
 pattern back inverted, and chains 7 to 15 have 818 and give it back true,
 as in release 1.1. The order of the flops differs, and the grade's scan
 description (``l2pf_scan.txt`` of ``make grade-handoff``) gives it. The
-block takes more power at the faster clock (sign-off's figure is in the
-README), and its static drop stays within the specification's 2 % on each
-rail. The register-file paths and power rest on typical-only views, as for
+block takes 70.7 mW on the workload at the typical corner against release
+1.1's 59.6 mW (sign-off's power, run r8, an estimate), of which the clock
+network takes 10.3 mW, and its static drop is 0.94 % on VDD and 1.00 % on
+VSS. The M5 straps stand at 3.6 um instead of 5.4 um, under the same M8
+straps that the LEF shows. The register-file paths and power rest on typical-only views, as for
 the releases, and are estimates.

@@ -510,6 +510,28 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - 0
      - 20,164
      - 96,202
+   * - r8
+     - 7bfce79
+     - all three levels from a clean checkout: SIGNOFF PASS for ``l2pf``, ``l2pf_eco1`` and ``l2pf_1200``, own
+       checks, ``signoff.csv`` written; the grade on g9's layout
+     - +20.1 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - not read
+     - 0
+     - 20,164
+     - 96,202
+   * - r9
+     - bd7812c
+     - release run of level ``l2pf_1200`` on r8's build (``--release``): SIGNOFF PASS, 31 passed, ``lock`` and
+       ``record`` included
+     - +20.1 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - not read
+     - 0
+     - 20,164
+     - 96,202
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run. The
 sign-off command writes it when run with ``--record`` (run p18, commit

@@ -26,8 +26,10 @@ registers, the stream tracker and the merge. Signals are routed on M2 to M7
 run r3's routed DEF and copied here.
 
 Release 1.0 is signed off, and so is release 1.1, a functional ECO on
-release 1.0's layout, at level `l2pf_eco1` (see Release 1.1). Only
-SIGNOFF PASS of the `signoff` command counts as signed off.
+release 1.0's layout, at level `l2pf_eco1` (see Release 1.1), and release
+2.0, release 1.1's function at 1.2 GHz in the same outline and pins, at
+level `l2pf_1200` (see Release 2.0). Only SIGNOFF PASS of the `signoff`
+command counts as signed off.
 
 ## Release 1.0
 
@@ -200,6 +202,37 @@ the grade's constraints (`constraints/l2pf_1200/`), settings and scripts
 4. The M5 straps stand at 3.6 um instead of 5.4 um, for the rails' share of
    the drop at the grade's power.
 
+From a clean checkout of commit 7bfce79, `make signoff` built all three
+levels (release 1.0 to r3's DEF, release 1.1 to e7's and the grade to
+layout g9's, SHA-1 7d1b047eef...) and ended with SIGNOFF PASS for `l2pf`
+(29 passed), `l2pf_eco1` (30 passed) and `l2pf_1200` (30 passed, `frozen`
+among them), and every check of the project's own passed on the three
+layouts (run r8, 111 minutes on eight and six threads). The equivalence
+check's fold of clock gate copies was taught, at 20 minutes into that run,
+to accept a copy whose enable logic repair had rebuilt (commit 7c41d6b),
+and the run took that script for its own checks. The release run, `signoff
+run signoff/l2pf_1200.toml --release` on that build after `git pull` to
+commit bd7812c (documents and r8's `signoff.csv`) and `make handoff
+eco1-handoff grade-handoff`, ended with SIGNOFF PASS (31 passed, 3 not
+applicable: `antenna`, `levels` and `faults`), its `lock` and `record`
+checks included (run r9, 27 minutes). Release 2.0 is commit bd7812c, and the
+commits after it change only documents and run records.
+
+![Routed layout of run g9](doc/images/layout_1200.png)
+
+Layout g9 (the grade, built again in r8), drawn as release 1.0's picture
+by `make grade-route-picture`: the macro rows and channels are release
+1.0's, and the clock trunk's spine runs along the middle band from the pin
+at mid-south to the bank columns, the west strip and the east end.
+
+The grade's views are built by `make grade-handoff` into
+`build/l2pf_1200/handoff` with release 1.0's view checks, and its LEF and
+Liberty views are committed in `views/l2pf_1200/` (`make
+grade-release-views`) under [[rebuilt]] of `signoff/l2pf_1200.toml`. The
+LEF is byte for byte release 1.0's, and the Liberty views agree with the
+routed block within 0.88 ps with sharp edges and 0.63 ps with drivers. The
+integration notes say what changes for the chip (The 1.2 GHz grade).
+
 ## Targets and results
 
 ### Release 1.0
@@ -277,6 +310,40 @@ Hold buffers are the cells that hold repair inserts and names `hold` with a
 number. Flat timing across a hierarchy does not apply: the block is one
 level.
 
+### Release 2.0 (the 1.2 GHz grade)
+
+Figures are from run r8, `make signoff` from a clean checkout of commit
+7bfce79, on the grade's layout g9, and from the project's own checks on it.
+The register-file figures are estimates, as for the releases.
+
+| target | specification | result | source |
+|---|---|---|---|
+| clock, slow corner | 833 ps, setup slack >= 0 | met, +20.1 ps worst in mode `func` (bank 15's log register file to its `log_head`, estimate) | sign-off `slack`, r8 |
+| hold, fast corner | >= 0 | met, +12.1 ps worst, both modes at both corners | sign-off `slack`, r8 |
+| scan shift | 100 MHz | met (mode `shift`, both corners, setup +6.67 ns) | sign-off `slack`, r8 |
+| uncertainty | 30 ps setup, 8 ps hold | in both modes' SDC | sign-off `sdc`, r8 |
+| port budgets | 455, 420, 332.5, 367.5 ps | in the SDC; against the neighbors' 380 ps clock worst setup 5.5 ps (`train_*`) and hold 31.4 ps (`cfg_*` out, fast); at release 1.0's corner ratio hold 39.7 ps | sign-off `sdc`, `make grade-port-check`, `make grade-port-check-release-ratio`, r8 |
+| insertion delay | <= 380 ps, slow corner | 312.8 to 362.5 ps (mean 334.1 ps) | `make grade-insertion`, r8 |
+| skew | <= 60 ps, macro pins included | 49.7 ps slow, 37.6 ps fast, 39.5 ps typical; sign-off reads 44.2 ps clock skew and 20.1 ps at the port registers (limit 41.7 ps) | `make grade-insertion`, sign-off `clocks`, r8 |
+| latency between two netlists | (plan) | mean moved 4.5 ps, latest sink 4.7 ps (release 1.0's builder: 60 ps) | trials gt7a and gt7c |
+| hold buffers | < 7 % of cell area | 1.70 % (3,316 cells, 210.8 of 12,428.9 um2) | `make grade-layout-figures`, r8 |
+| SLVT share | <= 35 % of cells | 21.8 % (19,449 of 89,260 cells) | `make grade-layout-figures`, r8 |
+| utilization | 63 % at RTL freeze, in release 1.0's outline; at most 72 % routed (the grade's own bound) | 64.0 % of the core by the grade's synthesized cells with scan flops, 69.8 % routed | the floorplan's outline line, `make grade-layout-figures`, r8 |
+| outline and pins | release 1.0's | 0 changes to ports, pins, pin order and outline; LEF byte-equal to release 1.0's | sign-off `frozen`, `make grade-pin-order-check`, r8 |
+| static IR drop | <= 2 % per rail | 0.94 % VDD (6.55 mV), 1.00 % VSS (6.99 mV); every part within its share, rails 2.18 and 3.85 mV of 5 mV | sign-off `ir`, parts measured by hand on r8 |
+| power | (workload) | 70.7 mW at TT: clock 10.3, sequential 10.2, combinational 15.8, register files 34.4 mW | sign-off `power`, r8 |
+| scan | 16 chains, balanced within 10 % | 16 chains of 818 and 819 flops, shift simulated through all | `make grade-scan-check`, r8 |
+| routing | M1 to M7 signals, M8 and M9 power | no signal above M7, no router violation, sign-off `drc` passes (65 of 325 windows) | sign-off `routing` and `drc`, `make grade-check-wiring`, r8 |
+| equivalence | routed netlist equal to the grade's RTL | sign-off `equiv` and `rtl`; `make grade-equiv` EQUIVALENT with `scan_en` at 0 (70 gate copies folded); `make grade-rtl-equiv`: the grade's RTL equal to release 1.1's | r8 |
+| training rate, squash, restore | >= 90 %, <= 3, <= 37 cycles | 91.0 %, 2, 35 | sign-off `bench` and `goals`, r8 |
+| coverage | 90 % of lines and branches | 100 % of lines and branches | sign-off `coverage`, r8 |
+| mutants | 26 of 30, 14 of 20 in control | 100 % and 100 % with the fit test's bench (r8); 100 % and 95 % (19 of 20) by the main bench alone, which binds at a release, survivor 93 caught by the fit test's bench | sign-off `mutants`, r8 and r9 |
+| standard cells | at most 164,000 | 72,173 synthesized, 89,260 routed without taps and fill | sign-off, r8 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, r8 |
+| release | SIGNOFF PASS with `--release` | SIGNOFF PASS: 31 passed, 3 not applicable (`lock` and `record` included) | `signoff run signoff/l2pf_1200.toml --release`, r9 |
+| hand-off views | GDS, LEF, Liberty at three corners, scan netlist and description, SPEF, SDC, insertion reports | built and checked, views within 0.88 ps of the block (0.63 ps with drivers) | `make grade-handoff`, sign-off `rebuilt`, r8 |
+
+
 ## RTL freeze and outline
 
 The RTL is frozen as it stands at commit dc5a11c, the RTL of runs p4 to p8.
@@ -320,11 +387,15 @@ on the grid, which gives the outline that every run since p4 has used:
 ## Building and testing
 
 The build needs the tools listed in `tools/`, the OpenROAD flow scripts with
-the ASAP7 platform, OpenROAD, KLayout, Verilator, the Rumur model checker
-(for `make model` only, the `rumur` package), and the `signoff` command,
+the ASAP7 platform, OpenROAD, KLayout, Verilator, Yosys with its SystemVerilog
+reader and SBY with Yices (for the grade's RTL proof and the survivor
+proof), the Rumur model checker (for `make model` only, the `rumur`
+package), and the `signoff` command,
 which is the project's sign-off and must be installed. `build/` holds every
 result and can be a link to a scratch disk. Flow stages run on eight threads
-(`THREADS`), and their results repeat: the clean-checkout run r1 gave the
+(`THREADS`), the grade's on six (`GRADE_THREADS` in `grade/l2pf_1200.mk`),
+and their results repeat at a fixed count (run r8 rebuilt all three levels'
+routed DEFs): the clean-checkout run r1 gave the
 same routed DEF as run p18 on another machine, and trial p24 on six threads
 the same routed DEF as the eight-thread build of its commit.
 
@@ -332,7 +403,7 @@ the same routed DEF as the eight-thread build of its commit.
 |---|---|
 | `make ci` | the test command, with an empty `HOME`, in two parts side by side (the grade's part's output follows the other's). At eight threads, for release 1.0: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones; then for release 1.1 the same function checks on the patched copy, the ECO stages, the except-list check, the project's checks on the ECO layout, its hand-off views and pin table, and sign-off's `frozen` and `rebuilt` checks, and the survivor proof with its self-test. At six threads, for the grade: sign-off's function checks on the grade's RTL, the RTL proof against release 1.1's with its self-test, the flow through detailed routing and the GDS, the route check, equivalence, the reset, scan, floorplan, wiring, figures, insertion and both port checks, the early sign-off, the hand-off views with the pin table, and sign-off's `frozen` and `rebuilt` checks. Release 1.0's and 1.1's part alone took 20 minutes from a clean clone of commit d810de1 |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stage by stage; each stage is redone only when its inputs change |
-| `make signoff` | for each level in turn (`signoff-l2pf`, `signoff-eco1`, then `signoff-grade`), the flow or the ECO stages, the hand-off views, the whole sign-off run (about 30 minutes with four jobs; one such run at a time), then the project's own checks; 65 and 71 minutes in all for r5 and r6. `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make signoff` | for each level in turn (`signoff-l2pf`, `signoff-eco1`, then `signoff-grade`), the flow or the ECO stages, the hand-off views, the whole sign-off run (about 30 minutes with four jobs; one such run at a time), then the project's own checks; 65 and 71 minutes in all for r5 and r6 (two levels), 111 minutes for r8 (three levels). `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
 | `make eco1-finish` | the ECO stages from release 1.0's finished database to the ECO's GDS in `build/eco1` (about five minutes once release 1.0 is built); `make eco1-checks` runs the project's checks on that layout, and `make eco1-<check>` one of them |
 | `make eco1-handoff`, `make eco1-release-views` | release 1.1's hand-off views in `build/eco1/handoff` with their checks, and the copy of its LEF and Liberty views into `views/eco1/` |
 | `make eco1-except`, `make eco1-except-check` | writes the [frozen] except list of `signoff/l2pf_eco1.toml` from the patch stage's report, and fails where the committed list differs |
@@ -361,6 +432,20 @@ the same routed DEF as the eight-thread build of its commit.
   open, led to the fault that layout e7 fixes, and is equivalent on the
   fixed RTL by reasoning only (specification, Verification), which no tool
   has proved.
+- The grade's margins are small: 5.5 ps of setup on the training inputs
+  against the neighbours and 20.1 ps on the worst register-file path,
+  which rests on a typical-only view (design review, G5). Its fast-corner
+  mean stays about 20 ps under the edge of release 1.0's fast window, and
+  a netlist synthesized at high effort missed that edge at 16 flops (trial
+  gt7c); the grade's own window takes it. Aiming the port registers' trunk
+  ends 10 ps later was not shown to help, because the placement after it
+  moved the paths by more (trials g5, g6).
+- The grade's release run counts the mutants by the main bench alone, which
+  leaves one control mutant of the fit test alive (19 of 20); the grade's
+  directed bench catches it, but the sign-off command leaves an extra bench
+  out at a release.
+- The grade was signed off once, from the clean checkout of run r8. CI's
+  grade part has run only as its pieces, in the working build.
 - The protocol models have no clock gates, so they could not show that
   fault. Only the bench at the RTL covers the gates' enables.
 - The drop's parts were measured again on r3 and e7. On both the rails
