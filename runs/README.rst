@@ -553,6 +553,11 @@ Records
 * Port cells at their pins and the tree's latency (p19 to p26).
 * Release 1.0 again, on the layout with port cells at their pins (r2, r3).
 * Functional ECO 1 on release 1.0's routed database (t6, e1 to e7, r5 to r7; ``e1-e7-eco1.rst``).
+* The 1.2 GHz grade's clock trunk and its latency between two netlists (gt0 to gt8c; ``g-trunk.rst``).
+* The 1.2 GHz grade from its first layout to the one that is released (g1 to g9; ``g1-g9-grade.rst``).
+* Proof that release 1.1's surviving mutant is equivalent (``formal-survivor.rst``).
+* Release 2.0: the whole build from a clean checkout and the grade's release run (r8, r9;
+  ``r8-r9-release-2.0.rst``).
 
 Sizes
 -----
