@@ -258,7 +258,7 @@ signoff:
 signoff-l2pf: finish macro-libs handoff
 	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=$$?; \
 	  $(MAKE) --no-print-directory xcheck check-route equiv scan-check check-floorplan check-wiring layout-figures \
-	  insertion port-check port-mean handoff pin-order-check || status=1; exit $$status
+	  insertion port-check port-mean drop-parts drop-parts-selftest handoff pin-order-check || status=1; exit $$status
 
 # The routed layout against signoff/pending: a router DRC violation or a negative slack of the flow's last report
 # fails unless a row there lists it, and a listed row that is met fails too.
@@ -398,6 +398,73 @@ port-check-selftest: $(INSERTION)/slow.txt $(INSERTION)/fast.txt
 	! $(PORT_CHECK) --pending $(PORT_FAULTS)/pending-empty $(PORT_FAULTS)/late/func_fast.txt > $(PORT_FAULTS)/late-check.log
 	grep -q "^port_neighbour .*: FAIL$$" $(PORT_FAULTS)/late-check.log
 	@echo "check_ports refused ports timed against neighbours 760 ps late"
+
+# static drop by parts of the supply path
+# The worst static drop of each supply net, fed at its own M9 straps, as is and with each part of the supply path
+# made ideal in turn, one layout session a net (make -j2 runs both), and check_drop.py judges each part against its
+# share in the specification (Power) and signoff/pending (keys drop_<part>_<net>_<level>). The drop parts take the workload's
+# power from the level's sign-off run: its instance table, which sign-off writes under build/signoff/<name>
+# whatever the level's BUILD, so sign-off runs first; the register files count at the limits file's
+# [power.macro_mw] on top.
+LEVEL_NAME = $(basename $(notdir $(SIGNOFF_CONFIG)))
+SIGNOFF_OUT ?= build/signoff/$(LEVEL_NAME)
+DROP_POWER = $(SIGNOFF_OUT)/power/instances.tsv
+DROP_LIMITS = $(SIGNOFF_CONFIG:.toml=.limits.toml)
+DROP_PARTS ?= $(REPORTS)/drop_parts
+DROP_CHECK = python3 scripts/check_drop.py
+DROP_NET_vdd := VDD
+DROP_NET_vss := VSS
+drop_run = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_ODB=$(abspath $(RESULTS))/6_final.odb NET=$(1) \
+  INSTANCE_POWER=$(abspath $(DROP_POWER)) MACRO_POWER="$(2)" DROP_REPORT=$(abspath $(3)) \
+  $(LAYOUT_SCRIPT_RUN) flow/drop_parts.tcl
+drop_check = $(DROP_CHECK) --level $(LEVEL_NAME) --pending $(1) --vdd $(2) --vss $(3) --table $(4)
+.PHONY: drop-parts drop-parts-inputs drop-parts-selftest
+drop-parts: $(DROP_PARTS)/vdd.txt $(DROP_PARTS)/vss.txt | drop-parts-inputs
+	$(call drop_check,$(PENDING),$(DROP_PARTS)/vdd.txt,$(DROP_PARTS)/vss.txt,$(DROP_PARTS)/table.txt)
+
+drop-parts-inputs:
+	@test -f $(DROP_POWER) || { echo "drop-parts: no power table $(DROP_POWER); the sign-off run of \
+	$(LEVEL_NAME) writes it, and the drop parts take the workload's power from it"; exit 1; }
+	@test -f $(DROP_LIMITS) || { echo "drop-parts: no limits file $(DROP_LIMITS) beside $(SIGNOFF_CONFIG)"; exit 1; }
+
+$(DROP_PARTS)/vdd.txt $(DROP_PARTS)/vss.txt: $(DROP_PARTS)/%.txt: $(FINAL_DEF) $(wildcard $(DROP_POWER)) $(DROP_LIMITS) \
+  flow/drop_parts.tcl flow/corner_libs.tcl scripts/check_drop.py | drop-parts-inputs
+	@mkdir -p $(DROP_PARTS)
+	@rm -f $@.new
+	macro_power="$$($(DROP_CHECK) --macro-power $(DROP_LIMITS))" || exit 1; \
+	  $(call drop_run,$(DROP_NET_$*),$$macro_power,$@.new) > $(DROP_PARTS)/$*.log 2>&1 \
+	  || { tail -5 $(DROP_PARTS)/$*.log; exit 1; }
+	mv $@.new $@
+	@grep "^drop parts .*: whole" $(DROP_PARTS)/$*.log
+
+# The self-test hands the check a VDD report whose M8 part is planted one mV over its share, with no pending rows,
+# then one without its rails line, then no VSS report, and then a pending row for a part that is met, and expects
+# a refusal each time.
+DROP_FAULTS := $(BUILD)/checks/drop_parts
+drop-parts-selftest: $(DROP_PARTS)/vdd.txt $(DROP_PARTS)/vss.txt
+	@rm -rf $(DROP_FAULTS)
+	@mkdir -p $(DROP_FAULTS)
+	: > $(DROP_FAULTS)/pending-empty
+	$(DROP_CHECK) --plant-over m8 $(DROP_PARTS)/vdd.txt $(DROP_FAULTS)/vdd_m8_over.txt
+	! $(call drop_check,$(DROP_FAULTS)/pending-empty,$(DROP_FAULTS)/vdd_m8_over.txt,$(DROP_PARTS)/vss.txt,\
+	  $(DROP_FAULTS)/m8_over.txt) > $(DROP_FAULTS)/m8_over.log
+	grep -q "^m8 .* drop_m8_vdd_$(LEVEL_NAME): FAIL, over the share" $(DROP_FAULTS)/m8_over.log
+	@echo "check_drop refused an M8 part over its share that no pending row lists"
+	grep -v "^rails " $(DROP_PARTS)/vdd.txt > $(DROP_FAULTS)/vdd_no_rails.txt
+	! $(call drop_check,$(DROP_FAULTS)/pending-empty,$(DROP_FAULTS)/vdd_no_rails.txt,$(DROP_PARTS)/vss.txt,\
+	  $(DROP_FAULTS)/no_rails.txt) > $(DROP_FAULTS)/no_rails.log
+	grep -q "^check_drop: .*vdd_no_rails.txt: no line for part rails" $(DROP_FAULTS)/no_rails.log
+	grep -q "^rails .* drop_rails_vdd_$(LEVEL_NAME): FAIL, no figure" $(DROP_FAULTS)/no_rails.log
+	@echo "check_drop refused a report without its rails part"
+	! $(call drop_check,$(DROP_FAULTS)/pending-empty,$(DROP_PARTS)/vdd.txt,$(DROP_FAULTS)/absent.txt,\
+	  $(DROP_FAULTS)/absent_table.txt) > $(DROP_FAULTS)/absent.log
+	grep -q "^check_drop: .*absent.txt is missing" $(DROP_FAULTS)/absent.log
+	@echo "check_drop refused to pass without the VSS report"
+	echo "drop_m7_vss_$(LEVEL_NAME) planted by the self-test" > $(DROP_FAULTS)/pending-met
+	! $(call drop_check,$(DROP_FAULTS)/pending-met,$(DROP_PARTS)/vdd.txt,$(DROP_PARTS)/vss.txt,\
+	  $(DROP_FAULTS)/met.txt) > $(DROP_FAULTS)/met.log
+	grep -q "^m7 .* drop_m7_vss_$(LEVEL_NAME): FAIL, listed in pending but met" $(DROP_FAULTS)/met.log
+	@echo "check_drop refused a pending row for a part that is met"
 
 # hand-off views
 # GDS, netlist and insertion reports as the flow wrote them; the LEF abstract, and the timing view and parasitics

@@ -682,8 +682,9 @@ total              279.5 mW    58.4 mW     58.6 mW     59.6 mW
 
 We split the 14 mV between the parts of the path from the M9 straps to a
 cell as below. The measured share of each part is how much the worst drop
-falls when that part's resistance is set to nothing, in sign-off's own drop
-script with the register files at the specification's power. On run p8
+falls when that part's layers get a resistance of 1e-6 ohm (the analysis
+refuses zero), with the register files at the specification's power. Runs
+p8, r3 and e7 measured it in sign-off's own drop script. On run p8
 (59.2 mW in all) the worst point was a clock buffer at the queue's east
 register file, 7.56 mV (1.08 %) on VDD, and 7.18 mV (1.03 %) on VSS.
 
@@ -698,6 +699,24 @@ register-file hookup (M4, V4)      1 mV      0.24 mV     0.43 mV     0.42 mV
 rails and their stack (M1 to V3)   5 mV      3.63 mV     6.53 mV     6.51 mV
 worst VDD drop                     14 mV     7.56 mV     10.02 mV    10.02 mV
 =================================  ========  ==========  ==========  ==========
+
+``make drop-parts`` measures the table for the level that make runs for,
+on both nets: it reads the power of sign-off's run of that level
+(``build/signoff/<name>/power/instances.tsv``) with the register files at
+the limits file's ``[power.macro_mw]`` on top, feeds each net at its own M9
+straps, and solves once as is and once per part (``flow/drop_parts.tcl``,
+one session a net). ``scripts/check_drop.py`` judges each part
+against its share and the whole drop against 14 mV, and a miss fails
+unless ``signoff/pending`` lists its key, ``drop_<part>_<net>_<level>``.
+Sign-off therefore runs before the drop parts. On the layouts of build r8
+this reads higher than sign-off's whole drop: 11.1 against 10.0 mV on VDD
+and 10.2 against 8.0 mV on VSS for release 1.0, 8.3 against 6.6 mV and 7.3
+against 7.0 mV for the 1.2 GHz grade. Almost all of the difference lies in
+the rails, and the worst points are sign-off's or their neighbours. The
+total power is sign-off's to the microwatt, and a denser feed or another
+source model moved nothing, so the cause is not known. It is a weakness of
+the measurement, and the rows of ``signoff/pending`` for releases 1.0 and
+1.1 give its figures.
 
 The whole sign-off run on p18 reads 1.17 % (8.2 mV) on VDD and 1.15 % on
 VSS. On r3 (release 1.0) and e7 (release 1.1) it reads 1.43 % (10.0 mV) on

@@ -168,8 +168,10 @@ eco1-except-check-selftest: $(ECO_RESULTS)/1_patch.odb
 # the project's checks on the ECO layout
 # make runs again with the ECO's result, netlist and report folders and the patched RTL, and takes the ECO's
 # final as made, since its own rules would build release 1.0's stages into those folders.
-ECO_CHECKS := check-route equiv scan-check check-floorplan check-wiring layout-figures insertion port-check port-mean
+ECO_CHECKS := check-route equiv scan-check check-floorplan check-wiring layout-figures insertion port-check port-mean \
+  drop-parts
 ECO_CHECK = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) LOGS=$(ECO_LOGS) \
+  SIGNOFF_CONFIG=signoff/l2pf_eco1.toml \
   PLACED_DEF=$(ECO_FINAL_DEF) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DIR=$(ECO_DIR)/equiv \
   EQUIV_STAGES=$(abspath $(ECO_DIR))/synth/stages SCAN_WORK=$(ECO_DIR)/checks/scan \
   FIGURE_LOGS=$(ECO_LOGS)/eco1_route.log -o $(ECO_FINAL_DEF) -o $(ECO_FINAL_GDS)

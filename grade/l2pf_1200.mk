@@ -46,7 +46,7 @@ GRADE_CTS_SCRIPTS = $(sort $(wildcard flow/$(GRADE)/clock*.tcl tools/hooks/grade
 GRADE_ROUTE_SCRIPTS = flow/$(GRADE)/route_repair.tcl tools/hooks/repair_routed.tcl
 GRADE_STAGES := synth floorplan place cts grt route finish
 GRADE_CHECKS := xcheck check-route equiv scan-check check-floorplan check-wiring layout-figures insertion port-check \
-  port-mean
+  port-mean drop-parts
 GRADE_TARGETS := $(GRADE_STAGES) $(GRADE_CHECKS) early picture route-picture handoff
 .PHONY: $(addprefix grade-,$(GRADE_TARGETS)) grade-checks
 
