@@ -247,13 +247,15 @@ macro-libs-selftest: $(MACRO_SIGNOFF_LIBS)
 # write runs/signoff.csv. The hand-off views come first, because sign-off compares the committed ones with them.
 # The own checks run even when the command fails, and make then fails with it.
 SIGNOFF_FLAGS ?=
-# make signoff runs release 1.0's level, then the ECO's (signoff-eco1, in eco/eco1.mk) and the grade's
-# (signoff-grade, in grade/l2pf_1200.mk), and fails if any does.
+# make signoff runs release 1.0's level, then the ECO's (signoff-eco1, in eco/eco1.mk), the grade's
+# (signoff-grade, in grade/l2pf_1200.mk) and the low-power level's (signoff-lp, in grade/l2pf_1200_lp.mk), and
+# fails if any does.
 .PHONY: signoff-l2pf
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-l2pf || status=1; \
 	  $(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	  $(MAKE) --no-print-directory signoff-grade || status=1; exit $$status
+	  $(MAKE) --no-print-directory signoff-grade || status=1; \
+	  $(MAKE) --no-print-directory signoff-lp || status=1; exit $$status
 
 signoff-l2pf: finish macro-libs handoff
 	@status=0; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_FLAGS) || status=$$?; \
@@ -707,12 +709,16 @@ ci: tools-check macro-libs
 	$(MAKE) --no-print-directory eco-sources grade-sources
 	@status=0; \
 	  $(MAKE) --no-print-directory ci-grade > $(BUILD)/ci-grade.log 2>&1 & grade=$$!; \
+	  $(MAKE) --no-print-directory ci-lp > $(BUILD)/ci-lp.log 2>&1 & low_power=$$!; \
 	  $(MAKE) --no-print-directory ci-releases || status=1; \
 	  wait $$grade || status=1; \
-	  echo "ci: the grade's part, from $(BUILD)/ci-grade.log:"; cat $(BUILD)/ci-grade.log; exit $$status
-	@echo "ci: $(words tools-check $(CI_RELEASE_STEPS) $(GRADE_CI_STEPS)) passed, 0 failed"
+	  wait $$low_power || status=1; \
+	  echo "ci: the grade's part, from $(BUILD)/ci-grade.log:"; cat $(BUILD)/ci-grade.log; \
+	  echo "ci: the low-power level's part, from $(BUILD)/ci-lp.log:"; cat $(BUILD)/ci-lp.log; exit $$status
+	@echo "ci: $(words tools-check $(CI_RELEASE_STEPS) $(GRADE_CI_STEPS) $(LOW_POWER_CI_STEPS)) passed, 0 failed"
 
-# The two releases' part runs at eight threads and the grade's at its own six, side by side.
+# The two releases' part runs at eight threads, and the grade's and the low-power level's at their own six each,
+# all three side by side.
 CI_RELEASE_STEPS := function $(CI_TARGETS) rebuilt eco1-function $(ECO_CI_TARGETS) eco1-rebuilt formal-survivor \
   formal-survivor-selftest
 .PHONY: ci-releases
@@ -746,4 +752,5 @@ xcheck-selftest:
 	@echo "xcheck refused counters whose clock gates stay closed during reset"
 include eco/eco1.mk
 include grade/l2pf_1200.mk
+include grade/l2pf_1200_lp.mk
 include formal/formal.mk
