@@ -422,3 +422,88 @@ The status column is for the grade's layout of run g9, which run r8 built again 
      - global route congestion by layer and the drop's parts
      - passes: M5 32 % used, no overflow (g3); rails 2.18 mV of their 5 mV
        share on VDD, 3.85 mV on VSS (r8)
+
+Release 2.1, low-power base
+---------------------------
+
+The plan of release 2.1 (Puelo-L2PF 1.2 GHz grade, low-power base) was
+reviewed by a reviewer who had no part in it and got the specification,
+the interface, the grade's plan, the new plan and the level's limits. The
+rows below are the faults shown. The status column is for the level's
+layout of run lp9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - L1
+     - The kept cuts do not reach 67.0 mW on the plan's own figures: 70.66
+       less 2.2 for the leaf sizing and 0.5 to 1.0 for the recovery of data
+       cells gives 67.5 to 68.0 mW, and the spare flops and a slower edge at
+       the flops' clock pins add to it.
+     - serious
+     - Sign-off's power on the complete level decides, and a further cut
+       is tried if it misses.
+     - sign-off's power check and the goal ``power_mw`` on run lp9
+     - open: 68.97 mW in run lp9, best 68.30 mW (lp5); the further cuts
+       tried (recovery after routing, a looser builder) gave nothing, and
+       the goal stands in ``signoff/pending``
+   * - L2
+     - The power recovery after routing ran with the port cells unlocked,
+       after the grade's repair had released them, and repair before had
+       moved such cells by up to 79 um.
+     - moderate
+     - The recovery step held the port cells again until its own repair had
+       run. The step was later dropped, because the tool took every
+       recovery back (trials lp6, lp7).
+     - ``flow/l2pf_1200_lp/`` has no step after the grade's route repair
+     - fixed
+   * - L3
+     - A metal-only change that puts a spare gate between a flop and a
+       register-file input needs about 50 ps of hold, and no group held a
+       delay cell.
+     - moderate
+     - Every group holds an HB2xp67 and an HB4xp67.
+     - ``l2pf_spares.txt`` of ``make lp-spares``
+     - fixed
+   * - L4
+     - The limits give the log register file 0.58 mW, where 0.5 mW x
+       952/833 is 0.571 mW (and the table 1.26 for 1.257), so the power
+       counts 0.18 mW more than the specification's scaled figure.
+     - minor
+     - None: the limits file is locked, and release 2.0's 70.7 mW, on which
+       the goal's 5 % is taken, counts the same figures.
+     - the goal ``power_mw``
+     - open, reported
+   * - L5
+     - The east-end spares were aimed between the east macros' west edge
+       and the core edge, which lies over the queue and filter macros.
+     - minor
+     - The groups stand between the macros' keep-out on the east side and
+       the core edge.
+     - ``l2pf_spares.txt`` of run lp9
+     - fixed
+   * - L6
+     - The sizing held each buffer's own loads within 4 ps, and the
+       tolerances add up along a path: a register behind three buffers can
+       move 12 ps.
+     - minor
+     - The sizing bounds every register below a buffer against its trunk
+       end's latest, with 3 ps at most added a level, and the insertion
+       report judges the result.
+     - ``make lp-insertion``
+     - passes: skew 58.2 ps at the slow corner (lp9); lp5, with 4 ps
+       a buffer on its loads, missed with 60.7 ps
+   * - L7
+     - The plan said the BUFx12f leaves drove about 20 registers each, but
+       912 such leaves would then drive more registers than the block has.
+     - minor
+     - The plan gives the builder's buffer and sink counts instead.
+     - the plan's breakdown against r9's power table
+     - fixed
