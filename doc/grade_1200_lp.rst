@@ -61,19 +61,19 @@ clock pins, and 11,270 of the 13,095 flops already sit behind a clock gate.
 Cuts
 ----
 
-Each cut was tried on a layout of its own before it was kept (runs lp1 to
-lp5, ``runs/lp1-lp6-low-power.rst``).
+Each cut was tried on a layout of its own before it was kept (trials lp1 to
+lp8, and the level's layout lp9, in the run record of release 2.1).
 
 ==========================================  ===========  ==========================================
 cut                                         expected     kept, and why
 ==========================================  ===========  ==========================================
-leaf buffers sized to their load, same      -2.0 to      kept: measured -2.2 mW of clock power
-threshold, each buffer's loads within 3 ps  -2.5 mW      (lp3), skew and insertion within limits
-leaf buffers to the slowest threshold that  -0.3 to      kept with the sizing
+leaf buffers sized to their load, same      -2.0 to      kept: -2.2 mW of clock power on lp3; on
+threshold, each buffer's loads within 3 ps  -2.5 mW      lp9 bounded at each end's latest
+                                                         register, -1.8 mW
+leaf buffers to the slowest threshold that  -0.3 to      kept with the sizing, -0.1 mW (lp5)
 keeps the loads within 4 ps                 -0.5 mW
-data cells stepped down in size or          -0.5 to      kept: power recovery on the extracted
-threshold on the extracted wires, keeping   -1.0 mW      wires after routing, then the grade's
-15 ps of setup                                           repair for what it took back
+data cells stepped down in size or          -0.5 to      dropped: the router's repair took every
+threshold on the extracted wires            -1.0 mW      recovery back whole (lp6, lp7)
 tree builder limited to RVT and LVT cells   -1.5 mW      dropped: the builder made 2,024 leaves
 at a 45 ps slew aim                                      instead of 1,807, clock power rose by
                                                          1.7 mW and insertion reached 392 ps (lp1)
@@ -82,8 +82,8 @@ limit                                                    to clock the tables ear
                                                          read paths need
 fewer clock gate copies                     -0.05 mW     not taken: the copies keep their ends
                                                          within the skew limit
-a looser skew target for the builder        unknown      not taken: the trunk relies on the
-                                                         ends' small spread
+a looser skew target for the builder        unknown      kept at 30 ps: 1,602 buffers instead
+                                                         of 1,737 on the same placement (lp8)
 more clock enables in the RTL               under 1 mW   not taken: 86 % of the flops are gated
                                                          already, and the gain is below the
                                                          cost of a proof and a bench change
@@ -93,13 +93,13 @@ The leaf sizing runs after the builder and before the grade's own steps on
 the tree (``flow/l2pf_1200_lp/clock_leaves.tcl``). It takes every buffer
 that the builder made, lowest level first, so that a level sees the smaller
 loads below it. Each buffer takes the smallest size of its own threshold,
-then the slowest threshold at that size, with which its own loads keep
-their arrival within the tolerance (4 ps) and their slew under the aim
-(45 ps). The tolerance holds at each buffer's loads, not at the sinks, so
-along a path of several levels a sink can move by a few times 4 ps. The
-grade's steps then even out the trunk as before, which brings the ends
-back to one arrival, and the insertion report holds every sink to the
-window and the skew limit.
+then the slowest threshold at that size, with which the registers below it
+come no later than the latest register of their trunk end, or 3 ps later
+at most, and the slew at its loads stays under the aim (45 ps). So the
+early branches of an end take the most, and a late branch grows by 3 ps a
+level at most. The grade's steps then even out the trunk as before, which
+brings the ends back to one arrival, and the insertion report holds every
+sink to the window and the skew limit.
 
 The gain does not come from margin. Setup and hold stay met at both
 corners, the port check stays at or above zero, and insertion, skew and the
@@ -146,3 +146,16 @@ the routed database in the ECO flow that release 1.1 used. A spare flop
 used that way keeps its clock and scan connection. ``make lp-spares``
 writes every spare with its cell, name, place and input nets
 (``l2pf_spares.txt`` among the hand-off views).
+
+Results
+-------
+
+The level's layout lp9 takes 68.97 mW (clock network 8.44 mW), so the goal
+of 67.0 mW is missed by 2.0 mW, and the best trial (lp5) reached 68.30 mW.
+Every other target is met on lp9. The builder's buffer count moved between
+1,413 and 1,809 with the placement alone, and the clock power by about
+1.3 mW with it, which is as large as what is left. The rest would have to
+come from the data path, whose recovery after routing the tool took back
+each time, or from clock enables in the RTL, which this release does not
+change. The goal stands in ``signoff/pending`` with these figures, and the
+hand-off goes on from lp9.

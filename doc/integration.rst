@@ -363,3 +363,43 @@ network takes 10.3 mW, and its static drop is 0.94 % on VDD and 1.00 % on
 VSS. The M5 straps stand at 3.6 um instead of 5.4 um, under the same M8
 straps that the LEF shows. The register-file paths and power rest on typical-only views, as for
 the releases, and are estimates.
+
+Release 2.1
+-----------
+
+Release 2.1 (level ``l2pf_1200_lp``) is the 1.2 GHz grade with a leaner
+clock tree and spare cells. Its function, clock, constraints, outline,
+pins and LEF are release 2.0's, and its LEF is byte for byte release 1.0's
+(``views/l2pf_1200_lp/l2pf.lef``), so nothing changes at the ports or in
+the floorplan of the chip.
+
+What changes for the chip:
+
+=====================================  ====================  ====================
+item                                   release 2.0 (r8)      release 2.1 (lp9)
+=====================================  ====================  ====================
+power on the workload, typical corner  70.7 mW               69.0 mW
+of it the clock network                10.3 mW               8.4 mW
+sinks at the slow corner               312.8 to 362.5 ps     306.8 to 365.0 ps
+mean at the slow corner                334.1 ps              334.7 ps
+sinks at the fast corner               169.7 to 207.3 ps     163.8 to 206.1 ps
+worst port slack against neighbours    5.5 ps                7.1 ps
+static drop, VDD and VSS               0.94 %, 1.00 %        1.09 %, 0.90 %
+scan flops on the chains               13,095 (818 to 819)   13,123 (820 to 821)
+spare cells                            none                  28 groups, 392 cells
+views                                  ``views/l2pf_1200/``  ``views/l2pf_1200_lp/``
+=====================================  ====================  ====================
+
+The power goal of release 2.1, 67.0 mW, is not met, and the level is not
+signed off on that goal. The figures are sign-off's, from typical-only
+register-file views, and are estimates.
+
+The chains hold 28 more flops, the spare flops, which shift and capture
+like any other. A test program takes the order and polarity from the
+release's own ``l2pf_scan.txt``. Each spare group holds two NAND2x1, two
+NOR2x1, two INVx2, a BUFx4f, an AOI22x1, an OAI21x1, an XOR2x1, an HB2xp67,
+an HB4xp67 and a scan flop, all RVT, with their inputs on the group's
+TIELOx1. ``l2pf_spares.txt`` gives every spare with its cell, place and
+input nets. A metal-only fix of the block is made by the block's owner on
+the routed database, and the chip then takes new GDS, netlist and views of
+the block with the same LEF.

@@ -532,6 +532,68 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - 0
      - 20,164
      - 96,202
+   * - lp1
+     - 6a6643a (before)
+     - release 2.1 trial: the builder on RVT and LVT buffers at 45 ps; 72.58 mW, insertion to 391.9 ps
+     - +6.6 final
+     - 0
+     - +12.2
+     - not read
+     - 0
+     - not read
+     - not read
+   * - lp3
+     - 6a6643a (before)
+     - release 2.1 trial: the builder's buffers sized, 3 ps on their loads; 68.43 mW, skew 54.7 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+   * - lp5
+     - 6a6643a (before)
+     - release 2.1 trial: sizing with a slower threshold, 4 ps; 68.30 mW, skew 60.7 ps over the limit
+     - +5.7 final
+     - 0
+     - +12.3
+     - not read
+     - 0
+     - not read
+     - not read
+   * - lp7
+     - 6a6643a (before)
+     - release 2.1 trial: sizing bounded at each end's latest register; 69.84 mW; power recovery after routing
+       taken back by the tool
+     - +4.4 final
+     - 0
+     - +12.3
+     - not read
+     - 0
+     - not read
+     - not read
+   * - lp8
+     - 6a6643a (before)
+     - release 2.1 trial: the builder at 30 ps; 69.41 mW, skew 50.1 ps
+     - +0.5 final
+     - 0
+     - +10.3
+     - not read
+     - 0
+     - not read
+     - not read
+   * - lp9
+     - 6a6643a
+     - level ``l2pf_1200_lp`` (release 2.1), whole sign-off: 29 passed, ``goals`` failed on power (68.97 mW
+       against 67.0)
+     - +19 (sign-off)
+     - 0
+     - +12 (sign-off)
+     - not read
+     - 0
+     - 20,071
+     - 89,780
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run. The
 sign-off command writes it when run with ``--record`` (run p18, commit
@@ -558,6 +620,7 @@ Records
 * Proof that release 1.1's surviving mutant is equivalent (``formal-survivor.rst``).
 * Release 2.0: the whole build from a clean checkout and the grade's release run (r8, r9;
   ``r8-r9-release-2.0.rst``).
+* Release 2.1: the clock power and the spare cells (lp1 to lp9; ``lp1-lp9-low-power.rst``).
 
 Sizes
 -----

@@ -28,7 +28,9 @@ run r3's routed DEF and copied here.
 Release 1.0 is signed off, and so is release 1.1, a functional ECO on
 release 1.0's layout, at level `l2pf_eco1` (see Release 1.1), and release
 2.0, release 1.1's function at 1.2 GHz in the same outline and pins, at
-level `l2pf_1200` (see Release 2.0). Only SIGNOFF PASS of the `signoff`
+level `l2pf_1200` (see Release 2.0). Release 2.1, the grade with less
+clock power and spare cells (level `l2pf_1200_lp`), misses its power goal
+and is not signed off (see Release 2.1). Only SIGNOFF PASS of the `signoff`
 command counts as signed off.
 
 ## Release 1.0
@@ -233,6 +235,46 @@ LEF is byte for byte release 1.0's, and the Liberty views agree with the
 routed block within 0.88 ps with sharp edges and 0.63 ps with drivers. The
 integration notes say what changes for the chip (The 1.2 GHz grade).
 
+## Release 2.1 (the grade's low-power base)
+
+Release 2.1, level `l2pf_1200_lp`, is the 1.2 GHz grade with its clock
+power cut and spare cells for metal-only fixes. It keeps the grade's RTL,
+bench, model, constraints, outline, pins and LEF, and runs the grade's flow
+(`grade/l2pf_1200_lp.mk`) with the steps in `flow/l2pf_1200_lp/` on top.
+Its plan, with release 2.0's power broken down by cell group, is the
+document Puelo-L2PF 1.2 GHz grade, low-power base, reviewed as rows L1 to
+L7 of the design review.
+
+1. After the tree builder, each of its buffers takes the smallest size and
+   slowest threshold with which the registers below it stay no later than
+   the latest of their trunk end, or 3 ps later a level, with their slew
+   under 45 ps (`clock_leaves.tcl`). The builder's own skew limit is 30 ps.
+   The clock network fell from 10.25 to 8.44 mW.
+2. 28 groups of spare cells (common gates, two delay cells and a scan flop,
+   inputs tied) stand in the bank channels, the middle band and the east
+   end, placed by query (`spares.tcl`). The spare flops join the chains.
+   `make lp-spares` writes every spare with its cell, name and place, and
+   the list is committed with the views.
+
+**Release 2.1 is not signed off.** Its power goal, 67.0 mW (5 % below
+release 2.0), is missed: the level's layout lp9 takes 68.97 mW, and the best
+trial 68.30 mW. Three attempts at the rest failed, each in
+`runs/lp1-lp9-low-power.rst`: the builder on slower RVT and LVT cells
+(72.58 mW), the buffers sized after it, and power recovery of the data
+cells after routing, which the repair took back whole. The builder's
+buffer count moves between 1,413 and 1,809 with the placement, and the
+clock power by 1.3 mW with it. The goal stands in `signoff/pending`. Every
+other check of sign-off passes on lp9 (`make signoff-lp` at commit 6a6643a,
+29 passed, `record` failing because that run was not asked to record), and
+every check of the project's own passes. The hand-off views are lp9's,
+committed in `views/l2pf_1200_lp/` under [[rebuilt]] of
+`signoff/l2pf_1200_lp.toml`; the LEF is byte for byte release 1.0's.
+
+![Routed layout of run lp9](doc/images/layout_1200_lp.png)
+
+Layout lp9, drawn as the grade's picture by `make lp-route-picture`. It
+differs from the grade's mainly below the trunk's ends.
+
 ## Targets and results
 
 ### Release 1.0
@@ -344,6 +386,33 @@ The register-file figures are estimates, as for the releases.
 | hand-off views | GDS, LEF, Liberty at three corners, scan netlist and description, SPEF, SDC, insertion reports | built and checked, views within 0.88 ps of the block (0.63 ps with drivers) | `make grade-handoff`, sign-off `rebuilt`, r8 |
 
 
+### Release 2.1 (the grade's low-power base)
+
+Figures are from the whole sign-off run and the project's checks on layout
+lp9 (commit 6a6643a, build folder `build/l2pf_1200_lp`). The register-file
+figures are estimates, as for the releases. Targets not in the table are
+release 2.0's and met as the project's checks show.
+
+| target | specification | result | source |
+|---|---|---|---|
+| power | at most 67.0 mW on the workload | **missed**: 68.97 mW at TT (clock 8.44, sequential 10.15, combinational 15.95, register files 34.43, leakage 0.27 within them); release 2.0 70.66 | sign-off `power` and `goals`, lp9 |
+| clock, slow corner | 833 ps, setup slack >= 0 | met, +19 ps | sign-off `slack`, lp9 |
+| hold, fast corner | >= 0 | met, +12 ps, both modes | sign-off `slack`, lp9 |
+| port budgets against the neighbours | >= 0 | worst setup 7.1 ps (`l2req_*` in), at both corner ratios | `make lp-port-check`, `make lp-port-check-release-ratio`, lp9 |
+| insertion delay | <= 380 ps, slow corner | 306.8 to 365.0 ps (mean 334.7 ps) | `make lp-insertion`, lp9 |
+| skew | <= 60 ps, macro pins included | 58.2 ps slow, 42.3 ps fast, 45.3 ps typical; sign-off 46 ps | `make lp-insertion`, sign-off `clocks`, lp9 |
+| latency between two netlists | (plan) | not measured on this level: its trunk is the grade's script, and only the leaves below the ends changed | |
+| hold buffers | < 7 % of cell area | 1.75 % (3,406 cells) | `make lp-layout-figures`, lp9 |
+| SLVT share | <= 35 % of cells | 22.1 % (19,838 of 89,780 cells) | `make lp-layout-figures`, lp9 |
+| utilization | at most 72 % routed | 69.5 % routed, spares included | `make lp-layout-figures`, lp9 |
+| static IR drop | <= 2 % per rail, every part within its share | 1.09 % VDD, 0.90 % VSS; parts within shares (rails 3.68 and 3.71 mV of 5) | sign-off `ir`, `make lp-drop-parts`, lp9 |
+| scan | 16 chains within 10 % | 16 chains of 820 and 821 flops, shift simulated through all | `make lp-scan-check`, lp9 |
+| equivalence | routed netlist equal to the RTL | sign-off `equiv` and `rtl`; `make lp-equiv` equal | lp9 |
+| coverage, mutants | as the grade | 100 % lines and branches; mutants 100 % and 100 % with the fit test's bench | sign-off, lp9 |
+| outline and pins | release 1.0's | 0 changes; LEF byte-equal | sign-off `frozen`, `make lp-pin-order-check`, lp9 |
+| sign-off | SIGNOFF PASS | **not reached**: SIGNOFF FAIL, 29 passed, `goals` failed on power (`record` not asked for) | `make signoff-lp`, lp9 |
+| spare cells | a mix of gates and flops, inputs tied, a report | 392 cells in 28 groups, 45 um2; `views/l2pf_1200_lp/l2pf_spares.txt` | `make lp-spares`, lp9 |
+
 ## RTL freeze and outline
 
 The RTL is frozen as it stands at commit dc5a11c, the RTL of runs p4 to p8.
@@ -401,9 +470,9 @@ the same routed DEF as the eight-thread build of its commit.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, with an empty `HOME`, in two parts side by side (the grade's part's output follows the other's). At eight threads, for release 1.0: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones; then for release 1.1 the same function checks on the patched copy, the ECO stages, the except-list check, the project's checks on the ECO layout, its hand-off views and pin table, and sign-off's `frozen` and `rebuilt` checks, and the survivor proof with its self-test. At six threads, for the grade: sign-off's function checks on the grade's RTL, the RTL proof against release 1.1's with its self-test, the flow through detailed routing and the GDS, the route check, equivalence, the reset, scan, floorplan, wiring, figures, insertion and both port checks, the early sign-off, the hand-off views with the pin table, and sign-off's `frozen` and `rebuilt` checks. Release 1.0's and 1.1's part alone took 20 minutes from a clean clone of commit d810de1 |
+| `make ci` | the test command, with an empty `HOME`, in three parts side by side (the grade's and release 2.1's outputs follow the releases' part). At eight threads, for release 1.0: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones; then for release 1.1 the same function checks on the patched copy, the ECO stages, the except-list check, the project's checks on the ECO layout, its hand-off views and pin table, and sign-off's `frozen` and `rebuilt` checks, and the survivor proof with its self-test. At six threads, for the grade: sign-off's function checks on the grade's RTL, the RTL proof against release 1.1's with its self-test, the flow through detailed routing and the GDS, the route check, equivalence, the reset, scan, floorplan, wiring, figures, insertion and both port checks, the early sign-off, the hand-off views with the pin table, and sign-off's `frozen` and `rebuilt` checks. At six threads, for release 2.1: the grade's checks on its layout, both port checks, the spare report, the early sign-off, the pin table and sign-off's `frozen` and `rebuilt` checks. Release 1.0's and 1.1's part alone took 20 minutes from a clean clone of commit d810de1; the whole of it with release 2.1: see the closing lines of this table once measured |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stage by stage; each stage is redone only when its inputs change |
-| `make signoff` | for each level in turn (`signoff-l2pf`, `signoff-eco1`, then `signoff-grade`), the flow or the ECO stages, the hand-off views, the whole sign-off run (about 30 minutes with four jobs; one such run at a time), then the project's own checks; 65 and 71 minutes in all for r5 and r6 (two levels), 111 minutes for r8 (three levels). `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make signoff` | for each level in turn (`signoff-l2pf`, `signoff-eco1`, `signoff-grade`, then `signoff-lp`), the flow or the ECO stages, the hand-off views, the whole sign-off run (about 30 minutes with four jobs; one such run at a time), then the project's own checks; 65 and 71 minutes in all for r5 and r6 (two levels), 111 minutes for r8 (three levels). `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
 | `make eco1-finish` | the ECO stages from release 1.0's finished database to the ECO's GDS in `build/eco1` (about five minutes once release 1.0 is built); `make eco1-checks` runs the project's checks on that layout, and `make eco1-<check>` one of them |
 | `make eco1-handoff`, `make eco1-release-views` | release 1.1's hand-off views in `build/eco1/handoff` with their checks, and the copy of its LEF and Liberty views into `views/eco1/` |
 | `make eco1-except`, `make eco1-except-check` | writes the [frozen] except list of `signoff/l2pf_eco1.toml` from the patch stage's report, and fails where the committed list differs |
@@ -413,6 +482,8 @@ the same routed DEF as the eight-thread build of its commit.
 | `make picture`, `make route-picture` | pictures of the placed and the routed design |
 | `make model` | the protocol models of both releases with their broken variants (about twenty minutes on four threads, outside CI) |
 | `make grade-finish`, `make grade-<target>` | the grade's flow to its GDS in `build/l2pf_1200`, and any target of the Makefile on the grade (`grade-checks`, `grade-handoff`, `grade-port-check`, `grade-route-picture`, ...); `make grade-release-views` copies its views into `views/l2pf_1200/` |
+| `make lp-finish`, `make lp-<target>` | release 2.1's flow to its GDS in `build/l2pf_1200_lp`, and any of the grade's targets on it (`lp-checks`, `lp-handoff`, `lp-spares`, `lp-route-picture`, ...); `make lp-release-views` copies its LEF, Liberty views and spare report into `views/l2pf_1200_lp/` |
+| `make drop-parts` | the static drop of each net as is and with each part of the supply path made ideal, judged against its share; reads the level's sign-off power, so it runs after sign-off (`eco1-drop-parts`, `grade-drop-parts`, `lp-drop-parts` for the other levels), with `make drop-parts-selftest` |
 | `make grade-rtl-equiv` | the proof that the grade's RTL equals release 1.1's at every register, port and macro pin (about two minutes), with a self-test |
 | `make formal-survivor`, `make formal-survivor-selftest` | the proof of release 1.1's surviving mutant (about 3 minutes) and its self-test, the same term held at 1, which must give a port mismatch (about 2 minutes) |
 
@@ -444,14 +515,32 @@ the same routed DEF as the eight-thread build of its commit.
   leaves one control mutant of the fit test alive (19 of 20); the grade's
   directed bench catches it, but the sign-off command leaves an extra bench
   out at a release.
-- The grade was signed off once, from the clean checkout of run r8. CI's
-  grade part has run only as its pieces, in the working build.
+- The grade was signed off once, from the clean checkout of run r8.
 - The protocol models have no clock gates, so they could not show that
   fault. Only the bench at the RTL covers the gates' enables.
-- The drop's parts were measured again on r3 and e7. On both the rails
-  take 6.5 mV at the worst VDD point, over the 5 mV share that the
-  specification's split gives them, while the whole drop is 10.0 mV
-  against 14 mV.
+- The drop's parts are measured by `make drop-parts` for every level, from
+  the power of that level's sign-off run. On release 1.0's and 1.1's
+  layouts the rails take 7.2 mV on VDD and 6.3 mV on VSS against their
+  5 mV share (whole drop 11.1 and 10.2 mV of 14), and four rows of
+  `signoff/pending` list them. The measurement reads 4 to 27 % above
+  sign-off's whole drop on the same layouts, nearly all of it in the
+  rails, for a cause not found (specification, Power).
+- Release 2.1 misses its power goal: 68.97 mW on its layout lp9 against
+  67.0 mW, best trial 68.30 mW. The tree builder's buffer count moves with
+  the placement by up to 400 buffers and the clock power by about 1.3 mW,
+  and power recovery of the data cells after routing was taken back whole
+  by the tool each time it was tried. The goal stands in `signoff/pending`.
+  Release 2.1's skew is 58.2 ps at the slow corner by the project's report
+  (limit 60 ps), and its trunk's latency between two netlists was not
+  measured, since only the leaves below the grade's trunk changed.
+- The limits of release 2.0 and 2.1 give the log register file 0.58 mW
+  and the table 1.26 mW, where the specification's figures times 952/833
+  give 0.571 and 1.257 mW, so their power counts 0.18 mW more. The limits
+  are locked, and release 2.0's 70.7 mW, on which the goal's 5 % was taken,
+  counts the same figures.
+- `make signoff` with all four levels from one clean checkout has not run
+  yet: release 2.1's sign-off ran once, in the working build at commit
+  6a6643a.
 - Release 1.1's worst setup path has 23.9 ps (release 1.0: 40.7 ps), its
   skew among the flops is 58.3 ps (limit 60 ps), and its clock slew rose to
   48.2 ps (limit 60 ps) on leaves that took new flops. A later ECO has less
