@@ -168,16 +168,17 @@ eco1-except-check-selftest: $(ECO_RESULTS)/1_patch.odb
 # the project's checks on the ECO layout
 # make runs again with the ECO's result, netlist and report folders and the patched RTL, and takes the ECO's
 # final as made, since its own rules would build release 1.0's stages into those folders.
-ECO_CHECKS := check-route equiv scan-check check-floorplan check-wiring layout-figures insertion port-check port-mean \
-  drop-parts
+ECO_CHECKS := check-route equiv scan-check check-floorplan check-wiring layout-figures insertion port-check port-mean
+# The drop parts read the power of the level's sign-off run, so they run with sign-off and not in CI.
+ECO_SIGNOFF_CHECKS := drop-parts
 ECO_CHECK = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) LOGS=$(ECO_LOGS) \
   SIGNOFF_CONFIG=signoff/l2pf_eco1.toml \
   PLACED_DEF=$(ECO_FINAL_DEF) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DIR=$(ECO_DIR)/equiv \
   EQUIV_STAGES=$(abspath $(ECO_DIR))/synth/stages SCAN_WORK=$(ECO_DIR)/checks/scan \
   FIGURE_LOGS=$(ECO_LOGS)/eco1_route.log -o $(ECO_FINAL_DEF) -o $(ECO_FINAL_GDS)
-.PHONY: eco1-checks $(addprefix eco1-,$(ECO_CHECKS))
+.PHONY: eco1-checks $(addprefix eco1-,$(ECO_CHECKS) $(ECO_SIGNOFF_CHECKS))
 
-$(addprefix eco1-,$(ECO_CHECKS)): eco1-%: $(ECO_FINAL_GDS)
+$(addprefix eco1-,$(ECO_CHECKS) $(ECO_SIGNOFF_CHECKS)): eco1-%: $(ECO_FINAL_GDS)
 	$(ECO_CHECK) $*
 
 # picture of the ECO layout, drawn as release 1.0's README picture
@@ -221,7 +222,8 @@ eco1-release-views: eco1-handoff
 .PHONY: signoff-eco1
 signoff-eco1: eco1-finish macro-libs eco1-handoff
 	@status=0; $(SIGNOFF) run signoff/l2pf_eco1.toml -j 4 $(SIGNOFF_FLAGS) || status=$$?; \
-	  $(MAKE) --no-print-directory eco1-checks eco1-except-check eco1-pin-order-check || status=1; exit $$status
+	  $(MAKE) --no-print-directory eco1-checks eco1-drop-parts eco1-except-check eco1-pin-order-check || status=1; \
+	  exit $$status
 
 # Every check runs, and make fails at the end if one did.
 eco1-checks: $(ECO_FINAL_GDS)
