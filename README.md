@@ -266,7 +266,9 @@ buffer count moves between 1,413 and 1,809 with the placement, and the
 clock power by 1.3 mW with it. The goal stands in `signoff/pending`. Every
 other check of sign-off passes on lp9 (`make signoff-lp` at commit 6a6643a,
 29 passed, `record` failing because that run was not asked to record), and
-every check of the project's own passes. The hand-off views are lp9's,
+every check of the project's own passes. CI from a clean clone of commit
+0dc0a3d rebuilt release 1.0, 1.1 and 2.0 to r3's, e7's and g9's routed DEFs
+and release 2.1 to lp9's (SHA-1 7e96a8f7aa...). The hand-off views are lp9's,
 committed in `views/l2pf_1200_lp/` under [[rebuilt]] of
 `signoff/l2pf_1200_lp.toml`; the LEF is byte for byte release 1.0's.
 
