@@ -698,6 +698,22 @@ model:
 # stages on the routed database, the project's checks on the ECO layout, its hand-off views, and sign-off's
 # frozen and rebuilt checks. Anything that fails stops the run.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
+
+# disk in CI
+# Four layouts with all their stage databases, parasitics and GDS copies fill about 17 GB, more than CI's machine
+# gives (a CI run ran out of space at 995 s). CI drops a layout's intermediate databases once its final is
+# written, and its parasitics and hand-off GDS once its checks have run. No rule names an intermediate database
+# as a target, so none is rebuilt.
+STAGE_LEFTOVERS := 1_synth.odb 2_1_floorplan.odb 2_2_floorplan_macro.odb 2_3_floorplan_tapcell.odb \
+  2_4_floorplan_pdn.odb 3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb \
+  3_5_place_dp.odb 3_place.odb 4_1_cts.odb 5_2_route.odb 5_3_fillcell.odb 6_1_fill.odb 6_1_merged.gds route.guide
+.PHONY: prune-stages prune-checked
+prune-stages:
+	rm -f $(addprefix $(RESULTS)/,$(STAGE_LEFTOVERS))
+
+prune-checked:
+	rm -f $(RESULTS)/6_final.spef $(INSERTION)/insertion_*.spef $(BUILD)/checks/insertion/*.spef $(HANDOFF)/l2pf_*.spef \
+	  $(HANDOFF)/l2pf.gds
 ECO_CI_TARGETS := eco1-finish eco1-except-check eco1-except-check-selftest eco1-checks eco1-handoff \
   eco1-pin-order-check eco1-pin-order-check-selftest
 CI_TARGETS := xcheck xcheck-selftest finish check-route check-route-selftest equiv equiv-selftest \
@@ -724,10 +740,16 @@ CI_RELEASE_STEPS := function $(CI_TARGETS) rebuilt eco1-function $(ECO_CI_TARGET
 .PHONY: ci-releases
 ci-releases:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/function
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory prune-stages
 	$(MAKE) --no-print-directory $(CI_TARGETS)
+	$(MAKE) --no-print-directory prune-checked
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only rebuilt --out $(BUILD)/signoff/rebuilt
 	$(SIGNOFF) run signoff/l2pf_eco1.toml -j $(THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/eco1-function
+	$(MAKE) --no-print-directory eco1-finish
+	$(MAKE) --no-print-directory eco1-prune-stages
 	$(MAKE) --no-print-directory $(ECO_CI_TARGETS)
+	$(MAKE) --no-print-directory eco1-prune-checked
 	$(SIGNOFF) run signoff/l2pf_eco1.toml -j $(THREADS) --only frozen,rebuilt --out $(BUILD)/signoff/eco1-rebuilt
 	$(MAKE) --no-print-directory formal-survivor formal-survivor-selftest
 

@@ -143,6 +143,15 @@ $(ECO_FINAL_DEF): $(STAMPS)/eco1-finish $(ECO_RESULTS)/5_route.odb
 $(ECO_FINAL_GDS): $(ECO_FINAL_DEF)
 	$(LAYOUT_RUN) $(ECO_FLOW_DIRS) do-gds
 
+# disk in CI, as for release 1.0
+# The ECO's own stages are targets of their own, so only the flow's copies of the final go.
+.PHONY: eco1-prune-stages eco1-prune-checked
+eco1-prune-stages:
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_merged.gds
+
+eco1-prune-checked:
+	$(ECO_CHECK) HANDOFF=$(ECO_HANDOFF) prune-checked
+
 # the [frozen] except list of the ECO level
 # The removed cells of the patch stage's report, with the new and renamed flops as patterns. eco1-except writes
 # the list into the level's configuration, and eco1-except-check fails where the committed list differs.

@@ -47,7 +47,7 @@ GRADE_ROUTE_SCRIPTS = flow/$(GRADE)/route_repair.tcl tools/hooks/repair_routed.t
 GRADE_STAGES := synth floorplan place cts grt route finish
 GRADE_CHECKS := xcheck check-route equiv scan-check check-floorplan check-wiring layout-figures insertion port-check \
   port-mean drop-parts
-GRADE_TARGETS := $(GRADE_STAGES) $(GRADE_CHECKS) early picture route-picture handoff
+GRADE_TARGETS := $(GRADE_STAGES) $(GRADE_CHECKS) early picture route-picture handoff prune-stages prune-checked
 .PHONY: $(addprefix grade-,$(GRADE_TARGETS)) grade-checks
 
 $(addprefix grade-,$(GRADE_TARGETS)): grade-%: $(GRADE_DESIGN)
@@ -139,5 +139,8 @@ GRADE_CI_STEPS := grade-function $(GRADE_CI_TARGETS) grade-rebuilt
 .PHONY: ci-grade
 ci-grade: macro-libs
 	$(SIGNOFF) run signoff/$(GRADE).toml -j $(GRADE_THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/grade-function
+	$(MAKE) --no-print-directory grade-finish
+	$(MAKE) --no-print-directory grade-prune-stages
 	$(MAKE) --no-print-directory $(GRADE_CI_TARGETS)
+	$(MAKE) --no-print-directory grade-prune-checked
 	$(SIGNOFF) run signoff/$(GRADE).toml -j $(GRADE_THREADS) --only frozen,rebuilt --out $(BUILD)/signoff/grade-rebuilt

@@ -19,7 +19,7 @@ LOW_POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(LOW_POWER_DIR) THREADS=$(L
   LEVEL_SETTINGS="grade/$(GRADE).mk grade/$(LOW_POWER).mk" LAYOUT_FIGURES_OPTIONS="$(GRADE_FIGURES_OPTIONS)"
 LOW_POWER_PLACE_SCRIPTS := flow/$(LOW_POWER)/spares.tcl
 LOW_POWER_CTS_SCRIPTS := flow/$(LOW_POWER)/clock_leaves.tcl
-LOW_POWER_TARGETS := $(GRADE_STAGES) $(GRADE_CHECKS) early picture route-picture handoff
+LOW_POWER_TARGETS := $(GRADE_STAGES) $(GRADE_CHECKS) early picture route-picture handoff prune-stages prune-checked
 .PHONY: $(addprefix lp-,$(LOW_POWER_TARGETS)) lp-checks
 
 $(addprefix lp-,$(LOW_POWER_TARGETS)): lp-%: $(GRADE_DESIGN)
@@ -77,5 +77,8 @@ LOW_POWER_CI_TARGETS := lp-finish lp-xcheck lp-check-route lp-equiv lp-scan-chec
 LOW_POWER_CI_STEPS := lp-function $(LOW_POWER_CI_TARGETS) lp-rebuilt
 ci-lp: macro-libs
 	$(SIGNOFF) run signoff/$(LOW_POWER).toml -j $(LOW_POWER_THREADS) --only $(CI_CHECKS) --out $(BUILD)/signoff/lp-function
+	$(MAKE) --no-print-directory lp-finish
+	$(MAKE) --no-print-directory lp-prune-stages
 	$(MAKE) --no-print-directory $(LOW_POWER_CI_TARGETS)
+	$(MAKE) --no-print-directory lp-prune-checked
 	$(SIGNOFF) run signoff/$(LOW_POWER).toml -j $(LOW_POWER_THREADS) --only frozen,rebuilt --out $(BUILD)/signoff/lp-rebuilt
