@@ -7,6 +7,22 @@ LOW_POWER := l2pf_1200_lp
 LOW_POWER_DIR := $(BUILD)/$(LOW_POWER)
 LOW_POWER_RESULTS := $(LOW_POWER_DIR)/results/asap7/$(TOP)/$(VARIANT)
 
+# workload activity
+# The layout prices the power of the sustained workload, which the grade's bench runs on its RTL here with the
+# block's ports written to a VCD. The run must pass, as it does in sign-off.
+LOW_POWER_VCD := $(LOW_POWER_DIR)/power/workload.vcd
+LOW_POWER_VCD_FILES = $(GRADE_RTL_FILES) $(wildcard macros/*.v) tb/cells/ICGx1_ASAP7_75t_R.sv \
+  $(GRADE_DIR)/src/model/l2pf_model_pkg.sv $(GRADE_DIR)/src/tb/l2pf_tb.sv tb/power_vcd.sv
+lp-workload: $(LOW_POWER_VCD)
+
+$(LOW_POWER_VCD): $(GRADE_DESIGN) tb/power_vcd.sv
+	@mkdir -p $(dir $@)
+	$(SIM_RUN) $(abspath $(LOW_POWER_VCD_FILES)) --top l2pf_power_vcd +test=workload +period_ns=0.833 \
+	  +vcd=$(abspath $@).new > $(LOW_POWER_DIR)/power/workload.log 2>&1 \
+	  || { tail -20 $(LOW_POWER_DIR)/power/workload.log; exit 1; }
+	grep -q "BENCH PASS" $(LOW_POWER_DIR)/power/workload.log
+	mv $@.new $@
+
 # Runs repeat exactly at a fixed thread count, so the level keeps its own.
 LOW_POWER_THREADS := 6
 LOW_POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(LOW_POWER_DIR) THREADS=$(LOW_POWER_THREADS) \
@@ -16,16 +32,17 @@ LOW_POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(LOW_POWER_DIR) THREADS=$(L
   LEVEL_FLOORPLAN_SCRIPTS="$(GRADE_FLOORPLAN_SCRIPTS)" LEVEL_PLACE_SCRIPTS="$(LOW_POWER_PLACE_SCRIPTS)" \
   LEVEL_CTS_SCRIPTS="$(GRADE_CTS_SCRIPTS) $(LOW_POWER_CTS_SCRIPTS)" LEVEL_ROUTE_SCRIPTS="$(GRADE_ROUTE_SCRIPTS)" \
   INSERTION_WINDOW_fast="$(GRADE_WINDOW_fast)" INSERTION_WINDOW_typical="$(GRADE_WINDOW_typical)" \
-  LEVEL_SETTINGS="grade/$(GRADE).mk grade/$(LOW_POWER).mk" LAYOUT_FIGURES_OPTIONS="$(GRADE_FIGURES_OPTIONS)"
-LOW_POWER_PLACE_SCRIPTS := flow/$(LOW_POWER)/spares.tcl
-LOW_POWER_CTS_SCRIPTS := flow/$(LOW_POWER)/clock_leaves.tcl
+  LEVEL_SETTINGS="grade/$(GRADE).mk grade/$(LOW_POWER).mk" LAYOUT_FIGURES_OPTIONS="$(GRADE_FIGURES_OPTIONS)" \
+  POWER_TEST_VCD=$(abspath $(LOW_POWER_VCD))
+LOW_POWER_PLACE_SCRIPTS := flow/$(LOW_POWER)/spares.tcl tools/hooks/power_test.tcl $(LOW_POWER_VCD)
+LOW_POWER_CTS_SCRIPTS := flow/$(LOW_POWER)/clock_prepare.tcl flow/$(LOW_POWER)/clock_leaves.tcl
 LOW_POWER_TARGETS := $(GRADE_STAGES) $(GRADE_CHECKS) early picture route-picture handoff prune-stages prune-checked
-.PHONY: $(addprefix lp-,$(LOW_POWER_TARGETS)) lp-checks
+.PHONY: $(addprefix lp-,$(LOW_POWER_TARGETS)) lp-checks lp-workload
 
-$(addprefix lp-,$(LOW_POWER_TARGETS)): lp-%: $(GRADE_DESIGN)
+$(addprefix lp-,$(LOW_POWER_TARGETS)): lp-%: $(GRADE_DESIGN) $(LOW_POWER_VCD)
 	$(LOW_POWER_MAKE) $*
 
-lp-checks: $(GRADE_DESIGN)
+lp-checks: $(GRADE_DESIGN) $(LOW_POWER_VCD)
 	@status=0; for check in $(GRADE_CHECKS); do $(LOW_POWER_MAKE) $$check || status=1; done; exit $$status
 
 # spare cells

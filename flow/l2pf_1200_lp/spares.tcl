@@ -1,5 +1,7 @@
 # Spare cells for metal-only changes, then release 1.0's steps before repair
 
+source $::env(POWER_TEST_TCL)
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
