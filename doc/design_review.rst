@@ -430,7 +430,7 @@ The plan of release 2.1 (Puelo-L2PF 1.2 GHz grade, low-power base) was
 reviewed by a reviewer who had no part in it and got the specification,
 the interface, the grade's plan, the new plan and the level's limits. The
 rows below are the faults shown. The status column is for the level's
-layout of run lp9.
+layout of trial lp10e, signed off in run r10.
 
 .. list-table::
    :header-rows: 1
@@ -450,10 +450,11 @@ layout of run lp9.
      - serious
      - Sign-off's power on the complete level decides, and a further cut
        is tried if it misses.
-     - sign-off's power check and the goal ``power_mw`` on run lp9
-     - open: 68.97 mW in run lp9, best 68.30 mW (lp5); the further cuts
-       tried (recovery after routing, a looser builder) gave nothing, and
-       the goal stands in ``signoff/pending``
+     - sign-off's power check and the goal ``power_mw`` on run r10
+     - open: 68.31 mW on lp10e (68.97 mW on lp9); lp10a and lp10d drew
+       68.14 mW but missed skew or insertion; recovery after routing and a
+       looser builder gave nothing, and the goal stands in
+       ``signoff/pending``
    * - L2
      - The power recovery after routing ran with the port cells unlocked,
        after the grade's repair had released them, and repair before had
@@ -487,7 +488,7 @@ layout of run lp9.
      - minor
      - The groups stand between the macros' keep-out on the east side and
        the core edge.
-     - ``l2pf_spares.txt`` of run lp9
+     - ``l2pf_spares.txt`` of trial lp10e
      - fixed
    * - L6
      - The sizing held each buffer's own loads within 4 ps, and the
@@ -495,11 +496,12 @@ layout of run lp9.
        move 12 ps.
      - minor
      - The sizing bounds every register below a buffer against its trunk
-       end's latest, with 3 ps at most added a level, and the insertion
+       end's latest, with 2 ps at most added a level, and the insertion
        report judges the result.
      - ``make lp-insertion``
-     - passes: skew 58.2 ps at the slow corner (lp9); lp5, with 4 ps
-       a buffer on its loads, missed with 60.7 ps
+     - passes: skew 57.5 ps at the slow corner (lp10e); lp5, with 4 ps
+       a buffer on its loads, missed with 60.7 ps, and lp10a, with 3 ps a
+       level on a power-priced placement, with 62.9 ps
    * - L7
      - The plan said the BUFx12f leaves drove about 20 registers each, but
        912 such leaves would then drive more registers than the block has.

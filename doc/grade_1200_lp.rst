@@ -62,14 +62,15 @@ Cuts
 ----
 
 Each cut was tried on a layout of its own before it was kept (trials lp1 to
-lp8, and the level's layout lp9, in the run record of release 2.1).
+lp10h in the run records of release 2.1). The level's layout is lp10e.
 
 ==========================================  ===========  ==========================================
 cut                                         expected     kept, and why
 ==========================================  ===========  ==========================================
 leaf buffers sized to their load, same      -2.0 to      kept: -2.2 mW of clock power on lp3; on
 threshold, each buffer's loads within 3 ps  -2.5 mW      lp9 bounded at each end's latest
-                                                         register, -1.8 mW
+                                                         register, -1.8 mW; 2 ps a level since
+                                                         lp10e, which keeps the skew in limit
 leaf buffers to the slowest threshold that  -0.3 to      kept with the sizing, -0.1 mW (lp5)
 keeps the loads within 4 ps                 -0.5 mW
 data cells stepped down in size or          -0.5 to      dropped: the router's repair took every
@@ -87,6 +88,12 @@ a looser skew target for the builder        unknown      kept at 30 ps: 1,602 bu
 more clock enables in the RTL               under 1 mW   not taken: 86 % of the flops are gated
                                                          already, and the gain is below the
                                                          cost of a proof and a bench change
+placement and every repair priced on the    not          kept: -0.66 mW against lp9 on lp10e,
+workload's power (a VCD of the ports)       estimated    -0.60 mW of it combinational
+the same, with slack beyond the target      not          dropped: clock power rose to 8.79 mW
+spent on power                              estimated    and setup fell to +1.0 ps (lp10b)
+tree builder at a 45 ps slew aim, all       not          dropped: -0.5 mW of clock power, but
+thresholds                                  estimated    insertion to 409.0 ps (lp10d)
 ==========================================  ===========  ==========================================
 
 The leaf sizing runs after the builder and before the grade's own steps on
@@ -94,18 +101,23 @@ the tree (``flow/l2pf_1200_lp/clock_leaves.tcl``). It takes every buffer
 that the builder made, lowest level first, so that a level sees the smaller
 loads below it. Each buffer takes the smallest size of its own threshold,
 then the slowest threshold at that size, with which the registers below it
-come no later than the latest register of their trunk end, or 3 ps later
+come no later than the latest register of their trunk end, or 2 ps later
 at most, and the slew at its loads stays under the aim (45 ps). So the
-early branches of an end take the most, and a late branch grows by 3 ps a
-level at most. The grade's steps then even out the trunk as before, which
+early branches of an end take the most, and a late branch grows by 2 ps a
+level at most. At 3 ps the east end's branch came late enough on a
+power-priced placement to break the skew limit (lp10a). The grade's steps then even out the trunk as before, which
 brings the ends back to one arrival, and the insertion report holds every
 sink to the window and the skew limit.
 
 The gain does not come from margin. Setup and hold stay met at both
 corners, the port check stays at or above zero, and insertion, skew and the
 clock slew stay within their limits. The trunk is the grade's, built by the
-same script, so its latency stability between netlists is the grade's
-(runs gt7a and gt7c).
+same script, but its latency is no longer as stable between netlists as
+the grade's (runs gt7a and gt7c). Built from a netlist of high synthesis
+effort (lp10h), the level's tree moved 1.2 ps in its mean but 18.5 ps at
+its latest register, to 391.4 ps, past the window, on the east end's
+branch. The grade's moved 4.7 ps there. So a later netlist change can
+miss the insertion limit, and the level's insertion check will show it.
 
 Spare cells
 -----------
@@ -150,12 +162,15 @@ writes every spare with its cell, name, place and input nets
 Results
 -------
 
-The level's layout lp9 takes 68.97 mW (clock network 8.44 mW), so the goal
-of 67.0 mW is missed by 2.0 mW, and the best trial (lp5) reached 68.30 mW.
-Every other target is met on lp9. The builder's buffer count moved between
-1,413 and 1,809 with the placement alone, and the clock power by about
-1.3 mW with it, which is as large as what is left. The rest would have to
-come from the data path, whose recovery after routing the tool took back
-each time, or from clock enables in the RTL, which this release does not
-change. The goal stands in ``signoff/pending`` with these figures, and the
-hand-off goes on from lp9.
+The level's layout lp10e takes 68.31 mW (clock network 8.44, sequential
+10.09, combinational 15.35 and register files 34.43 mW), so the goal of
+67.0 mW is missed by 1.3 mW. That is the best figure of three attempts:
+the builder on slower cells (lp1), the builder's buffers sized after it
+(lp3 to lp9), and power priced in placement and every repair (lp10a to
+lp10g). Every other target is met on lp10e. The builder's buffer count
+moved between 1,262 and 1,809 with the placement and its settings, and
+the clock power by about 1.3 mW with it, which is as large as what is
+left. The rest would have to come from clock enables in the RTL, which
+this release does not change, or from a slower tree without lp10d's late
+branches. The goal stands in ``signoff/pending`` with these figures, and
+the hand-off goes on from lp10e.

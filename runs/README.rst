@@ -594,6 +594,86 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - 0
      - 20,071
      - 89,780
+   * - lp10a
+     - e9aea60 (before)
+     - release 2.1 trial: placement and repairs price the workload's power; 68.14 mW, skew 62.9 ps over the limit
+     - +8.6 final
+     - 0
+     - +12.0
+     - not read
+     - not read
+     - not read
+     - not read
+   * - lp10b
+     - e9aea60 (before)
+     - release 2.1 trial: lp10a, and slack spent on power; 68.48 mW
+     - +1.0 final
+     - 0
+     - +10.1
+     - not read
+     - not read
+     - not read
+     - not read
+   * - lp10c
+     - e9aea60 (before)
+     - release 2.1 trial: the builder aims at 45 ps on lp9's placement; 68.38 mW
+     - +1.1 final
+     - 0
+     - +12.3
+     - not read
+     - not read
+     - not read
+     - not read
+   * - lp10d
+     - e9aea60 (before)
+     - release 2.1 trial: lp10a's placement and the builder at 45 ps; 68.14 mW, insertion to 409.0 ps
+     - +5.6 final
+     - 0
+     - +12.4
+     - not read
+     - not read
+     - not read
+     - not read
+   * - lp10e
+     - 686e066
+     - release 2.1 trial: lp10a's placement, tolerance 2 ps a level; 68.31 mW, skew 57.5 ps; the level's layout
+     - +6.0 final
+     - 0
+     - +11.9
+     - not read
+     - not read
+     - not read
+     - not read
+   * - lp10f
+     - e9aea60 (before)
+     - release 2.1 trial: tolerance 1 ps a level; 68.58 mW, skew 55.3 ps
+     - +6.5 final
+     - 0
+     - +12.2
+     - not read
+     - not read
+     - not read
+     - not read
+   * - lp10g
+     - e9aea60 (before)
+     - release 2.1 trial: the builder at 25 ps; skew 68.6 ps over the limit, power not run
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - lp10h
+     - 686e066
+     - release 2.1 trial: lp10e's flow on a high-effort netlist; insertion to 391.4 ps, skew 78.0 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run. The
 sign-off command writes it when run with ``--record`` (run p18, commit
@@ -621,6 +701,8 @@ Records
 * Release 2.0: the whole build from a clean checkout and the grade's release run (r8, r9;
   ``r8-r9-release-2.0.rst``).
 * Release 2.1: the clock power and the spare cells (lp1 to lp9; ``lp1-lp9-low-power.rst``).
+* Release 2.1: power priced in the layout steps, and the latency between two netlists (lp10a to lp10h;
+  ``lp10-power-pricing.rst``).
 
 Sizes
 -----

@@ -81,6 +81,32 @@ lp10g       builder at 25 ps    308.3       376.9       68.6        not run
 lp10e keeps 2.5 ps of skew in hand and draws 0.66 mW less than lp9, so the
 level now runs with the power pricing and a tolerance of 2 ps.
 
+Latency with two netlists
+-------------------------
+
+Trial lp10h builds the level once more in a fresh folder with
+``SYNTH_EFFORT=high`` and nothing else changed, as gt7c did for the
+grade's trunk. Synthesis gave 68,752 cells against 72,211 at the
+project's effort.
+
+=============  ========  ========  ========  ========  ===========
+run            earliest  latest    mean      skew      fast, latest
+=============  ========  ========  ========  ========  ===========
+lp10e, medium  315.4     372.9     340.5     57.5      211.4, PASS
+lp10h, high    313.4     391.4     341.7     78.0      241.6, FAIL
+move                     +18.5     +1.2
+=============  ========  ========  ========  ========  ===========
+
+The mean moved 1.2 ps, but the latest register 18.5 ps, and 355 sinks
+fell outside the window, all late. They are the ``u_queue.l2req_line``
+registers on the east end's branch, which is the branch that lp10a
+already made late. The grade's trunk moved 4.7 ps at its latest sink on
+the same kind of change (gt7), so the power pricing and the 2 ps
+tolerance have made the east end's branch sensitive to the placement.
+Release 2.1's layout meets its window, but a later netlist change can
+miss it, and the level's insertion check will then fail. lp10h's power
+was not run, nor was lp9's flow on the same netlist.
+
 Results
 -------
 
