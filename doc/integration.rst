@@ -376,15 +376,15 @@ the floorplan of the chip.
 What changes for the chip:
 
 =====================================  ====================  ====================
-item                                   release 2.0 (r8)      release 2.1 (lp9)
+item                                   release 2.0 (r8)      release 2.1 (r10)
 =====================================  ====================  ====================
-power on the workload, typical corner  70.7 mW               69.0 mW
+power on the workload, typical corner  70.7 mW               68.3 mW
 of it the clock network                10.3 mW               8.4 mW
-sinks at the slow corner               312.8 to 362.5 ps     306.8 to 365.0 ps
-mean at the slow corner                334.1 ps              334.7 ps
-sinks at the fast corner               169.7 to 207.3 ps     163.8 to 206.1 ps
-worst port slack against neighbours    5.5 ps                7.1 ps
-static drop, VDD and VSS               0.94 %, 1.00 %        1.09 %, 0.90 %
+sinks at the slow corner               312.8 to 362.5 ps     315.4 to 372.9 ps
+mean at the slow corner                334.1 ps              340.5 ps
+sinks at the fast corner               169.7 to 207.3 ps     171.7 to 211.4 ps
+worst port slack against neighbours    5.5 ps                6.0 ps
+static drop, VDD and VSS               0.94 %, 1.00 %        0.90 %, 0.81 %
 scan flops on the chains               13,095 (818 to 819)   13,123 (820 to 821)
 spare cells                            none                  28 groups, 392 cells
 views                                  ``views/l2pf_1200/``  ``views/l2pf_1200_lp/``

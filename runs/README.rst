@@ -674,6 +674,17 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - not read
      - not read
      - not read
+   * - r10
+     - 18d66d0
+     - all four levels from a clean checkout: SIGNOFF PASS for ``l2pf``, ``l2pf_eco1`` and ``l2pf_1200``,
+       SIGNOFF OPEN for ``l2pf_1200_lp`` on its power goal (68.31 mW), own checks, ``signoff.csv`` written
+     - +17.9 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - not read
+     - 0
+     - 20,069
+     - 89,785
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run. The
 sign-off command writes it when run with ``--record`` (run p18, commit
@@ -703,6 +714,7 @@ Records
 * Release 2.1: the clock power and the spare cells (lp1 to lp9; ``lp1-lp9-low-power.rst``).
 * Release 2.1: power priced in the layout steps, and the latency between two netlists (lp10a to lp10h;
   ``lp10-power-pricing.rst``).
+* Release 2.1: the whole build of all four levels from a clean checkout (r10; ``r10-release-2.1.rst``).
 
 Sizes
 -----

@@ -29,6 +29,21 @@ l2pf_1200,setup_slack_ns,0.020128
 l2pf_1200,synth_cells,72173
 l2pf_1200,timed_endpoints,59784
 l2pf_1200,wire_length_um,780759
+l2pf_1200_lp,bench_restore_cycles,35
+l2pf_1200_lp,bench_squash_cycles,2
+l2pf_1200_lp,bench_train_pct,91
+l2pf_1200_lp,cell_area_um2,12333.2
+l2pf_1200_lp,core_area_um2,28872
+l2pf_1200_lp,die_area_um2,30179
+l2pf_1200_lp,excepted_endpoints,0
+l2pf_1200_lp,exceptions,2
+l2pf_1200_lp,hold_slack_ns,0.01175
+l2pf_1200_lp,period_ns,0.833
+l2pf_1200_lp,power_mw,68.3097
+l2pf_1200_lp,setup_slack_ns,0.01785
+l2pf_1200_lp,synth_cells,72173
+l2pf_1200_lp,timed_endpoints,59866
+l2pf_1200_lp,wire_length_um,784418
 l2pf_eco1,bench_restore_cycles,35
 l2pf_eco1,bench_squash_cycles,2
 l2pf_eco1,bench_train_pct,91

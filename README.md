@@ -245,36 +245,44 @@ Its plan, with release 2.0's power broken down by cell group, is the
 document Puelo-L2PF 1.2 GHz grade, low-power base, reviewed as rows L1 to
 L7 of the design review.
 
-1. After the tree builder, each of its buffers takes the smallest size and
+1. Placement and every repair price the sustained workload's power as
+   well as timing and area, from a VCD of the block's ports that the
+   grade's bench writes (`tb/power_vcd.sv`). The data path fell by
+   0.6 mW.
+2. After the tree builder, each of its buffers takes the smallest size and
    slowest threshold with which the registers below it stay no later than
-   the latest of their trunk end, or 3 ps later a level, with their slew
+   the latest of their trunk end, or 2 ps later a level, with their slew
    under 45 ps (`clock_leaves.tcl`). The builder's own skew limit is 30 ps.
    The clock network fell from 10.25 to 8.44 mW.
-2. 28 groups of spare cells (common gates, two delay cells and a scan flop,
+3. 28 groups of spare cells (common gates, two delay cells and a scan flop,
    inputs tied) stand in the bank channels, the middle band and the east
    end, placed by query (`spares.tcl`). The spare flops join the chains.
    `make lp-spares` writes every spare with its cell, name and place, and
    the list is committed with the views.
 
 **Release 2.1 is not signed off.** Its power goal, 67.0 mW (5 % below
-release 2.0), is missed: the level's layout lp9 takes 68.97 mW, and the best
-trial 68.30 mW. Three attempts at the rest failed, each in
-`runs/lp1-lp9-low-power.rst`: the builder on slower RVT and LVT cells
-(72.58 mW), the buffers sized after it, and power recovery of the data
-cells after routing, which the repair took back whole. The builder's
-buffer count moves between 1,413 and 1,809 with the placement, and the
-clock power by 1.3 mW with it. The goal stands in `signoff/pending`. Every
-other check of sign-off passes on lp9 (`make signoff-lp` at commit 6a6643a,
-29 passed, `record` failing because that run was not asked to record), and
-every check of the project's own passes. CI from a clean clone of commit
-0dc0a3d rebuilt release 1.0, 1.1 and 2.0 to r3's, e7's and g9's routed DEFs
-and release 2.1 to lp9's (SHA-1 7e96a8f7aa...). The hand-off views are lp9's,
-committed in `views/l2pf_1200_lp/` under [[rebuilt]] of
+release 2.0), is missed: the level's layout, trial lp10e, takes 68.31 mW.
+Three attempts failed, each in the run records
+(`runs/lp1-lp9-low-power.rst`, `runs/lp10-power-pricing.rst`): the
+builder on slower RVT and LVT cells (72.58 mW), the builder's buffers
+sized after it (68.97 mW on lp9), and power priced in placement and
+repairs (68.14 to 68.58 mW, the lowest two missing skew or insertion).
+Recovery of the data cells after routing was taken back whole by the
+repair. The builder's buffer count moves between 1,262 and 1,809 with the
+placement and its settings, and the clock power by 1.3 mW with it. The goal
+stands in `signoff/pending`. Every other check of sign-off passes on
+lp10e, and so does every check of the project's own: run r10, `make
+signoff` from a clean checkout of commit 18d66d0, gave SIGNOFF PASS for
+`l2pf`, `l2pf_eco1` and `l2pf_1200` and SIGNOFF OPEN for `l2pf_1200_lp`
+(`runs/r10-release-2.1.rst`). It and CI from a clean clone of commit
+7a36d66 rebuilt release 1.0, 1.1 and 2.0 to r3's, e7's and g9's routed
+DEFs and release 2.1 to lp10e's (SHA-1 e6b558ab5d...). The hand-off views are
+lp10e's, committed in `views/l2pf_1200_lp/` under [[rebuilt]] of
 `signoff/l2pf_1200_lp.toml`; the LEF is byte for byte release 1.0's.
 
-![Routed layout of run lp9](doc/images/layout_1200_lp.png)
+![Routed layout of trial lp10e](doc/images/layout_1200_lp.png)
 
-Layout lp9, drawn as the grade's picture by `make lp-route-picture`. It
+Layout lp10e, drawn as the grade's picture by `make lp-route-picture`. It
 differs from the grade's mainly below the trunk's ends.
 
 ## Targets and results
@@ -390,30 +398,30 @@ The register-file figures are estimates, as for the releases.
 
 ### Release 2.1 (the grade's low-power base)
 
-Figures are from the whole sign-off run and the project's checks on layout
-lp9 (commit 6a6643a, build folder `build/l2pf_1200_lp`). The register-file
+Figures are from run r10, `make signoff` from a clean checkout of commit
+18d66d0 on layout lp10e, unless the row says otherwise. The register-file
 figures are estimates, as for the releases. Targets not in the table are
 release 2.0's and met as the project's checks show.
 
 | target | specification | result | source |
 |---|---|---|---|
-| power | at most 67.0 mW on the workload | **missed**: 68.97 mW at TT (clock 8.44, sequential 10.15, combinational 15.95, register files 34.43, leakage 0.27 within them); release 2.0 70.66 | sign-off `power` and `goals`, lp9 |
-| clock, slow corner | 833 ps, setup slack >= 0 | met, +19 ps | sign-off `slack`, lp9 |
-| hold, fast corner | >= 0 | met, +12 ps, both modes | sign-off `slack`, lp9 |
-| port budgets against the neighbours | >= 0 | worst setup 7.1 ps (`l2req_*` in), at both corner ratios | `make lp-port-check`, `make lp-port-check-release-ratio`, lp9 |
-| insertion delay | <= 380 ps, slow corner | 306.8 to 365.0 ps (mean 334.7 ps) | `make lp-insertion`, lp9 |
-| skew | <= 60 ps, macro pins included | 58.2 ps slow, 42.3 ps fast, 45.3 ps typical; sign-off 46 ps | `make lp-insertion`, sign-off `clocks`, lp9 |
-| latency between two netlists | (plan) | not measured on this level: its trunk is the grade's script, and only the leaves below the ends changed | |
-| hold buffers | < 7 % of cell area | 1.75 % (3,406 cells) | `make lp-layout-figures`, lp9 |
-| SLVT share | <= 35 % of cells | 22.1 % (19,838 of 89,780 cells) | `make lp-layout-figures`, lp9 |
-| utilization | at most 72 % routed | 69.5 % routed, spares included | `make lp-layout-figures`, lp9 |
-| static IR drop | <= 2 % per rail, every part within its share | 1.09 % VDD, 0.90 % VSS; parts within shares (rails 3.68 and 3.71 mV of 5) | sign-off `ir`, `make lp-drop-parts`, lp9 |
-| scan | 16 chains within 10 % | 16 chains of 820 and 821 flops, shift simulated through all | `make lp-scan-check`, lp9 |
-| equivalence | routed netlist equal to the RTL | sign-off `equiv` and `rtl`; `make lp-equiv` equal | lp9 |
-| coverage, mutants | as the grade | 100 % lines and branches; mutants 100 % and 100 % with the fit test's bench | sign-off, lp9 |
-| outline and pins | release 1.0's | 0 changes; LEF byte-equal | sign-off `frozen`, `make lp-pin-order-check`, lp9 |
-| sign-off | SIGNOFF PASS | **not reached**: SIGNOFF FAIL, 29 passed, `goals` failed on power (`record` not asked for) | `make signoff-lp`, lp9 |
-| spare cells | a mix of gates and flops, inputs tied, a report | 392 cells in 28 groups, 45 um2; `views/l2pf_1200_lp/l2pf_spares.txt` | `make lp-spares`, lp9 |
+| power | at most 67.0 mW on the workload | **missed**: 68.31 mW at TT (clock 8.44, sequential 10.09, combinational 15.35, register files 34.43, leakage 0.26 within them); release 2.0 70.66 | sign-off `power` and `goals`, r10 |
+| clock, slow corner | 833 ps, setup slack >= 0 | met, +17.9 ps | sign-off `slack`, r10 |
+| hold, fast corner | >= 0 | met, +11.8 ps, both modes | sign-off `slack`, r10 |
+| port budgets against the neighbours | >= 0 | worst setup 6.0 ps (`train_*` in), at both corner ratios | `make lp-port-check`, `make lp-port-check-release-ratio`, r10 |
+| insertion delay | <= 380 ps, slow corner | 315.4 to 372.9 ps (mean 340.5 ps) | `make lp-insertion`, r10 |
+| skew | <= 60 ps, macro pins included | 57.5 ps slow, 39.7 ps fast, 44.9 ps typical; sign-off 49.2 ps | `make lp-insertion`, sign-off `clocks`, r10 |
+| latency between two netlists | (plan) | **unstable**: with a netlist of high synthesis effort the mean moved 1.2 ps and the latest register 18.5 ps, to 391.4 ps, past the window | `make lp-insertion`, trials lp10e and lp10h |
+| hold buffers | < 7 % of cell area | 1.78 % (3,447 cells) | `make lp-layout-figures`, r10 |
+| SLVT share | <= 35 % of cells | 20.0 % (17,928 of 89,747 cells) | `make lp-layout-figures`, r10 |
+| utilization | at most 72 % routed | 69.5 % routed, spares included | `make lp-layout-figures`, r10 |
+| static IR drop | <= 2 % per rail, every part within its share | 0.90 % VDD, 0.81 % VSS; parts within shares (rails 3.84 and 3.02 mV of 5) | sign-off `ir`, `make lp-drop-parts`, r10 |
+| scan | 16 chains within 10 % | 16 chains of 820 and 821 flops, shift simulated through all | `make lp-scan-check`, r10 |
+| equivalence | routed netlist equal to the RTL | sign-off `equiv` and `rtl`; `make lp-equiv` equal | r10 |
+| coverage, mutants | as the grade | 100 % lines and branches; mutants 100 % of 30 and 100 % of 20 control with the fit test's bench, 100 % and 95 % by the main bench alone | sign-off, r10 |
+| outline and pins | release 1.0's | 0 changes; LEF byte-equal | sign-off `frozen`, `make lp-pin-order-check`, r10 |
+| sign-off | SIGNOFF PASS | **not reached**: SIGNOFF OPEN, 28 passed, `goals` open on power | `make signoff`, r10 |
+| spare cells | a mix of gates and flops, inputs tied, a report | 392 cells in 28 groups, 45 um2; `views/l2pf_1200_lp/l2pf_spares.txt` | `make lp-spares`, r10 |
 
 ## RTL freeze and outline
 
@@ -472,9 +480,9 @@ the same routed DEF as the eight-thread build of its commit.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, with an empty `HOME`, in three parts side by side (the grade's and release 2.1's outputs follow the releases' part). At eight threads, for release 1.0: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones; then for release 1.1 the same function checks on the patched copy, the ECO stages, the except-list check, the project's checks on the ECO layout, its hand-off views and pin table, and sign-off's `frozen` and `rebuilt` checks, and the survivor proof with its self-test. At six threads, for the grade: sign-off's function checks on the grade's RTL, the RTL proof against release 1.1's with its self-test, the flow through detailed routing and the GDS, the route check, equivalence, the reset, scan, floorplan, wiring, figures, insertion and both port checks, the early sign-off, the hand-off views with the pin table, and sign-off's `frozen` and `rebuilt` checks. At six threads, for release 2.1: the grade's checks on its layout, both port checks, the spare report, the early sign-off, the pin table and sign-off's `frozen` and `rebuilt` checks. Once a layout's final is written, CI deletes its intermediate databases, and once its checks have run, its parasitics and hand-off GDS, because the four layouts with all their files fill about 17 GB and a CI machine ran out of space at 995 s. Release 1.0's and 1.1's part alone took 20 minutes from a clean clone of commit d810de1; all three parts side by side took 27 minutes (1,628 s, "ci: 74 passed, 0 failed") from a clean clone of commit 4a08e93 with `.ci/run` and an empty `HOME`, on 15 cores, and the build folder's largest size, sampled every 15 s, was 9.2 GB |
+| `make ci` | the test command, with an empty `HOME`, in three parts side by side (the grade's and release 2.1's outputs follow the releases' part). At eight threads, for release 1.0: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones; then for release 1.1 the same function checks on the patched copy, the ECO stages, the except-list check, the project's checks on the ECO layout, its hand-off views and pin table, and sign-off's `frozen` and `rebuilt` checks, and the survivor proof with its self-test. At six threads, for the grade: sign-off's function checks on the grade's RTL, the RTL proof against release 1.1's with its self-test, the flow through detailed routing and the GDS, the route check, equivalence, the reset, scan, floorplan, wiring, figures, insertion and both port checks, the early sign-off, the hand-off views with the pin table, and sign-off's `frozen` and `rebuilt` checks. At six threads, for release 2.1: the grade's checks on its layout, both port checks, the spare report, the early sign-off, the pin table and sign-off's `frozen` and `rebuilt` checks. Once a layout's final is written, CI deletes its intermediate databases, and once its checks have run, its parasitics and hand-off GDS, because the four layouts with all their files fill about 17 GB and a CI machine ran out of space at 995 s. Release 1.0's and 1.1's part alone took 20 minutes from a clean clone of commit d810de1; all three parts side by side took 30 minutes (1,773 s, "ci: 74 passed, 0 failed") from a clean clone of commit 7a36d66 with `.ci/run` and an empty `HOME`, on 15 cores, and the build folder's largest size, sampled every 15 s, was 9.2 GB, with 14.1 GB of memory in use at most; the commits after 7a36d66 change only documents and the text of `signoff/pending` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stage by stage; each stage is redone only when its inputs change |
-| `make signoff` | for each level in turn (`signoff-l2pf`, `signoff-eco1`, `signoff-grade`, then `signoff-lp`), the flow or the ECO stages, the hand-off views, the whole sign-off run (about 30 minutes with four jobs; one such run at a time), then the project's own checks; 65 and 71 minutes in all for r5 and r6 (two levels), 111 minutes for r8 (three levels). `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make signoff` | for each level in turn (`signoff-l2pf`, `signoff-eco1`, `signoff-grade`, then `signoff-lp`), the flow or the ECO stages, the hand-off views, the whole sign-off run (about 30 minutes with four jobs; one such run at a time), then the project's own checks; 65 and 71 minutes in all for r5 and r6 (two levels), 111 minutes for r8 (three levels), and for r10 (four levels) 140 minutes after the four layouts had been built side by side in 12 minutes. `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
 | `make eco1-finish` | the ECO stages from release 1.0's finished database to the ECO's GDS in `build/eco1` (about five minutes once release 1.0 is built); `make eco1-checks` runs the project's checks on that layout, and `make eco1-<check>` one of them |
 | `make eco1-handoff`, `make eco1-release-views` | release 1.1's hand-off views in `build/eco1/handoff` with their checks, and the copy of its LEF and Liberty views into `views/eco1/` |
 | `make eco1-except`, `make eco1-except-check` | writes the [frozen] except list of `signoff/l2pf_eco1.toml` from the patch stage's report, and fails where the committed list differs |
@@ -517,7 +525,7 @@ the same routed DEF as the eight-thread build of its commit.
   leaves one control mutant of the fit test alive (19 of 20); the grade's
   directed bench catches it, but the sign-off command leaves an extra bench
   out at a release.
-- The grade was signed off once, from the clean checkout of run r8.
+- The grade was signed off twice, from the clean checkouts of runs r8 and r10, and its release run (r9) once.
 - The protocol models have no clock gates, so they could not show that
   fault. Only the bench at the RTL covers the gates' enables.
 - The drop's parts are measured by `make drop-parts` for every level, from
@@ -527,22 +535,32 @@ the same routed DEF as the eight-thread build of its commit.
   `signoff/pending` list them. The measurement reads 4 to 27 % above
   sign-off's whole drop on the same layouts, nearly all of it in the
   rails, for a cause not found (specification, Power).
-- Release 2.1 misses its power goal: 68.97 mW on its layout lp9 against
-  67.0 mW, best trial 68.30 mW. The tree builder's buffer count moves with
-  the placement by up to 400 buffers and the clock power by about 1.3 mW,
-  and power recovery of the data cells after routing was taken back whole
-  by the tool each time it was tried. The goal stands in `signoff/pending`.
-  Release 2.1's skew is 58.2 ps at the slow corner by the project's report
-  (limit 60 ps), and its trunk's latency between two netlists was not
-  measured, since only the leaves below the grade's trunk changed.
+- Release 2.1 misses its power goal: 68.31 mW on its layout lp10e against
+  67.0 mW. The two trials at 68.14 mW missed skew or insertion. The tree
+  builder's buffer count moves with the placement and its settings by up to
+  550 buffers and the clock power by about 1.3 mW, and power recovery of
+  the data cells after routing was taken back whole by the repair each
+  time it was tried. The goal stands in `signoff/pending`. Release 2.1's
+  skew is 57.5 ps at the slow corner by the project's report (limit
+  60 ps), and its setup against the neighbours 6.0 ps.
+- Release 2.1's latency is not stable between netlists: with a netlist of
+  high synthesis effort and nothing else changed (trial lp10h), its mean
+  moved 1.2 ps but its latest register 18.5 ps, to 391.4 ps, past the
+  380 ps limit, and 355 registers of the east end's branch fell outside
+  the window. The grade's trunk moved 4.7 ps there. A later netlist change
+  on this level can fail its insertion check. lp9's flow on the same
+  netlist was not run for comparison.
+- CI deletes each layout's intermediate databases and parasitics once they
+  are used, to stay within a CI machine's disk, so a failing CI step
+  leaves fewer files to read than a local build.
 - The limits of release 2.0 and 2.1 give the log register file 0.58 mW
   and the table 1.26 mW, where the specification's figures times 952/833
   give 0.571 and 1.257 mW, so their power counts 0.18 mW more. The limits
   are locked, and release 2.0's 70.7 mW, on which the goal's 5 % was taken,
   counts the same figures.
-- `make signoff` with all four levels from one clean checkout has not run
-  yet: release 2.1's sign-off ran once, in the working build at commit
-  6a6643a.
+- `make signoff` exits 0 when a level ends SIGNOFF OPEN on a goal that
+  `signoff/pending` lists, as release 2.1 does, so its exit status alone
+  does not show sign-off. The README and run r10 give each level's line.
 - Release 1.1's worst setup path has 23.9 ps (release 1.0: 40.7 ps), its
   skew among the flops is 58.3 ps (limit 60 ps), and its clock slew rose to
   48.2 ps (limit 60 ps) on leaves that took new flops. A later ECO has less
