@@ -62,7 +62,7 @@ Cuts
 ----
 
 Each cut was tried on a layout of its own before it was kept (trials lp1 to
-lp10h in the run records of release 2.1). The level's layout is lp10e.
+lp10i in the run records of release 2.1). The level's layout is lp10e.
 
 ==========================================  ===========  ==========================================
 cut                                         expected     kept, and why
@@ -116,8 +116,10 @@ same script, but its latency is no longer as stable between netlists as
 the grade's (runs gt7a and gt7c). Built from a netlist of high synthesis
 effort (lp10h), the level's tree moved 1.2 ps in its mean but 18.5 ps at
 its latest register, to 391.4 ps, past the window, on the east end's
-branch. The grade's moved 4.7 ps there. So a later netlist change can
-miss the insertion limit, and the level's insertion check will show it.
+branch. The grade's moved 4.7 ps there. lp9's flow, without the power
+pricing, took the same netlist to 400.9 ps on other branches (lp10i), so
+the leaf sizing is the likely cause. A later netlist change can miss the
+insertion limit, and the level's insertion check will show it.
 
 Spare cells
 -----------

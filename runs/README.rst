@@ -674,6 +674,16 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - not read
      - not read
      - not read
+   * - lp10i
+     - e9aea60
+     - release 2.1 trial: lp9's flow on the high-effort netlist; insertion to 400.9 ps, skew 80.7 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
    * - r10
      - 18d66d0
      - all four levels from a clean checkout: SIGNOFF PASS for ``l2pf``, ``l2pf_eco1`` and ``l2pf_1200``,
@@ -712,7 +722,7 @@ Records
 * Release 2.0: the whole build from a clean checkout and the grade's release run (r8, r9;
   ``r8-r9-release-2.0.rst``).
 * Release 2.1: the clock power and the spare cells (lp1 to lp9; ``lp1-lp9-low-power.rst``).
-* Release 2.1: power priced in the layout steps, and the latency between two netlists (lp10a to lp10h;
+* Release 2.1: power priced in the layout steps, and the latency between two netlists (lp10a to lp10i;
   ``lp10-power-pricing.rst``).
 * Release 2.1: the whole build of all four levels from a clean checkout (r10; ``r10-release-2.1.rst``).
 

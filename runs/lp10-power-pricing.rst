@@ -1,4 +1,4 @@
-Release 2.1, trials lp10a to lp10g: power priced in the layout steps
+Release 2.1, trials lp10a to lp10i: power priced in the layout steps
 ====================================================================
 
 Layout lp9 misses the level's power goal by 1.97 mW (68.97 against
@@ -105,7 +105,22 @@ the same kind of change (gt7), so the power pricing and the 2 ps
 tolerance have made the east end's branch sensitive to the placement.
 Release 2.1's layout meets its window, but a later netlist change can
 miss it, and the level's insertion check will then fail. lp10h's power
-was not run, nor was lp9's flow on the same netlist.
+was not run.
+
+lp10i is lp9's flow (commit e9aea60, without the pricing and with 3 ps a
+level) on the same high-effort netlist, in a fresh folder. It did worse::
+
+    insertion: flops     13123    323.0    400.9    344.8     77.9   295-380      747          60   FAIL
+    insertion: macros       76    320.2    365.4    336.2     45.2   295-380        0          60   PASS
+    insertion: all       13199    320.2    400.9    344.7     80.7   295-380      747          60   FAIL
+
+Against lp9 the mean moved 10.0 ps and the latest register 35.9 ps. The
+747 late sinks are on other branches than lp10h's: 326 page registers of
+stream entries (``u_stream.g_entry[2]``, ``[8]`` and ``[13]`` among them),
+253 of bank 8 and 156 of the ingress lanes. So the level's leaf sizing, which
+both flows share, makes the latest register depend on the placement, and
+the power pricing is not its cause. The stage stopped at the slow corner's
+report, so the fast and typical reports were not run.
 
 Results
 -------

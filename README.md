@@ -411,7 +411,7 @@ release 2.0's and met as the project's checks show.
 | port budgets against the neighbours | >= 0 | worst setup 6.0 ps (`train_*` in), at both corner ratios | `make lp-port-check`, `make lp-port-check-release-ratio`, r10 |
 | insertion delay | <= 380 ps, slow corner | 315.4 to 372.9 ps (mean 340.5 ps) | `make lp-insertion`, r10 |
 | skew | <= 60 ps, macro pins included | 57.5 ps slow, 39.7 ps fast, 44.9 ps typical; sign-off 49.2 ps | `make lp-insertion`, sign-off `clocks`, r10 |
-| latency between two netlists | (plan) | **unstable**: with a netlist of high synthesis effort the mean moved 1.2 ps and the latest register 18.5 ps, to 391.4 ps, past the window | `make lp-insertion`, trials lp10e and lp10h |
+| latency between two netlists | (plan) | **unstable**: with a netlist of high synthesis effort the mean moved 1.2 ps and the latest register 18.5 ps, to 391.4 ps, past the window | `make lp-insertion`, trials lp10e and lp10h; lp9's flow on that netlist to 400.9 ps (lp10i) |
 | hold buffers | < 7 % of cell area | 1.78 % (3,447 cells) | `make lp-layout-figures`, r10 |
 | SLVT share | <= 35 % of cells | 20.0 % (17,928 of 89,747 cells) | `make lp-layout-figures`, r10 |
 | utilization | at most 72 % routed | 69.5 % routed, spares included | `make lp-layout-figures`, r10 |
@@ -548,8 +548,10 @@ the same routed DEF as the eight-thread build of its commit.
   moved 1.2 ps but its latest register 18.5 ps, to 391.4 ps, past the
   380 ps limit, and 355 registers of the east end's branch fell outside
   the window. The grade's trunk moved 4.7 ps there. A later netlist change
-  on this level can fail its insertion check. lp9's flow on the same
-  netlist was not run for comparison.
+  on this level can fail its insertion check. lp9's flow, without the
+  power pricing, did worse on the same netlist (trial lp10i, latest
+  register 400.9 ps on other branches), so the leaf sizing that both
+  share is the likely cause.
 - CI deletes each layout's intermediate databases and parasitics once they
   are used, to stay within a CI machine's disk, so a failing CI step
   leaves fewer files to read than a local build.
