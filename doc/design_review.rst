@@ -481,7 +481,7 @@ layout of trial lp10e, signed off in run r10.
      - None: the limits file is locked, and release 2.0's 70.7 mW, on which
        the goal's 5 % is taken, counts the same figures.
      - the goal ``power_mw``
-     - open, reported
+     - open, listed in ``signoff/pending``
    * - L5
      - The east-end spares were aimed between the east macros' west edge
        and the core edge, which lies over the queue and filter macros.

@@ -559,7 +559,8 @@ the same routed DEF as the eight-thread build of its commit.
   and the table 1.26 mW, where the specification's figures times 952/833
   give 0.571 and 1.257 mW, so their power counts 0.18 mW more. The limits
   are locked, and release 2.0's 70.7 mW, on which the goal's 5 % was taken,
-  counts the same figures.
+  counts the same figures. The row `limits_macro_power_l2pf_1200` of
+  `signoff/pending` lists it.
 - `make signoff` exits 0 when a level ends SIGNOFF OPEN on a goal that
   `signoff/pending` lists, as release 2.1 does, so its exit status alone
   does not show sign-off. The README and run r10 give each level's line.
