@@ -274,15 +274,16 @@ stands in `signoff/pending`. Every other check of sign-off passes on
 lp10e, and so does every check of the project's own: run r10, `make
 signoff` from a clean checkout of commit 18d66d0, gave SIGNOFF PASS for
 `l2pf`, `l2pf_eco1` and `l2pf_1200` and SIGNOFF OPEN for `l2pf_1200_lp`
-(`runs/r10-release-2.1.rst`). It and CI from a clean clone of commit
-7a36d66 rebuilt release 1.0, 1.1 and 2.0 to r3's, e7's and g9's routed
+(`runs/r10-release-2.1.rst`). It and CI from clean clones of commits
+7a36d66 and 4644de4 rebuilt release 1.0, 1.1 and 2.0 to r3's, e7's and g9's routed
 DEFs and release 2.1 to lp10e's (SHA-1 e6b558ab5d...). The hand-off views are
 lp10e's, committed in `views/l2pf_1200_lp/` under [[rebuilt]] of
 `signoff/l2pf_1200_lp.toml`; the LEF is byte for byte release 1.0's.
 
 ![Routed layout of trial lp10e](doc/images/layout_1200_lp.png)
 
-Layout lp10e, drawn as the grade's picture by `make lp-route-picture`. It
+Layout lp10e as run r10 rebuilt it, drawn as the grade's picture by `make
+lp-route-picture`. It
 differs from the grade's mainly below the trunk's ends.
 
 ## Targets and results
@@ -480,7 +481,7 @@ the same routed DEF as the eight-thread build of its commit.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, with an empty `HOME`, in three parts side by side (the grade's and release 2.1's outputs follow the releases' part). At eight threads, for release 1.0: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones; then for release 1.1 the same function checks on the patched copy, the ECO stages, the except-list check, the project's checks on the ECO layout, its hand-off views and pin table, and sign-off's `frozen` and `rebuilt` checks, and the survivor proof with its self-test. At six threads, for the grade: sign-off's function checks on the grade's RTL, the RTL proof against release 1.1's with its self-test, the flow through detailed routing and the GDS, the route check, equivalence, the reset, scan, floorplan, wiring, figures, insertion and both port checks, the early sign-off, the hand-off views with the pin table, and sign-off's `frozen` and `rebuilt` checks. At six threads, for release 2.1: the grade's checks on its layout, both port checks, the spare report, the early sign-off, the pin table and sign-off's `frozen` and `rebuilt` checks. Once a layout's final is written, CI deletes its intermediate databases, and once its checks have run, its parasitics and hand-off GDS, because the four layouts with all their files fill about 17 GB and a CI machine ran out of space at 995 s. Release 1.0's and 1.1's part alone took 20 minutes from a clean clone of commit d810de1; all three parts side by side took 30 minutes (1,773 s, "ci: 74 passed, 0 failed") from a clean clone of commit 7a36d66 with `.ci/run` and an empty `HOME`, on 15 cores, and the build folder's largest size, sampled every 15 s, was 9.2 GB, with 14.1 GB of memory in use at most; the commits after 7a36d66 change only documents and the text of `signoff/pending` |
+| `make ci` | the test command, with an empty `HOME`, in three parts side by side (the grade's and release 2.1's outputs follow the releases' part). At eight threads, for release 1.0: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones; then for release 1.1 the same function checks on the patched copy, the ECO stages, the except-list check, the project's checks on the ECO layout, its hand-off views and pin table, and sign-off's `frozen` and `rebuilt` checks, and the survivor proof with its self-test. At six threads, for the grade: sign-off's function checks on the grade's RTL, the RTL proof against release 1.1's with its self-test, the flow through detailed routing and the GDS, the route check, equivalence, the reset, scan, floorplan, wiring, figures, insertion and both port checks, the early sign-off, the hand-off views with the pin table, and sign-off's `frozen` and `rebuilt` checks. At six threads, for release 2.1: the grade's checks on its layout, both port checks, the spare report, the early sign-off, the pin table and sign-off's `frozen` and `rebuilt` checks. Once a layout's final is written, CI deletes its intermediate databases, and once its checks have run, its parasitics and hand-off GDS, because the four layouts with all their files fill about 17 GB and a CI machine ran out of space at 995 s. Release 1.0's and 1.1's part alone took 20 minutes from a clean clone of commit d810de1; all three parts side by side took 28 minutes (1,680 s, "ci: 74 passed, 0 failed") from a clean clone of commit 4644de4 with `.ci/run` and an empty `HOME`, on 15 cores, and the build folder's largest size, sampled every 15 s, was 9.2 GB, with 14.2 GB of memory in use at most (30 minutes and the same sizes from a clean clone of 7a36d66) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stage by stage; each stage is redone only when its inputs change |
 | `make signoff` | for each level in turn (`signoff-l2pf`, `signoff-eco1`, `signoff-grade`, then `signoff-lp`), the flow or the ECO stages, the hand-off views, the whole sign-off run (about 30 minutes with four jobs; one such run at a time), then the project's own checks; 65 and 71 minutes in all for r5 and r6 (two levels), 111 minutes for r8 (three levels), and for r10 (four levels) 140 minutes after the four layouts had been built side by side in 12 minutes. `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
 | `make eco1-finish` | the ECO stages from release 1.0's finished database to the ECO's GDS in `build/eco1` (about five minutes once release 1.0 is built); `make eco1-checks` runs the project's checks on that layout, and `make eco1-<check>` one of them |
