@@ -8,7 +8,8 @@ one of the earlier runs. The four layouts were built side by side first
 ``make lp-finish`` and ``make finish eco1-finish`` at once, each at its
 level's own thread count), and then ``make signoff SIGNOFF_FLAGS=--record``
 ran on the same build. The commits after 18d66d0 change only documents,
-``runs/signoff.csv`` and the layout picture. The layouts took 12 minutes,
+``runs/signoff.csv``, the layout picture and one row of the project's own in
+``signoff/pending`` that no check reads. The layouts took 12 minutes,
 the sign-off runs and checks 140 minutes, 152 minutes in all (9,108 s).
 The build folder reached 24.7 GB and the machine's memory 20.6 GB in use,
 sampled every 15 s. Make ended with exit 0, because the sign-off command
