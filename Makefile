@@ -668,11 +668,12 @@ scan-check-selftest: $(SCAN_NETLIST)
 	@echo "scan-check refused swapped scan inputs and a stopped clock"
 
 # functional ECO 1
-# Release 1.1 is release 1.0 with the patches in eco/ applied to a copy of its RTL, reference model and bench. The
-# copy and its design description live in build/eco1, and release 1.0's own files stay as they are.
+# Release 1.1 is release 1.0 with the patches in eco/ applied to a copy of its RTL, reference model and bench:
+# ECO 1's three, then the mend that holds the queue's line while L stalls, which every level after release 1.0
+# takes. The copy and its design description live in build/eco1, and release 1.0's own files stay as they are.
 ECO := eco1
 ECO_DIR := $(BUILD)/$(ECO)
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/model.patch eco/rtl.patch eco/tb.patch eco/line_hold.patch
 ECO_DESIGN := $(ECO_DIR)/design.json
 eco-sources: $(ECO_DESIGN)
 

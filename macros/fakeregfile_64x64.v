@@ -20,11 +20,14 @@ module fakeregfile_64x64 (
     end
   end
 
-  // Read data holds while ren_in is low, and a read of a word written at
-  // the same edge returns the old word
+  // A read of a word written at the same edge returns the old word. The
+  // kit promises no read data after an edge without a read, so it goes
+  // unknown there.
   always @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
+    end else begin
+      rdata_out <= 'x;
     end
   end
 
