@@ -1,5 +1,8 @@
 # functional ECO 1 on release 1.0's routed layout
+# The low-power level runs the same stages on its own layout for the queue's line hold (grade/l2pf_1200_lp.mk),
+# with its own ECO name, RTL, constraints and configuration.
 
+ECO_SIGNOFF_CONFIG ?= signoff/l2pf_eco1.toml
 ECO_RESULTS := $(ECO_DIR)/results
 ECO_REPORTS := $(ECO_DIR)/reports
 ECO_LOGS := $(ECO_DIR)/logs
@@ -13,7 +16,7 @@ ECO_NETLIST := $(ECO_DIR)/synth/$(TOP).v
 eco1-synth: $(ECO_NETLIST)
 
 $(STAMPS)/eco1-synth: $(ECO_DESIGN) FORCE
-	$(call write_stamp,$(ECO_RTL_FILES) constraints/func.sdc tools/synth.tcl,BANKS=$(BANKS) SYNTH_EFFORT=$(SYNTH_EFFORT) "$(SYNTH_DONT_USE)")
+	$(call write_stamp,$(ECO_RTL_FILES) $(SDC_DIR)/func.sdc tools/synth.tcl,BANKS=$(BANKS) SYNTH_EFFORT=$(SYNTH_EFFORT) "$(SYNTH_DONT_USE)")
 
 $(ECO_NETLIST): $(STAMPS)/eco1-synth
 	@mkdir -p $(ECO_DIR)/synth/reports
@@ -21,7 +24,7 @@ $(ECO_NETLIST): $(STAMPS)/eco1-synth
 	THREADS=$(THREADS) TOP=$(TOP) BANKS=$(BANKS) SYNTH_EFFORT=$(SYNTH_EFFORT) RTL_FILES="$(abspath $(ECO_RTL_FILES))" \
 	SYNTH_LIBS="$(SYNTH_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef SYNTH_LEFS="$(SYNTH_LEFS)" \
-	SDC=$(CURDIR)/constraints/func.sdc NETLIST=$(abspath $@).new \
+	SDC=$(CURDIR)/$(SDC_DIR)/func.sdc NETLIST=$(abspath $@).new \
 	SYNTH_STAGES=$(abspath $(ECO_DIR))/synth/stages SYNTH_REPORTS=$(abspath $(ECO_DIR))/synth/reports \
 	$(SYNTH_RUN) > $(ECO_DIR)/synth/synth.log 2>&1 || { tail -20 $(ECO_DIR)/synth/synth.log; exit 1; }
 	mv $@.new $@
@@ -76,8 +79,8 @@ ECO_HOLD_MARGIN := 10
 ECO_MEND_ROUNDS := 3
 ECO_ROUTE_SETTINGS := $(ECO_DONT_USE) $(ECO_FILL_CELLS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MEND_ROUNDS)
 ECO_LOAD = SLOW_LIB_FILES="$(ECO_SLOW_LIBS)" FAST_LIB_FILES="$(ECO_FAST_LIBS)" DONT_USE_CELLS="$(ECO_DONT_USE)" \
-  FUNC_SDC=$(CURDIR)/constraints/func.sdc LAYOUT_SDC=$(CURDIR)/constraints/layout.sdc
-ECO_LOAD_FILES := flow/eco1_load.tcl flow/layer_rc.tcl constraints/layout.sdc constraints/func.sdc
+  FUNC_SDC=$(CURDIR)/$(SDC_DIR)/func.sdc LAYOUT_SDC=$(CURDIR)/$(SDC_DIR)/layout.sdc
+ECO_LOAD_FILES := flow/eco1_load.tcl flow/layer_rc.tcl $(SDC_DIR)/layout.sdc $(SDC_DIR)/func.sdc
 
 # clock leaves and scan chains of the new flops
 # Before placement's repair, so that repair times the new flops on their own leaves: on the gate's net at the
@@ -155,9 +158,10 @@ eco1-prune-checked:
 # the [frozen] except list of the ECO level
 # The removed cells of the patch stage's report, with the new and renamed flops as patterns. eco1-except writes
 # the list into the level's configuration, and eco1-except-check fails where the committed list differs.
-ECO_EXCEPT = python3 scripts/eco_frozen_except.py signoff/l2pf_eco1.toml $(ECO_REPORTS)/patch.txt \
-  --pattern 'g_bank*.u_bank.newest_epoch*' --pattern 'g_bank*.u_bank.walk_behind*' \
-  --pattern 'g_bank*.u_bank.scan_head_kept$$_*'
+ECO_EXCEPT_PATTERNS := --pattern 'g_bank*.u_bank.newest_epoch*' --pattern 'g_bank*.u_bank.walk_behind*' \
+  --pattern 'g_bank*.u_bank.scan_head_kept$$_*' --pattern 'u_queue.r_line_held*' \
+  --pattern 'u_queue.u_held_gate.u_icg_part*' --pattern '$(ECO)_clock_*'
+ECO_EXCEPT = python3 scripts/eco_frozen_except.py signoff/l2pf_eco1.toml $(ECO_REPORTS)/patch.txt $(ECO_EXCEPT_PATTERNS)
 .PHONY: eco1-except eco1-except-check eco1-except-check-selftest
 eco1-except: $(ECO_RESULTS)/1_patch.odb
 	$(ECO_EXCEPT)
@@ -170,8 +174,7 @@ eco1-except-check-selftest: $(ECO_RESULTS)/1_patch.odb
 	@mkdir -p $(ECO_DIR)/selftest
 	sed '0,/^removed_cell /{/^removed_cell /d}' $(ECO_REPORTS)/patch.txt > $(ECO_DIR)/selftest/patch.txt
 	! python3 scripts/eco_frozen_except.py signoff/l2pf_eco1.toml $(ECO_DIR)/selftest/patch.txt \
-	  --pattern 'g_bank*.u_bank.newest_epoch*' --pattern 'g_bank*.u_bank.walk_behind*' \
-	  --pattern 'g_bank*.u_bank.scan_head_kept$$_*' --check
+	  $(ECO_EXCEPT_PATTERNS) --check
 	@echo "eco1-except-check refused a report that lacks a removed cell"
 
 # the project's checks on the ECO layout
@@ -181,7 +184,7 @@ ECO_CHECKS := check-route equiv scan-check check-floorplan check-wiring layout-f
 # The drop parts read the power of the level's sign-off run, so they run with sign-off and not in CI.
 ECO_SIGNOFF_CHECKS := drop-parts
 ECO_CHECK = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) LOGS=$(ECO_LOGS) \
-  SIGNOFF_CONFIG=signoff/l2pf_eco1.toml \
+  SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
   PLACED_DEF=$(ECO_FINAL_DEF) RTL_FILES="$(ECO_RTL_FILES)" EQUIV_DIR=$(ECO_DIR)/equiv \
   EQUIV_STAGES=$(abspath $(ECO_DIR))/synth/stages SCAN_WORK=$(ECO_DIR)/checks/scan \
   FIGURE_LOGS=$(ECO_LOGS)/eco1_route.log -o $(ECO_FINAL_DEF) -o $(ECO_FINAL_GDS)

@@ -11,7 +11,7 @@ set new_names [lmap register $eco_registers {string map {[ \\[ ] \\]} [lindex $r
 set locked {}
 foreach inst [$block getInsts] {
   if {![string match ${prefix}* [$inst getName]] && [$inst getName] ni $new_names \
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [odb::dbBoolProperty_find $inst eco_added] eq "NULL" && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked [$inst getName]
   }

@@ -6,10 +6,11 @@ patience = 3
 [vars]
 level = "build/l2pf_1200_lp"
 
+# The level's layout is the ECO of the queue's line hold on trial lp10e, in the level's folder line/.
 [files]
-synth = "$level/synth/l2pf.v"
-def = "$level/results/asap7/l2pf/base/6_final.def"
-gds = "$level/results/asap7/l2pf/base/6_final.gds"
+synth = "$level/line/synth/l2pf.v"
+def = "$level/line/results/6_final.def"
+gds = "$level/line/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -66,8 +67,8 @@ reason = "release 2.1 drops into release 1.0's place on the floor with the same 
 # hand-off views of the level, committed beside the releases' and equal to the ones that make lp-handoff builds
 [[rebuilt]]
 committed = "views/l2pf_1200_lp/l2pf.lef"
-built = "$level/handoff/l2pf.lef"
+built = "$level/line/handoff/l2pf.lef"
 
 [[rebuilt]]
 committed = "views/l2pf_1200_lp/l2pf_*.lib"
-built = "$level/handoff/l2pf_*.lib"
+built = "$level/line/handoff/l2pf_*.lib"

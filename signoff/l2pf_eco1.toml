@@ -51,15 +51,21 @@ reason = "unused bits of the command packet, which the interface specification s
 [frozen]
 start = "build/results/asap7/l2pf/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# Exceptions: the 176 new flops (newest_epoch, 10 a bank, and walk_behind, 1 a bank) are new sinks of the tree;
-# scan_head_kept, one a bank, keeps its flop and place but takes the patched netlist's name, since synthesis
-# now maps it as a flop without a synchronous set, and the check sees the old name removed and the new one
-# added; every other name is a cell of an old cone that the patch removed. `make eco1-except` writes the list.
+# Exceptions: the 216 new flops (newest_epoch, 10 a bank, walk_behind, 1 a bank, and the queue's 40 of
+# r_line_held) are new sinks of the tree; scan_head_kept, one a bank, keeps its flop and place but takes the
+# patched netlist's name, since synthesis now maps it as a flop without a synchronous set, and the check sees the
+# old name removed and the new one added; every other name is a cell of an old cone that the patch removed.
+# `make eco1-except` writes the list.
 # except list: written by scripts/eco_frozen_except.py from the patch stage's report; do not edit by hand
 except = [
   "g_bank*.u_bank.newest_epoch*",
   "g_bank*.u_bank.walk_behind*",
   "g_bank*.u_bank.scan_head_kept$_*",
+  "u_queue.r_line_held*",
+  "u_queue.u_held_gate.u_icg_part*",
+  "eco1_clock_*",
+  "_070832_",
+  "_071612_",
   "_071615_",
   "_071621_",
   "_071639_",
@@ -73,8 +79,7 @@ except = [
   "_071664_",
   "_071665_",
   "_071669_",
-  "_075033_",
-  "_075050_",
+  "_074711_",
   "_075051_",
   "_075052_",
   "_075053_",
@@ -83,51 +88,43 @@ except = [
   "_075077_",
   "_075078_",
   "_075184_",
+  "_075189_",
   "_075204_",
   "_075206_",
-  "_075236_",
+  "_075245_",
   "_075288_",
+  "_075302_",
+  "_075372_",
   "_075478_",
   "_075479_",
   "_075489_",
   "_075490_",
   "_075491_",
-  "_075493_",
-  "_075510_",
   "_075511_",
   "_075512_",
-  "_075598_",
-  "_075620_",
-  "_075622_",
-  "_075677_",
+  "_075621_",
+  "_075629_",
   "_075711_",
-  "_075729_",
-  "_075731_",
   "_075732_",
   "_075733_",
   "_075734_",
   "_075740_",
-  "_075741_",
-  "_075745_",
+  "_075742_",
+  "_075757_",
   "_075758_",
-  "_075759_",
-  "_075760_",
-  "_075761_",
   "_075762_",
   "_075763_",
-  "_075796_",
   "_075801_",
+  "_075822_",
   "_075823_",
-  "_075824_",
-  "_075825_",
-  "_075826_",
-  "_075827_",
   "_075828_",
+  "_075829_",
   "_075847_",
   "_075848_",
   "_075849_",
   "_075850_",
   "_075851_",
+  "_075864_",
   "_075867_",
   "_075885_",
   "_075887_",
@@ -138,31 +135,29 @@ except = [
   "_075892_",
   "_075893_",
   "_075894_",
-  "_075908_",
-  "_075909_",
   "_075910_",
   "_075914_",
   "_076000_",
   "_076538_",
   "_076590_",
+  "_076700_",
+  "_076724_",
   "_076726_",
-  "_076749_",
-  "_076760_",
-  "_076761_",
-  "_076762_",
+  "_076742_",
+  "_076745_",
+  "_076746_",
   "_076763_",
   "_076764_",
   "_076765_",
   "_076766_",
   "_076767_",
-  "_076973_",
-  "_077542_",
+  "_076836_",
   "_077552_",
+  "_077559_",
   "_077579_",
   "_077580_",
   "_077581_",
-  "_077584_",
-  "_077655_",
+  "_078528_",
   "_078533_",
   "_078554_",
   "_078555_",
@@ -170,32 +165,29 @@ except = [
   "_078557_",
   "_078558_",
   "_078561_",
-  "_078563_",
-  "_079354_",
-  "_079403_",
-  "_079405_",
   "_079410_",
+  "_079430_",
   "_079431_",
   "_079432_",
-  "_079433_",
-  "_079434_",
-  "_079435_",
+  "_079439_",
+  "_079450_",
+  "_079451_",
   "_079457_",
+  "_079485_",
+  "_079494_",
+  "_079495_",
+  "_079507_",
+  "_079508_",
   "_079516_",
   "_079517_",
+  "_079524_",
+  "_079526_",
   "_079527_",
-  "_079548_",
-  "_079549_",
   "_079559_",
   "_079560_",
   "_081576_",
   "_081578_",
-  "_083126_",
-  "_083662_",
-  "_083664_",
-  "_083688_",
-  "_083690_",
-  "_084055_",
+  "_083661_",
   "_084537_",
   "_084818_",
   "_087456_",
@@ -225,9 +217,11 @@ except = [
   "_092532_",
   "_092533_",
   "_092534_",
-  "_092535_",
-  "_092536_",
   "_092539_",
+  "_092540_",
+  "_092541_",
+  "_092542_",
+  "_092543_",
   "_092547_",
   "_092548_",
   "_092549_",
@@ -238,13 +232,14 @@ except = [
   "_092554_",
   "_092555_",
   "_092556_",
+  "_092557_",
   "_092560_",
   "_092561_",
+  "_092563_",
   "_092564_",
-  "_092574_",
-  "_092582_",
   "_092585_",
   "_092586_",
+  "_092589_",
   "_092590_",
   "_092640_",
   "_092641_",
@@ -253,11 +248,11 @@ except = [
   "_092749_",
   "_092757_",
   "_092760_",
-  "_092766_",
-  "_092942_",
-  "_092945_",
-  "_092946_",
+  "_092802_",
+  "_092803_",
   "_092947_",
+  "_092950_",
+  "_092952_",
   "_092953_",
   "_092954_",
   "_092955_",
@@ -272,10 +267,8 @@ except = [
   "_092964_",
   "_092988_",
   "_093003_",
-  "_093004_",
-  "_093005_",
-  "_093006_",
   "_093007_",
+  "_093009_",
   "_093026_",
   "_093027_",
   "_093070_",
@@ -285,9 +278,9 @@ except = [
   "_093478_",
   "_093479_",
   "_093480_",
+  "_093687_",
   "_093689_",
-  "_093773_",
-  "_093774_",
+  "_093767_",
   "_093776_",
   "_093784_",
   "_093794_",
@@ -327,31 +320,26 @@ except = [
   "_093833_",
   "_093834_",
   "_093835_",
-  "_093969_",
   "_094048_",
-  "_094085_",
   "_094219_",
   "_094220_",
   "_094372_",
   "_094374_",
   "_094375_",
+  "_094425_",
+  "_094426_",
+  "_094432_",
   "_094703_",
-  "_094716_",
-  "_094718_",
-  "_094722_",
-  "_096680_",
-  "_096683_",
-  "_096851_",
-  "_096852_",
   "_096853_",
   "_096907_",
   "_096908_",
-  "_097168_",
-  "_097169_",
+  "_097114_",
+  "_097116_",
+  "_097117_",
   "_097204_",
   "_097323_",
   "_097327_",
-  "_097333_",
+  "_097329_",
   "_099030_",
   "_099031_",
   "_099035_",
@@ -368,15 +356,10 @@ except = [
   "_099236_",
   "_099237_",
   "_099238_",
-  "_099270_",
-  "_099278_",
-  "_099279_",
-  "_099280_",
-  "_099281_",
-  "_099289_",
-  "_099290_",
-  "_099294_",
-  "_099295_",
+  "_099265_",
+  "_099267_",
+  "_099296_",
+  "_099297_",
   "_099308_",
   "_099309_",
   "_099310_",
@@ -389,7 +372,9 @@ except = [
   "_099317_",
   "_099318_",
   "_099319_",
+  "_099344_",
   "_099486_",
+  "_099679_",
   "_099686_",
   "_099687_",
   "_099688_",
@@ -404,7 +389,6 @@ except = [
   "_099697_",
   "_099869_",
   "_099870_",
-  "_099891_",
   "_099931_",
   "_099932_",
   "_099933_",
@@ -439,11 +423,57 @@ except = [
   "_100146_",
   "_100180_",
   "_100181_",
+  "_100248_",
+  "_100249_",
+  "_100250_",
+  "_100251_",
+  "_100252_",
+  "_100253_",
+  "_100254_",
+  "_100255_",
+  "_100256_",
+  "_100257_",
+  "_100258_",
+  "_100259_",
+  "_100260_",
+  "_100261_",
+  "_100262_",
+  "_100263_",
+  "_100264_",
+  "_100265_",
+  "_100266_",
+  "_100267_",
+  "_100268_",
+  "_100269_",
+  "_100270_",
+  "_100271_",
+  "_100272_",
+  "_100273_",
+  "_100274_",
+  "_100275_",
+  "_100276_",
+  "_100277_",
+  "_100278_",
+  "_100279_",
+  "_100280_",
+  "_100281_",
+  "_100282_",
+  "_100283_",
+  "_100284_",
+  "_100285_",
+  "_100286_",
+  "_100287_",
+  "_100711_",
   "_100725_",
+  "_100728_",
+  "_100729_",
+  "_100732_",
+  "_100733_",
   "_100737_",
   "_100751_",
   "_101054_",
   "_101055_",
+  "_102272_",
   "_102273_",
   "_102274_",
   "_102289_",
@@ -489,7 +519,6 @@ except = [
   "_102410_",
   "_102411_",
   "_102412_",
-  "_102435_",
   "_102436_",
   "_102437_",
   "_102438_",
@@ -505,15 +534,12 @@ except = [
   "_102613_",
   "_102614_",
   "_102621_",
-  "_102625_",
-  "_102626_",
-  "_102627_",
   "_102628_",
+  "_102629_",
   "_102630_",
   "_102631_",
   "_102635_",
   "_102636_",
-  "_102642_",
   "_102656_",
   "_102657_",
   "_102658_",
@@ -543,7 +569,6 @@ except = [
   "_102732_",
   "_102733_",
   "_102734_",
-  "_102740_",
   "_102949_",
   "_102950_",
   "_102951_",
@@ -555,14 +580,13 @@ except = [
   "_102981_",
   "_102987_",
   "_102997_",
+  "_103012_",
   "_103140_",
   "_103174_",
   "_103175_",
   "_103176_",
   "_103177_",
   "_103178_",
-  "_103511_",
-  "_103512_",
   "_103513_",
   "_103615_",
   "_103616_",
@@ -598,10 +622,6 @@ except = [
   "_104372_",
   "_104412_",
   "_104413_",
-  "_104414_",
-  "_104415_",
-  "_104807_",
-  "_104808_",
   "_104845_",
   "_104846_",
   "_104847_",
@@ -610,7 +630,6 @@ except = [
   "_104971_",
   "_105015_",
   "_105066_",
-  "_105073_",
   "_105074_",
   "_105076_",
   "_105077_",
@@ -666,6 +685,7 @@ except = [
   "_105199_",
   "_105200_",
   "_105201_",
+  "_105260_",
   "_105415_",
   "_105422_",
   "_105643_",
@@ -719,10 +739,8 @@ except = [
   "_105780_",
   "_105781_",
   "_105963_",
-  "_105994_",
+  "_106141_",
   "_106142_",
-  "_106143_",
-  "_106144_",
   "_106158_",
   "_106159_",
   "_106160_",
@@ -756,9 +774,12 @@ except = [
   "_108613_",
   "_108618_",
   "_108672_",
-  "_108685_",
   "_108686_",
   "_108689_",
+  "_108720_",
+  "_108721_",
+  "_108779_",
+  "_108780_",
   "_108792_",
   "_108793_",
   "_108794_",
@@ -772,13 +793,11 @@ except = [
   "_108803_",
   "_108804_",
   "_108805_",
-  "_108806_",
-  "_108807_",
   "_108814_",
   "_108815_",
   "_108816_",
   "_108817_",
-  "_108857_",
+  "_108855_",
   "_109203_",
   "_109204_",
   "_109205_",
@@ -834,18 +853,17 @@ except = [
   "_109608_",
   "_109609_",
   "_109610_",
-  "_109644_",
   "_109646_",
+  "_109668_",
+  "_109669_",
+  "_109671_",
+  "_109672_",
+  "_109673_",
   "_109674_",
   "_109675_",
   "_109732_",
-  "_109733_",
-  "_109818_",
   "_109822_",
   "_109823_",
-  "_109825_",
-  "_109826_",
-  "_109827_",
   "_109828_",
   "_109829_",
   "_109949_",
@@ -1028,6 +1046,11 @@ except = [
   "_113756_",
   "_113758_",
   "_113760_",
+  "_113764_",
+  "_113765_",
+  "_113766_",
+  "_113767_",
+  "_113768_",
   "_113769_",
   "_113770_",
   "_113771_",
@@ -1084,9 +1107,8 @@ except = [
   "_114348_",
   "_114349_",
   "_114350_",
-  "_114351_",
-  "_114355_",
   "_114356_",
+  "_114358_",
   "_114359_",
   "_114360_",
   "_114361_",
@@ -1120,6 +1142,7 @@ except = [
   "_114396_",
   "_114397_",
   "_114466_",
+  "_114467_",
   "_114468_",
   "_114470_",
   "_114471_",
@@ -1235,9 +1258,6 @@ except = [
   "_115041_",
   "_115042_",
   "_115045_",
-  "_115049_",
-  "_115050_",
-  "_115051_",
   "_115053_",
   "_115054_",
   "_116998_",
@@ -1343,13 +1363,16 @@ except = [
   "rebuffer11321",
   "rebuffer11341",
   "rebuffer11518",
+  "rebuffer12708",
   "rebuffer12843",
+  "rebuffer13213",
   "rebuffer13283",
   "rebuffer13397",
   "rebuffer13417",
   "rebuffer13418",
   "rebuffer13419",
   "rebuffer13442",
+  "rebuffer13470",
   "rebuffer13471",
   "rebuffer13483",
   "rebuffer13530",
@@ -1360,7 +1383,7 @@ except = [
   "rebuffer1728",
   "rebuffer3236",
   "rebuffer3247",
-  "rebuffer7594",
+  "rebuffer3403",
   "rebuffer7595",
   "rebuffer9496",
   "rebuffer9702",
@@ -1375,7 +1398,6 @@ except = [
   "rebuffer9896",
   "remap13874",
   "remap14078",
-  "remap14079",
   "remap14080",
   "remap14083",
   "remap14084",
@@ -1383,19 +1405,22 @@ except = [
   "remap14086",
   "remap14094",
   "remap14114",
+  "remap14962",
   "remap14963",
   "remap14988",
   "remap14989",
   "remap15022",
   "remap15023",
-  "remap15024",
   "remap15025",
   "remap15026",
+  "remap15028",
+  "remap15029",
   "remap15030",
   "remap15031",
   "remap15032",
   "remap15033",
   "remap15036",
+  "remap15040",
   "remap15041",
   "remap15042",
   "remap15043",
