@@ -696,8 +696,8 @@ model:
 # shift through every chain, the floorplan and scan check, the early sign-off on the placed DEF, the hand-off
 # views with their check, sign-off's comparison of the committed views with the built ones, and the self-test
 # of each check of our own. Then the same for the ECO level: its function checks on the patched copy, the ECO's
-# stages on the routed database, the project's checks on the ECO layout, its hand-off views, and sign-off's
-# frozen and rebuilt checks. Anything that fails stops the run.
+# stages on the routed database, the early sign-off on its DEF, the project's checks on the ECO layout, its
+# hand-off views, and sign-off's frozen and rebuilt checks. Anything that fails stops the run.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # disk in CI
@@ -715,7 +715,7 @@ prune-stages:
 prune-checked:
 	rm -f $(RESULTS)/6_final.spef $(INSERTION)/insertion_*.spef $(BUILD)/checks/insertion/*.spef $(HANDOFF)/l2pf_*.spef \
 	  $(HANDOFF)/l2pf.gds
-ECO_CI_TARGETS := eco1-finish eco1-except-check eco1-except-check-selftest eco1-checks eco1-handoff \
+ECO_CI_TARGETS := eco1-finish eco1-except-check eco1-except-check-selftest eco1-early eco1-checks eco1-handoff \
   eco1-pin-order-check eco1-pin-order-check-selftest
 CI_TARGETS := xcheck xcheck-selftest finish check-route check-route-selftest equiv equiv-selftest \
   scan-check scan-check-selftest check-floorplan check-floorplan-selftest check-wiring check-wiring-selftest \

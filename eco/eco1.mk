@@ -177,6 +177,13 @@ eco1-except-check-selftest: $(ECO_RESULTS)/1_patch.odb
 	  $(ECO_EXCEPT_PATTERNS) --check
 	@echo "eco1-except-check refused a report that lacks a removed cell"
 
+# early sign-off of the ECO level
+# The level's constraints, limits and taps, read on the ECO's finished DEF, which holds every cell that the ECO
+# placed.
+.PHONY: eco1-early
+eco1-early: $(ECO_FINAL_GDS) macro-libs
+	$(SIGNOFF) run signoff/l2pf_eco1.toml -j $(THREADS) --early $(ECO_FINAL_DEF) --out $(BUILD)/signoff/eco1-early
+
 # the project's checks on the ECO layout
 # make runs again with the ECO's result, netlist and report folders and the patched RTL, and takes the ECO's
 # final as made, since its own rules would build release 1.0's stages into those folders.
