@@ -300,8 +300,8 @@ release 1.0. Its own ``l2pf_scan.txt`` lists the order and polarity; a test
 program must take the one of the release that it tests.
 
 In shift mode the scan ports keep the budgets of 30 % of the 10 ns period,
-and the block meets setup by 6.6 ns at the slow corner and hold by 9.5 ps at
-the fast corner. Capture uses the functional clock with ``scan_en`` at 0.
+and the block meets setup by 6.66 ns at the slow corner and hold by 9.9 ps
+at the fast corner. Capture uses the functional clock with ``scan_en`` at 0.
 
 The 1.2 GHz grade
 -----------------

@@ -80,7 +80,8 @@ What the core guarantees
 ------------------------
 
 * Records arrive in program order of their epochs between squashes: the
-  epochs of successive records never decrease (in the modular sense above).
+  epochs of successive records never decrease (in the modular sense above),
+  and within a cycle, lane 0 comes first.
 * Let ``R`` be the most recent retire epoch. Every epoch carried by a record
   in flight, and every squash and retire epoch, is ``R`` or lies within 511
   after ``R`` (``(x - R) mod 1024 <= 511``). For a retire, ``R`` is the
@@ -242,8 +243,9 @@ first source to look at. The first pick is the first candidate at or after
 the pointer in circular order. The second pick is the next candidate after
 the first, in the same circular order, whose ``line[1:0]`` differs from the
 first pick's. The pointer then moves to the source after the first pick. If
-there is no candidate, the pointer stays. Every other candidate is dropped
-and counted as a merge drop. The two picks never carry the same line.
+there is no candidate, the pointer stays. Candidates that the squash compare
+cancels take no part in the picks and do not move the pointer. Every other
+candidate is dropped and counted as a merge drop. The two picks never carry the same line.
 
 Filter
 ~~~~~~
@@ -276,7 +278,8 @@ The queue has 128 slots in a circular order, with a head and a tail. Its
   (the first valid slot at or after the head, in circular order) that is not
   cancelled in this cycle is *picked*: it becomes invalid, the head moves to
   the slot after it, and R holds that request from the next cycle. If no
-  slot is picked, R becomes empty.
+  slot is picked, R becomes empty. A request in R that the compare cancels
+  while L does not load leaves R empty, and no slot is picked in that cycle.
 * When no slot is picked and no slot remains valid after the cycle's
   cancellations, the head moves to the tail as it was at the start of the
   cycle. Cancelled slots otherwise stay occupied until the head passes them.
@@ -292,7 +295,8 @@ Squash
 A squash at ``E`` arriving in cycle ``s`` is *compared* in cycle ``s+2``. In
 that cycle, everything whose epoch is younger than ``E`` is cancelled: stream
 tracker lanes in S, bank records in B3, candidates in the merge, picks in F1
-and F2, valid queue slots, the request in R, and the request in L. A
+and F2, valid queue slots, the request in R, and the request in L, unless it
+is transferred in that cycle, when it counts as issued. A
 cancelled request in L that is not transferred in that cycle is withdrawn:
 ``l2req_valid`` is low in cycle ``s+3``, and L loads again from cycle
 ``s+3`` on (it counts as full in ``s+2``, so R holds its request). The
@@ -383,22 +387,22 @@ that reads ``H``.
   nothing and the newest check of that cycle does not empty the log.
 * Behind. A retire epoch ``A`` is *at or past* the walk's epoch ``W`` when
   ``W`` is not younger than ``A``, so a retire at ``W`` itself counts. A walk
-  is behind from the cycle after a retire at or past ``W`` arrives, or from
-  its first cycle when the retire arriving in its start cycle is at or past
-  the squash epoch. Every new walk starts with behind decided this way,
-  whatever the walk before it left. A second squash
+  is behind in every cycle after one of its cycles, from its start cycle
+  ``s+2`` on, whose arriving retire is at or past ``W``. Every new walk
+  starts with behind decided this way, whatever the walk before it left. A second squash
   compared during a walk joins the walk's epoch only if it is older than
   ``W`` and the walk is not behind, counting a retire at or past ``W`` that
   arrives in that cycle. A squash that joins decides behind afresh from its
   own epoch and that cycle's arriving retire.
 * Undo test. The examined record is undone only if it is younger than the
-  walk's epoch (after any join in that cycle) and, unless the walk is behind
-  from an earlier cycle, it has not retired: it is younger than ``H``, and
+  walk's epoch (after any join in that cycle) and, unless the walk is behind,
+  it has not retired: it is younger than ``H``, and
   younger than the arriving retire when one arrives with ``W`` younger than
   it. A record that is younger than the walk's epoch but has retired stops
   the walk, and the log is emptied at the end of that cycle.
-* Walk end. A walk that stops at a record while it is behind empties the
-  log. A walk that stops otherwise leaves that record as the newest.
+* Walk end. A walk that stops at a record empties the log if it is behind
+  or that cycle's arriving retire is at or past ``W`` (after any join in that
+  cycle). A walk that stops otherwise leaves that record as the newest.
 * Retire scan. A scan result is discarded when the log was emptied in the
   cycle of the read or of the free.
 
@@ -451,9 +455,10 @@ A command *takes effect* in the cycle before its reply first appears on
 written register reads back its new value from the cycle in which the reply
 appears, and the datapath uses the new value from the cycle after that. With
 ``cfg_out_ready`` held high, a command accepted in cycle ``c`` is replied to
-in cycle ``c+2``, and one command is accepted in every cycle. When replies
-back up, ``cfg_in_ready`` falls, and at most two commands wait behind the
-reply on ``cfg_out``.
+in cycle ``c+2``, and one command is accepted in every cycle. From cycle 1
+after reset, ``cfg_in_ready`` is high in exactly the cycles that begin with
+fewer than two accepted commands whose reply has not yet appeared on
+``cfg_out``, so at most two commands wait behind the reply on ``cfg_out``.
 
 Where register values are used
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -483,7 +488,7 @@ address  name              type  reset       fields
 =======  ================  ====  ==========  ==========================================================
 
 A bank *walks* from the compare cycle ``s+2`` up to the last cycle in which
-it is busy after the squash. ``RESTORE_LAST`` is the number of cycles from
+its walk keeps it busy (the sweep is not a walk). ``RESTORE_LAST`` is the number of cycles from
 the most recent squash at the port (cycle ``s``) to the first cycle ``a``,
 from ``s+3`` on, in which no bank walks, counted as ``a - s``. A squash with
 nothing to undo anywhere gives 3, and a log whose newest record is not

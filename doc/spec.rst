@@ -30,7 +30,7 @@ Main sizes
 item                            value       derivation
 ==============================  ==========  ======================================
 records per cycle               4           the core's four load pipes
-stride-table banks (``BANKS``)  16          8 to 16 accepted, 16 planned
+stride-table banks (``BANKS``)  16          16 or 8 only, both within 8 to 16
 stride-table entries            2,048       16 macros of 128 words
 undo-log records                512         16 logs of 32 records
 stream-tracker entries          32          flops
