@@ -7,7 +7,10 @@ budgets. Each finding below came with a concrete failing case. The plan was
 changed as the fix column says, and each finding has the test or run that
 shows the fix. A second reading of the plan and the requirements added the
 findings marked S. The status column says whether that test or run exists
-and passes, for the layout of the release run r3. Bench cases print ``CASE`` lines in the
+and passes, for the layout of the release run r3. Since the register-file
+models keep no read data over an edge without a read (row Q1), release
+1.0's own bench fails at its first stalled request, and the bench runs
+behind these statuses pass on release 1.1's RTL (run r11). Bench cases print ``CASE`` lines in the
 runs of the self-checking testbench, and the layout runs are listed in the
 table of runs.
 
@@ -299,6 +302,8 @@ arithmetic on 500,000 random and edge cases and found it right, and found
 the budgets of the table, the goals in cycles, the shift margin, the reset
 gating margin and the SLVT share sound. The rows below are the faults shown.
 The status column is for the grade's layout of run g9, which run r8 built again from a clean checkout, and its RTL.
+Layout g10, which carries the queue line hold (Q1 below), passed the same
+checks in run r11, with its own figures in the README.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +435,9 @@ The plan of release 2.1 (Puelo-L2PF 1.2 GHz grade, low-power base) was
 reviewed by a reviewer who had no part in it and got the specification,
 the interface, the grade's plan, the new plan and the level's limits. The
 rows below are the faults shown. The status column is for the level's
-layout of trial lp10e, signed off in run r10.
+layout of trial lp10e, signed off in run r10. Layout lp11, lp10e with the
+queue line hold by ECO, passed the same checks in run r11 with a skew of
+58.9 ps, and its power is in the README.
 
 .. list-table::
    :header-rows: 1
@@ -509,3 +516,41 @@ layout of trial lp10e, signed off in run r10.
      - The plan gives the builder's buffer and sink counts instead.
      - the plan's breakdown against r9's power table
      - fixed
+
+Queue line hold
+---------------
+
+The register files' read data was found to be relied on past the cycle
+after a read, by comparing the queue's issue stages with the kit's
+behavioural model of the register files. The mend is a patch of its own on
+top of release 1.1's patches (``eco/line_hold.patch``), which the grade and
+release 2.1 take with them. The status column is for the levels as make
+builds them now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 20 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - Q1
+     - Stride only, threshold 0, distance 1, six records of one PC at A to
+       A+320 with ``l2req_ready`` low for 13 cycles. The second request is
+       picked while L holds the first, so it waits in R with the register
+       files' read enable low, and L then loads its line from read data two
+       edges after the read. The kit's model holds no read data over such an
+       edge, so ``l2req`` carries an undefined line with the right epoch,
+       and so does every request that waits in R through a stall.
+     - serious
+     - R takes the line into 40 flops in the cycle after the pick, beside
+       the epoch that it already held there, and L loads from them. The
+       project's register-file models now keep no read data over an edge
+       without a read, as the kit's model does.
+     - every bench run with ``l2req_ready`` low at times; 11 of the 12 runs
+       fail on release 1.0's RTL with the new models
+     - passes on releases 1.1, 2.0 and 2.1 (run r11, bench and gatesim);
+       open on release 1.0, which is left as it is

@@ -9,6 +9,15 @@ register interface, and the design in the Puelo-L2PF specification. Every
 figure here comes from the release build, run r3 (see the README, Release
 1.0).
 
+Release 1.0 has a fault in its queue and is left as it is, as the start of
+release 1.1's ECO. A request that waits in the queue's read stage while
+``l2req_ready`` is low leaves with a line taken from the register files'
+read data two or more cycles after the read, which the register files do not
+hold, so under back-pressure the L2 controller gets requests for arbitrary
+lines, with the right epochs (design review, Q1). Release 1.0 should not be
+integrated. Releases 1.1, 2.0 and 2.1 keep the line in flops, on layouts e8,
+g10 and lp11 (run r11), with views of their own.
+
 Hand-off views
 --------------
 
@@ -254,7 +263,8 @@ What the core must keep
 
 The block trusts the core's epochs. Every release needs three rules:
 
-* records arrive in program order of their epochs between squashes,
+* records arrive in program order of their epochs between squashes, lane 0
+  first within a cycle,
 * every epoch in flight, and every squash and retire epoch, stays within 511
   after the last retire epoch, and
 * a record presented in the same cycle as a squash, or later, belongs to the
@@ -293,11 +303,11 @@ that each flop holds against the bit shifted in, read from the routed
 netlist. The chain order follows the placement, so it changes with any new
 layout.
 
-Release 1.1 adds 176 flops to the chains, on the chains nearest each new
-flop: chains 0 to 6 hold 819 flops and give their pattern back inverted,
-and chains 7 to 15 hold 818 and give it back true, the other way round from
-release 1.0. Its own ``l2pf_scan.txt`` lists the order and polarity; a test
-program must take the one of the release that it tests.
+Release 1.1 adds 216 flops to the chains, on the chains nearest each new
+flop: chain 0 holds 814 flops and chains 1 to 6 hold 822, and they give
+their pattern back true, while chains 7 to 15 hold 821 and give it back
+inverted, as in release 1.0. Its own ``l2pf_scan.txt`` lists the order and
+polarity; a test program must take the one of the release that it tests.
 
 In shift mode the scan ports keep the budgets of 30 % of the 10 ns period,
 and the block meets setup by 6.66 ns at the slow corner and hold by 9.9 ps
@@ -329,37 +339,37 @@ views                                  ``views/eco1/``       ``views/l2pf_1200/`
 =====================================  ====================  ====================
 
 The neighbours keep their latency of 380 ps at the slow corner. The grade's
-clock tree is designed in its upper levels, and its sinks arrive at 312.8
-to 362.5 ps at the slow corner (mean 334.1 ps, run g9), 169.7 to 207.3 ps
-at the fast corner and 221.7 to 261.2 ps at the typical corner. Its ratio
-of fast to slow mean, 0.566, is higher than release 1.0's 0.544, so the
-port check puts the neighbours at 215.1 ps at the fast corner, and also at
-206.8 ps, as for release 1.0. Against the neighbours the worst slacks of
-the functional mode in run g9 are as follows, in ps (``make
+clock tree is designed in its upper levels, and its sinks arrive at 322.6
+to 361.5 ps at the slow corner (mean 338.0 ps, layout g10, run r11), 174.2
+to 211.0 ps at the fast corner and 229.3 to 264.4 ps at the typical corner.
+Its ratio of fast to slow mean, 0.566, is higher than release 1.0's 0.544,
+so the port check puts the neighbours at 215.2 ps at the fast corner, and
+also at 206.8 ps, as for release 1.0. Against the neighbours the worst
+slacks of the functional mode on g10 are as follows, in ps (``make
 grade-port-check``).
 
 ======================================  =====  =====  =====  =====
 port group and direction                setup  hold   setup  hold
                                         slow   slow   fast   fast
 ======================================  =====  =====  =====  =====
-``train_*`` in                          5.5    148.6  170.6  77.5
-``squash_*``, ``retire_*``, ``rst_n``   31.6   153.0  196.7  82.6
-``l2req_ready`` in                      15.9   194.3  225.6  79.8
-``l2req_*`` out                         200.1  89.3   351.1  36.1
-``cfg_*`` in                            20.1   177.6  214.9  83.7
-``cfg_*`` out                           228.8  82.5   339.9  31.4
-``scan_*`` in                           207.0  168.0  392.5  78.2
-``scan_out*``                           301.3  96.5   438.5  35.0
+``train_*`` in                          9.7    149.4  170.6  74.7
+``squash_*``, ``retire_*``, ``rst_n``   33.7   162.2  193.9  79.2
+``l2req_ready`` in                      7.6    193.4  219.0  87.6
+``l2req_*`` out                         211.4  91.6   354.1  36.8
+``cfg_*`` in                            6.1    168.0  212.2  81.8
+``cfg_*`` out                           205.5  89.4   331.3  34.2
+``scan_*`` in                           189.6  157.2  380.8  68.3
+``scan_out*``                           283.3  80.0   439.7  32.4
 ======================================  =====  =====  =====  =====
 
 The grade's 16 chains hold the same flops as release 1.1's, stitched anew
-on the grade's own placement: chains 0 to 6 have 819 flops and give the
-pattern back inverted, and chains 7 to 15 have 818 and give it back true,
-as in release 1.1. The order of the flops differs, and the grade's scan
+on the grade's own placement: chains 0 to 14 have 821 flops and give the
+pattern back inverted, and chain 15 has 820 and gives it back true. The
+order of the flops differs from release 1.1's, and the grade's scan
 description (``l2pf_scan.txt`` of ``make grade-handoff``) gives it. The
-block takes 70.7 mW on the workload at the typical corner against release
-1.1's 59.6 mW (sign-off's power, run r8, an estimate), of which the clock
-network takes 10.3 mW, and its static drop is 0.94 % on VDD and 1.00 % on
+block takes 73.2 mW on the workload at the typical corner against release
+1.1's 61.4 mW (sign-off's power, run r11, an estimate), of which the clock
+network takes 10.9 mW, and its static drop is 0.94 % on VDD and 1.01 % on
 VSS. The M5 straps stand at 3.6 um instead of 5.4 um, under the same M8
 straps that the LEF shows. The register-file paths and power rest on typical-only views, as for
 the releases, and are estimates.
@@ -376,26 +386,28 @@ the floorplan of the chip.
 What changes for the chip:
 
 =====================================  ====================  ====================
-item                                   release 2.0 (r8)      release 2.1 (r10)
+item                                   release 2.0 (g10)     release 2.1 (lp11)
 =====================================  ====================  ====================
-power on the workload, typical corner  70.7 mW               68.3 mW
-of it the clock network                10.3 mW               8.4 mW
-sinks at the slow corner               312.8 to 362.5 ps     315.4 to 372.9 ps
-mean at the slow corner                334.1 ps              340.5 ps
-sinks at the fast corner               169.7 to 207.3 ps     171.7 to 211.4 ps
-worst port slack against neighbours    5.5 ps                6.0 ps
-static drop, VDD and VSS               0.94 %, 1.00 %        0.90 %, 0.81 %
-scan flops on the chains               13,095 (818 to 819)   13,123 (820 to 821)
+power on the workload, typical corner  73.2 mW               70.3 mW
+of it the clock network                10.9 mW               8.6 mW
+sinks at the slow corner               322.6 to 361.5 ps     316.1 to 375.0 ps
+mean at the slow corner                338.0 ps              342.1 ps
+sinks at the fast corner               174.2 to 211.0 ps     173.0 to 214.2 ps
+worst port slack against neighbours    6.1 ps                5.4 ps
+static drop, VDD and VSS               0.94 %, 1.01 %        0.91 %, 0.83 %
+scan flops on the chains               13,135 (820 to 821)   13,163 (821 to 823)
 spare cells                            none                  28 groups, 392 cells
 views                                  ``views/l2pf_1200/``  ``views/l2pf_1200_lp/``
 =====================================  ====================  ====================
 
+Both are run r11's figures.
 The power goal of release 2.1, 67.0 mW, is not met, and the level is not
 signed off on that goal. The figures are sign-off's, from typical-only
 register-file views, and are estimates.
 
 The chains hold 28 more flops, the spare flops, which shift and capture
-like any other. A test program takes the order and polarity from the
+like any other. Chain 2 has 822 flops and gives the pattern back true, the
+others 821 or 823 and give it back inverted. A test program takes the order and polarity from the
 release's own ``l2pf_scan.txt``. Each spare group holds two NAND2x1, two
 NOR2x1, two INVx2, a BUFx4f, an AOI22x1, an OAI21x1, an XOR2x1, an HB2xp67,
 an HB4xp67 and a scan flop, all RVT, with their inputs on the group's

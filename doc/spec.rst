@@ -119,7 +119,11 @@ other, so both picks can be written in one cycle. Valid bits and epochs are
 in flops, so a squash can cancel every younger slot in one cycle. It issues
 the oldest valid slot, one per cycle, through the read stage R and the output
 flops L. ``l2req_ready`` loads L and enables the pick in the same cycle, so a
-continuous request stream needs no bubble.
+continuous request stream needs no bubble. In the cycle after a pick, R
+offers L the slot's line from the macro and its epoch from the slot's flops,
+and copies both into 50 flops of its own, from which L loads after a stall.
+Release 1.0 lacks the line's copy and loads the line from the macro's read
+data, which is wrong once L has stalled (design review, Q1).
 
 Control (``l2pf_cfg``) decodes command packets, holds the registers and the
 twelve counters, measures the restore time, and runs the post-reset sweep.
@@ -135,7 +139,10 @@ Memories
 All memories are the kit's 1R1W register files with both clocks on ``clk``,
 each behind ``l2pf_ram_1r1w``. Their contents are unknown after reset. The
 table and the filter are cleared by the sweep, while the queue and the log
-keep their valid state in flops and need no clearing.
+keep their valid state in flops and need no clearing. Read data is good only
+in the cycle after the read: the kit's model sets it unknown at every edge
+without a read, and so do the models in ``macros/`` that every simulation
+of the project uses. Logic that needs a word longer keeps it in flops.
 
 ==============  ==================  =====  =========================================================
 memory          macro               count  word

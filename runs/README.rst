@@ -695,12 +695,186 @@ commits names the later one. Runs p5 to p8 ran on eight threads.
      - 0
      - 20,069
      - 89,785
+   * - g10
+     - 317fe34
+     - the grade's flow on the RTL with the queue line hold; insertion 322.6 to 361.5 ps, skew 38.9 ps; the level's layout
+     - +5.8 final
+     - 0
+     - +12.4
+     - not read
+     - 0
+     - not read
+     - not read
+   * - lp11a
+     - 317fe34
+     - release 2.1's flow on the RTL with the line hold; insertion 309.6 to 380.6 ps, skew 71.0 ps, over the limit
+     - +7.4 final
+     - 0
+     - +10.3
+     - not read
+     - 0
+     - not read
+     - not read
+   * - m1
+     - 4ef038a (before)
+     - ECO clock trial for the queue line hold on release 1.0's layout (from m7 also on lp10e): 40 new flops on their gate's one leaf; latest 480.2 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - m2
+     - 4ef038a (before)
+     - ECO clock trial for the queue line hold on release 1.0's layout (from m7 also on lp10e): four copies of the leaf buffer on the gate; 447.3 ps, the gate's old sinks 389 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - m3
+     - 4ef038a (before)
+     - ECO clock trial for the queue line hold on release 1.0's layout (from m7 also on lp10e): a copy of the branch at the flops' start places; 438.5 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - m4
+     - 4ef038a (before)
+     - ECO clock trial for the queue line hold on release 1.0's layout (from m7 also on lp10e): m3 moved to its loads after legalization; 433.0 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - m5
+     - 4ef038a (before)
+     - ECO clock trial for the queue line hold on release 1.0's layout (from m7 also on lp10e): four branch copies with a feed each, flops regrouped; a filter macro 370.9 ps, skew 60.1 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - m6
+     - 4ef038a (before)
+     - ECO clock trial for the queue line hold on release 1.0's layout (from m7 also on lp10e): one BUFx8 feed beside the gate's own; 405.8 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - m7
+     - 4ef038a (before)
+     - ECO clock trial for the queue line hold on release 1.0's layout (from m7 also on lp10e): that feed in the copies' middle; 389.9 ps, lp10e 415.7 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - m8
+     - 4ef038a (before)
+     - ECO clock trial for the queue line hold on release 1.0's layout (from m7 also on lp10e): copies drive their flops directly; 383.6 ps, lp10e 410.7 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - m9
+     - 4ef038a (before)
+     - ECO clock trial for the queue line hold on release 1.0's layout (from m7 also on lp10e): a copy for every group of 10, feed beside the tree's buffer; 386.3 ps, lp10e 393.0 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - m10
+     - 4ef038a (before)
+     - ECO clock trial for the queue line hold on release 1.0's layout (from m7 also on lp10e): copies two sizes up; 380.9 ps, lp10e 386.6 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - m11
+     - 4ef038a (before)
+     - ECO clock trial for the queue line hold on release 1.0's layout (from m7 also on lp10e): BUFx16f feed in the copies' middle; 367.1 ps, lp10e 378.3 ps with skew 62.2 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - m12
+     - 4ef038a (before)
+     - ECO clock trial for the queue line hold on release 1.0's layout (from m7 also on lp10e): BUFx24 feed; 366.4 ps, lp10e 384.6 ps
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+   * - m13 / e8
+     - 4ef038a
+     - ECO 1 with the line hold from release 1.0's layout, up to eight gate copies a BUFx24 feed; insertion 312.3 to 366.7 ps, skew 54.4 ps; release 1.1's layout
+     - +6.2 final
+     - 0
+     - +12.6
+     - not read
+     - 0
+     - not read
+     - not read
+   * - m13 / lp11
+     - 4ef038a
+     - the same ECO stages on lp10e with the line hold; insertion 316.1 to 375.0 ps, skew 58.9 ps; release 2.1's layout
+     - +0.6 final
+     - 0
+     - +11.9
+     - not read
+     - 0
+     - not read
+     - not read
+   * - r11
+     - 5cc6a54
+     - all four levels from a clean checkout with the queue line hold: SIGNOFF FAIL for ``l2pf`` (the fault's
+       checks, three without pending rows then), PASS for ``l2pf_eco1`` and ``l2pf_1200``, OPEN for
+       ``l2pf_1200_lp`` on power (70.32 mW), own checks, ``signoff.csv`` written
+     - +10.2 (sign-off, lp11)
+     - 0
+     - +11.7 (sign-off, lp11)
+     - not read
+     - 0
+     - not read
+     - 90,484
 
 ``signoff.csv`` holds the main figures of the latest whole sign-off run. The
 sign-off command writes it when run with ``--record`` (run p18, commit
 005f9ce, SIGNOFF PASS), and its ``record`` check compares later runs with
 it. Run r1 (commit 107098a) wrote it again with the same figures, and run
 r3 (commit 92c07a5) with those of the layout with port cells at their pins.
+It now holds run r11's figures of all four levels; release 1.0's have no
+power or bench figures, since its workload run fails.
 
 Records
 -------
@@ -725,6 +899,9 @@ Records
 * Release 2.1: power priced in the layout steps, and the latency between two netlists (lp10a to lp10i;
   ``lp10-power-pricing.rst``).
 * Release 2.1: the whole build of all four levels from a clean checkout (r10; ``r10-release-2.1.rst``).
+* The queue line hold: the grade's new layout, release 2.1's latency, and the clock of the new flops in the
+  ECO stages (g10, lp11a, m1 to m13; ``m1-m13-line-hold.rst``).
+* All four levels with the queue line hold from a clean checkout (r11; ``r11-line-hold.rst``).
 
 Sizes
 -----

@@ -25,15 +25,38 @@ registers, the stream tracker and the merge. Signals are routed on M2 to M7
 `flow/layout_picture.tcl` and `flow/picture.tcl` (`make route-picture`) from
 run r3's routed DEF and copied here.
 
-Release 1.0 is signed off, and so is release 1.1, a functional ECO on
-release 1.0's layout, at level `l2pf_eco1` (see Release 1.1), and release
-2.0, release 1.1's function at 1.2 GHz in the same outline and pins, at
-level `l2pf_1200` (see Release 2.0). Release 2.1, the grade with less
-clock power and spare cells (level `l2pf_1200_lp`), misses its power goal
-and is not signed off (see Release 2.1). Only SIGNOFF PASS of the `signoff`
-command counts as signed off.
+Four levels are built. Release 1.1, a functional ECO on release 1.0's
+layout at level `l2pf_eco1`, and release 2.0, release 1.1's function at
+1.2 GHz in the same outline and pins at level `l2pf_1200`, are signed off
+(run r11). Release 2.1, the grade with less clock power and spare cells
+(level `l2pf_1200_lp`), misses its power goal and is not signed off.
+Release 1.0 (level `l2pf`) has a fault in its queue, which the other three
+mend, and is left as it is, with its function checks failing and listed in
+`signoff/pending`: it should not be integrated. Only SIGNOFF PASS of the
+`signoff` command counts as signed off.
+
+The fault: a request that waits in the queue's read stage while
+`l2req_ready` is low took its line from the register files' read data two
+or more cycles after the read, which the register files do not hold, so
+under back-pressure `l2req` could carry an arbitrary line. The register
+files' models in `macros/` now keep no read data over an edge without a
+read, as the kit's model, and the bench fails on release 1.0's RTL with
+them. The mend, `eco/line_hold.patch`, keeps the line in flops beside its
+epoch (design review, Q1; `runs/m1-m13-line-hold.rst`).
 
 ## Release 1.0
+
+**Release 1.0 carries the queue fault above and is not to be integrated.**
+Its RTL, bench and layout stay as they were, because its routed database is
+the start of release 1.1's ECO and its outline and pins are every level's.
+With the register-file models that keep no read data, 11 of its 12 bench
+runs fail at the first request that waited through a stall, and so do its
+gate-level runs; coverage and mutants cannot run without a passing bench.
+These four checks stand in `signoff/pending`. Power, drop and the
+goals' throughput figures need the same workload run, so run r11 gave
+SIGNOFF FAIL for `l2pf` on them; they now stand in `signoff/pending` too,
+and a partial run with those rows shows them open. Everything below was true
+of release 1.0 before the models changed.
 
 Release 1.0 is commit 92c07a5. From a clean checkout of it, `make signoff`
 (which builds the hand-off views first) ends with SIGNOFF PASS (28 checks
@@ -108,35 +131,36 @@ are.
 
 Release 1.0's RTL, bench, model and scripts are unchanged, and make still
 builds release 1.0 to run r3's routed DEF (SHA-1 75fd0a60fb...). The ECO's
-RTL, model and bench changes are patches under `eco/`, which make applies to
-a copy in `build/eco1/src`. The ECO stages (`eco/eco1.mk`,
-`flow/eco1_*.tcl`) then run from release 1.0's finished database:
+RTL, model and bench changes are patches under `eco/`, ECO 1's three and
+then the queue line hold, which make applies to a copy in
+`build/eco1/src`. The ECO stages (`eco/eco1.mk`, `flow/eco1_*.tcl`) then
+run from release 1.0's finished database:
 
 1. synthesis of the patched RTL with release 1.0's script and settings;
-2. a compare of the register cones of both netlists (496 changed endpoints,
-   all in the banks, 16 of them clock gate enables, 176 new flops, 4,529
-   cells in the new cones), and the patch, which carries the new cones into
-   the routed database, reuses 1,787 of its nets and removes the 1,355 dead
-   cells of the old cones;
+2. a compare of the register cones of both netlists (536 changed endpoints,
+   16 of them clock gate enables, 216 new flops, 4,637 cells in the new
+   cones), and the patch, which carries the new cones into the routed
+   database, reuses 1,753 of its nets and removes the 1,376 dead cells of
+   the old cones;
 3. each new flop on the nearest leaf of its own gated clock and into a scan
-   chain near it (16 chains of 818 and 819 flops);
-4. placement of the new cells only, every cell of release 1.0 locked;
+   chain near it (16 chains of 814 to 822 flops); a gate that gains more new
+   flops than it had sinks, the queue's held gate with 40, gets copies of
+   itself among them instead;
+4. placement of the new cells only, every cell of release 1.0 locked, with
+   the copied gates' flops grouped again by their legal places;
 5. incremental routing of the touched nets, repair on extracted wires,
    fill and GDS.
 
-The clock tree is not rebuilt. Layout e7 (commit 654ba4e) is release 1.1's.
-From a clean checkout of that commit, `make signoff` built both levels
-(release 1.0 to r3's DEF, the ECO to e7's DEF, SHA-1 75b917d03e...) and
-ended with SIGNOFF PASS for `l2pf` (29 passed) and for `l2pf_eco1` (30
-passed, `frozen` among them), and every check of the project's own passed on
-both layouts (run r6, `runs/e1-e7-eco1.rst`). The release run, `signoff
-run signoff/l2pf_eco1.toml --release` on that build after `make handoff
-eco1-handoff` at commit ea5ec27, ended with SIGNOFF PASS (31 passed, 3 not
-applicable: `antenna`, `levels` and `faults`), its `lock` and `record`
-checks included (run r7). Release 1.1 is commit ea5ec27, and the commits
-after it change only documents, the README's picture and its make target.
+The clock tree is not rebuilt. Layout e8 is release 1.1's (SHA-1
+60f05bde4b...). Run r11, `make signoff` from a clean checkout of commit
+5cc6a54, built all four levels and ended with SIGNOFF PASS for `l2pf_eco1`
+(30 passed, `frozen` and `lock` among them), and every check of the project's own
+passed on its layout (`runs/r11-line-hold.rst`). No release run
+(`--release`) has been made on e8. The earlier layout e7 (commit ea5ec27,
+runs r6 and r7, `runs/e1-e7-eco1.rst`) carried the queue fault and is no
+longer built.
 
-An earlier layout, e6, had passed the same way (run r5), before the mutant
+An earlier layout, e6, had passed sign-off (run r5) before the mutant
 check's survivors led to a fault of the patched RTL. The newest check could
 ask to empty the log while the pointers' clock gate stayed closed, so the
 emptying was lost, and a retire 511 later let a squash undo a retired update
@@ -145,16 +169,18 @@ E12 fails without that.
 
 The ECO level's [frozen] table in `signoff/l2pf_eco1.toml` starts from
 release 1.0's routed DEF and keeps ports, pins, pin order, outline, clock
-tree and placement. Its exceptions are the 1,355 removed cells (listed by
+tree and placement. Its exceptions are the 1,376 removed cells (listed by
 `make eco1-except` from the patch stage's report and held there by `make
-eco1-except-check`), the 176 new flops on the tree and one flop a bank that
-keeps its place under a new name. Sign-off found no other change.
+eco1-except-check`), the 216 new flops on the tree, the queue's gate copies
+and their feeds, and one flop a bank that keeps its place under a new name.
+Sign-off found no other change.
 
-![Routed layout of run e7](doc/images/layout_eco1.png)
+![Routed layout of run e8](doc/images/layout_eco1.png)
 
-Layout e7 (release 1.1, commit 654ba4e), drawn as release 1.0's picture
+Layout e8 (release 1.1) as run r11 built it, drawn as release 1.0's picture
 above by `make eco1-picture`: the macro rows and channels are release
-1.0's, and so is the clock tree, with the 176 new flops on its leaves.
+1.0's, and so is the clock tree, with the 216 new flops on its leaves and
+the queue's gate copies at the east end.
 
 The views of release 1.1 are built by `make eco1-handoff` into
 `build/eco1/handoff`, with the same view checks as release 1.0's, and the
@@ -162,9 +188,8 @@ LEF and Liberty views are committed in `views/eco1/` (`make
 eco1-release-views`) under [[rebuilt]] of `signoff/l2pf_eco1.toml`. The LEF
 is the same file as release 1.0's, and `make eco1-pin-order-check` holds it
 to the integration notes' pin table. Its Liberty views agree with the routed
-block within 0.72 ps with sharp edges and 0.46 ps with drivers. The scan
-chains are longer and their polarity differs from release 1.0's
-(integration notes, Scan).
+block within 0.71 ps with sharp edges and 0.46 ps with drivers. The scan
+chains are longer than release 1.0's (integration notes, Scan).
 
 ## Release 2.0 (the 1.2 GHz grade)
 
@@ -176,10 +201,8 @@ the period (release 1.1's times 833/952), and the register files' power
 scales with the clock. Its plan is the document Puelo-L2PF 1.2 GHz grade,
 reviewed as rows G1 to G10 of the design review.
 
-Releases 1.0 and 1.1 stay as they were and still build to r3's and e7's
-routed DEFs (SHA-1 75fd0a60fb... and 75b917d03e...), which make showed again
-after the grade's changes to the Makefile and the shared scripts. The
-grade's RTL is release 1.1's patched copy with `grade/rtl.patch` on top,
+The grade's RTL is release 1.1's patched copy, the queue line hold
+included, with `grade/rtl.patch` on top,
 which make applies to a copy in `build/l2pf_1200/src`. Its bench and model
 are release 1.1's, unchanged. The grade's make include (`grade/l2pf_1200.mk`)
 runs release 1.0's Makefile again in `build/l2pf_1200` at six threads with
@@ -204,25 +227,19 @@ the grade's constraints (`constraints/l2pf_1200/`), settings and scripts
 4. The M5 straps stand at 3.6 um instead of 5.4 um, for the rails' share of
    the drop at the grade's power.
 
-From a clean checkout of commit 7bfce79, `make signoff` built all three
-levels (release 1.0 to r3's DEF, release 1.1 to e7's and the grade to
-layout g9's, SHA-1 7d1b047eef...) and ended with SIGNOFF PASS for `l2pf`
-(29 passed), `l2pf_eco1` (30 passed) and `l2pf_1200` (30 passed, `frozen`
-among them), and every check of the project's own passed on the three
-layouts (run r8, 111 minutes on eight and six threads). The equivalence
-check's fold of clock gate copies was taught, at 20 minutes into that run,
-to accept a copy whose enable logic repair had rebuilt (commit 7c41d6b),
-and the run took that script for its own checks. The release run, `signoff
-run signoff/l2pf_1200.toml --release` on that build after `git pull` to
-commit bd7812c (documents and r8's `signoff.csv`) and `make handoff
-eco1-handoff grade-handoff`, ended with SIGNOFF PASS (31 passed, 3 not
-applicable: `antenna`, `levels` and `faults`), its `lock` and `record`
-checks included (run r9, 27 minutes). Release 2.0 is commit bd7812c, and the
-commits after it change only documents and run records.
+The grade took the queue line hold as a new run of its own flow, layout g10
+(SHA-1 1b0b87cf9d...), whose clock came out as the trunk intends (322.6 to
+361.5 ps at the slow corner). Run r11, `make signoff` from a clean checkout
+of commit 5cc6a54, ended with SIGNOFF PASS for `l2pf_1200`
+(30 passed, `frozen` and `lock` among them), and every check of the project's
+own passed on g10 (`runs/r11-line-hold.rst`). No release run (`--release`)
+has been made on g10. The grade's earlier layout g9 (commit bd7812c, runs
+r8 and r9, `runs/r8-r9-release-2.0.rst`) carried the queue fault and is no
+longer built.
 
-![Routed layout of run g9](doc/images/layout_1200.png)
+![Routed layout of run g10](doc/images/layout_1200.png)
 
-Layout g9 (the grade, built again in r8), drawn as release 1.0's picture
+Layout g10 (the grade, as run r11 built it), drawn as release 1.0's picture
 by `make grade-route-picture`: the macro rows and channels are release
 1.0's, and the clock trunk's spine runs along the middle band from the pin
 at mid-south to the bank columns, the west strip and the east end.
@@ -232,7 +249,7 @@ The grade's views are built by `make grade-handoff` into
 Liberty views are committed in `views/l2pf_1200/` (`make
 grade-release-views`) under [[rebuilt]] of `signoff/l2pf_1200.toml`. The
 LEF is byte for byte release 1.0's, and the Liberty views agree with the
-routed block within 0.88 ps with sharp edges and 0.63 ps with drivers. The
+routed block within 0.72 ps with sharp edges and 0.48 ps with drivers. The
 integration notes say what changes for the chip (The 1.2 GHz grade).
 
 ## Release 2.1 (the grade's low-power base)
@@ -260,8 +277,18 @@ L7 of the design review.
    `make lp-spares` writes every spare with its cell, name and place, and
    the list is committed with the views.
 
+4. The queue line hold comes as an ECO on lp10e's routed database: the
+   level builds lp10e from the grade's RTL without the mend (to its routed
+   DEF, SHA-1 e6b558ab5d...) and runs ECO 1's stages on it with the grade's
+   RTL, in `build/l2pf_1200_lp/line` (layout lp11, SHA-1 bbeb93b74a...). The
+   level's own flow on the new netlist moved its latency to a skew of
+   71.0 ps (trial lp11a), as trial lp10h had. The ECO adds 40 flops, 82
+   cells and 16 copies of the queue's held gate under two feeds, and removes
+   41 cells (`runs/m1-m13-line-hold.rst`).
+
 **Release 2.1 is not signed off.** Its power goal, 67.0 mW (5 % below
-release 2.0), is missed: the level's layout, trial lp10e, takes 68.31 mW.
+release 2.0), is missed: layout lp11 takes 70.32 mW (lp10e 68.31 mW; the rise is mainly the
+register-file models' unknown read data, see below).
 Three attempts failed, each in the run records
 (`runs/lp1-lp9-low-power.rst`, `runs/lp10-power-pricing.rst`): the
 builder on slower RVT and LVT cells (72.58 mW), the builder's buffers
@@ -270,28 +297,30 @@ repairs (68.14 to 68.58 mW, the lowest two missing skew or insertion).
 Recovery of the data cells after routing was taken back whole by the
 repair. The builder's buffer count moves between 1,262 and 1,809 with the
 placement and its settings, and the clock power by 1.3 mW with it. The goal
-stands in `signoff/pending`. Every other check of sign-off passes on
-lp10e, and so does every check of the project's own: run r10, `make
-signoff` from a clean checkout of commit 18d66d0, gave SIGNOFF PASS for
-`l2pf`, `l2pf_eco1` and `l2pf_1200` and SIGNOFF OPEN for `l2pf_1200_lp`
-(`runs/r10-release-2.1.rst`). It and CI from clean clones of commits
-7a36d66 and 4644de4 rebuilt release 1.0, 1.1 and 2.0 to r3's, e7's and g9's routed
-DEFs and release 2.1 to lp10e's (SHA-1 e6b558ab5d...). The hand-off views are
-lp10e's, committed in `views/l2pf_1200_lp/` under [[rebuilt]] of
-`signoff/l2pf_1200_lp.toml`; the LEF is byte for byte release 1.0's.
+stands in `signoff/pending`. Every other check of sign-off passes on lp11,
+and so does every check of the project's own: run r11, `make signoff` from
+a clean checkout of commit 5cc6a54, gave SIGNOFF OPEN for `l2pf_1200_lp`
+on the goal alone (29 passed; `runs/r11-line-hold.rst`). The hand-off
+views are lp11's, committed in `views/l2pf_1200_lp/` under [[rebuilt]] of
+`signoff/l2pf_1200_lp.toml`; the LEF is byte for byte release 1.0's, and the
+Liberty views agree with the block within 0.86 ps with sharp edges and
+0.61 ps with drivers.
 
-![Routed layout of trial lp10e](doc/images/layout_1200_lp.png)
+![Routed layout lp11](doc/images/layout_1200_lp.png)
 
-Layout lp10e as run r10 rebuilt it, drawn as the grade's picture by `make
-lp-route-picture`. It
-differs from the grade's mainly below the trunk's ends.
+Layout lp11 as run r11 built it, drawn as the grade's picture by `make
+lp-route-picture`. It differs from the grade's mainly below the trunk's
+ends.
 
 ## Targets and results
 
 ### Release 1.0
 
 Figures are from run r3, the release build: `make signoff` from a clean
-checkout of commit 92c07a5, unless the row says otherwise. Sign-off figures
+checkout of commit 92c07a5, unless the row says otherwise. They were taken
+with the register-file models that held their read data; with the present
+models release 1.0's bench, power and drop cannot be measured, and its
+layout figures are unchanged (run r11 rebuilt r3's routed DEF). Sign-off figures
 come from its whole sign-off run, the other layout figures from the
 project's own checks that it ran on the same layout. Every timing figure on
 a register file's path rests on its typical-only view with a 10 % derate
@@ -328,36 +357,37 @@ register files at the specification's power.
 
 ### Release 1.1
 
-Figures are from run r6, `make signoff` from a clean checkout of commit
-654ba4e, on layout e7. The same estimates hold as for release 1.0. Rows
-that release 1.0's table holds and the ECO cannot change (uncertainty,
-outline, the shift clock's budgets) are left out.
+Figures are from run r11, `make signoff` from a clean checkout of commit
+5cc6a54, on layout e8, and from the project's own checks that it ran on the
+same layout. The same estimates hold as for release 1.0. Rows that release
+1.0's table holds and the ECO cannot change (uncertainty, outline, the
+shift clock's budgets) are left out.
 
 | target | specification | result | source |
 |---|---|---|---|
-| clock, slow corner | 952 ps, setup slack >= 0 | met, +23.9 ps worst in mode `func` (bank 8's log register file to its `log_count`, estimate) | sign-off `slack`, r6 |
-| hold, fast corner | >= 0 | met, +12.0 ps worst, both modes at both corners | sign-off `slack`, r6 |
-| scan shift | 100 MHz | met (mode `shift`, both corners, setup +6.65 ns) | sign-off `slack`, r6 |
-| port budgets | 520, 480, 380, 420 ps | in the SDC; against the neighbors' 380 ps clock worst setup 19.7 ps and hold 22.0 ps | sign-off `sdc`, `make eco1-port-check`, r6 |
-| insertion delay | <= 380 ps, slow corner | 310.4 to 368.7 ps (mean 340.1 ps) | `make eco1-insertion`, r6 |
-| skew | <= 60 ps, macro pins included | 58.3 ps slow, 39.5 ps fast, 44.4 ps typical; sign-off reads 52.4 ps clock skew and 19.9 ps at the port registers (limit 47.6 ps) | `make eco1-insertion`, sign-off `clocks`, r6 |
-| hold buffers | < 7 % of cell area | 2.45 % (4,605 cells, 293.6 of 11,979.5 um2) | `make eco1-layout-figures`, r6 |
-| SLVT share | <= 35 % of cells | 14.1 % (12,157 of 86,278 cells) | `make eco1-layout-figures`, r6 |
-| utilization | at most 70 % routed | 68.3 % | `make eco1-layout-figures`, r6 |
-| static IR drop | <= 2 % per rail | 1.43 % VDD (10.0 mV), 1.15 % VSS (8.0 mV); parts measured again, rails 6.5 mV against their 5 mV share (specification, Power) | sign-off `ir`, r6 |
-| power | (workload) | 59.6 mW at TT: clock 5.9, sequential 8.9, combinational 14.8, register files 30.0 mW | sign-off `power`, r6 |
-| scan | 16 chains, balanced within 10 % | 16 chains of 818 and 819 flops, shift simulated through all | `make eco1-scan-check`, r6 |
-| routing | M1 to M7 signals, M8 and M9 power | no signal above M7, no router violation, sign-off `drc` passes (65 of 325 windows) | sign-off `routing` and `drc`, r6 |
-| equivalence | ECO netlist equal to the patched RTL | sign-off `equiv` against the patched RTL's synthesis, and `make eco1-equiv` against the patched RTL, both with `scan_en` at 0 | r6 |
-| training rate, squash, restore | >= 90 %, <= 3, <= 37 cycles | 91.0 %, 2, 35 | sign-off `bench` on the patched copy, r6 |
-| coverage | 90 % of lines and branches | 100 % of 832 lines and of 211 branches | sign-off `coverage`, r6 |
-| mutants | 26 of 30, 14 of 20 in control | 100 % (30 of 30); 95 % in control (19 of 20), survivor 108 proved equivalent by `make formal-survivor` | sign-off `mutants`, r6 |
-| frozen layout | ports, pins, pin order, outline, clock tree, placement | 0 changes besides the listed exceptions | sign-off `frozen`, r6 |
-| size of the change (goals) | cells added <= 8,500, removed <= 1,700, moved 0, nets rerouted <= 16,800 | 5,938 added, 1,629 removed, 0 moved or resized, 12,036 nets rerouted | sign-off `frozen` and `goals`, r6 |
-| standard cells | | 70,003 synthesized, 86,278 routed without taps and fill | sign-off, r6 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, r6 |
-| release | SIGNOFF PASS with `--release` | SIGNOFF PASS: 31 passed, 3 not applicable | `signoff run signoff/l2pf_eco1.toml --release`, r7 |
-| hand-off views | as release 1.0 | built and checked, LEF equal to release 1.0's, views within 0.72 ps of the block, 0.46 ps with drivers | `make eco1-handoff`, sign-off `rebuilt`, r6 |
+| clock, slow corner | 952 ps, setup slack >= 0 | met, +22.5 ps worst in mode `func` (a bank retire epoch to bank 9's `log_count`) | sign-off `slack`, r11 |
+| hold, fast corner | >= 0 | met, +12.2 ps worst, both modes at both corners | sign-off `slack`, r11 |
+| scan shift | 100 MHz | met (mode `shift`, both corners, setup +6.66 ns) | sign-off `slack`, r11 |
+| port budgets | 520, 480, 380, 420 ps | in the SDC; against the neighbors' 380 ps clock worst setup 21.2 ps and hold 22.5 ps | sign-off `sdc`, `make eco1-port-check`, r11 |
+| insertion delay | <= 380 ps, slow corner | 312.3 to 366.7 ps (mean 341.7 ps) | `make eco1-insertion`, r11 |
+| skew | <= 60 ps, macro pins included | 54.4 ps slow, 44.7 ps fast, 46.0 ps typical; sign-off reads 50.0 ps clock skew and 20.4 ps at the port registers (limit 47.6 ps), clock slew 47.1 ps (limit 60 ps) | `make eco1-insertion`, sign-off `clocks`, r11 |
+| hold buffers | < 7 % of cell area | 2.44 % (4,605 cells, 293.6 of 12,018.1 um2) | `make eco1-layout-figures`, r11 |
+| SLVT share | <= 35 % of cells | 14.7 % (12,762 of 86,587 cells) | `make eco1-layout-figures`, r11 |
+| utilization | at most 70 % routed | 68.4 % | `make eco1-layout-figures`, r11 |
+| static IR drop | <= 2 % per rail | 1.45 % VDD (10.1 mV), 1.15 % VSS (8.1 mV); rails over their 5 mV share as on release 1.0 (specification, Power) | sign-off `ir`, `make eco1-drop-parts`, r11 |
+| power | (workload) | 61.4 mW at TT: clock 6.0, sequential 9.0, combinational 15.9, register files 30.4 mW | sign-off `power`, r11 |
+| scan | 16 chains, balanced within 10 % | 16 chains of 814 to 822 flops, shift simulated through all | `make eco1-scan-check`, r11 |
+| routing | M1 to M7 signals, M8 and M9 power | no signal above M7, no router violation, sign-off `drc` passes (65 of 325 windows) | sign-off `routing` and `drc`, r11 |
+| equivalence | ECO netlist equal to the patched RTL | sign-off `equiv` and `rtl`, and `make eco1-equiv` EQUIVALENT, with `scan_en` at 0 | r11 |
+| training rate, squash, restore | >= 90 %, <= 3, <= 37 cycles | 91.0 %, 2, 35, with register-file models that keep no read data | sign-off `bench` and `goals` on the patched copy, r11 |
+| coverage | 90 % of lines and branches | 100 % of 834 lines and of 213 branches | sign-off `coverage`, r11 |
+| mutants | 26 of 30, 14 of 20 in control | 100 % (30 of 30); 95 % in control (19 of 20), survivor 108 proved equivalent by `make formal-survivor` | sign-off `mutants`, r11 |
+| frozen layout | ports, pins, pin order, outline, clock tree, placement | 0 changes besides the listed exceptions | sign-off `frozen`, r11 |
+| size of the change (goals) | cells added <= 8,500, removed <= 1,700, moved 0, nets rerouted <= 16,800 | 6,268 added, 1,650 removed, 0 moved or resized, 13,111 nets rerouted | sign-off `frozen` and `goals`, r11 |
+| standard cells | | 69,759 synthesized, 86,587 routed without taps and fill | sign-off, r11 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, r11 |
+| release | SIGNOFF PASS with `--release` | not run on e8 (e7 passed, run r7, with the queue fault) | |
+| hand-off views | as release 1.0 | built and checked, LEF equal to release 1.0's, views within 0.71 ps of the block, 0.46 ps with drivers | `make eco1-handoff`, sign-off `rebuilt`, r11 |
 
 Hold buffers are the cells that hold repair inserts and names `hold` with a
 number. Flat timing across a hierarchy does not apply: the block is one
@@ -365,64 +395,65 @@ level.
 
 ### Release 2.0 (the 1.2 GHz grade)
 
-Figures are from run r8, `make signoff` from a clean checkout of commit
-7bfce79, on the grade's layout g9, and from the project's own checks on it.
+Figures are from run r11, `make signoff` from a clean checkout of commit
+5cc6a54, on the grade's layout g10, and from the project's own checks on it.
 The register-file figures are estimates, as for the releases.
 
 | target | specification | result | source |
 |---|---|---|---|
-| clock, slow corner | 833 ps, setup slack >= 0 | met, +20.1 ps worst in mode `func` (bank 15's log register file to its `log_head`, estimate) | sign-off `slack`, r8 |
-| hold, fast corner | >= 0 | met, +12.1 ps worst, both modes at both corners | sign-off `slack`, r8 |
-| scan shift | 100 MHz | met (mode `shift`, both corners, setup +6.67 ns) | sign-off `slack`, r8 |
-| uncertainty | 30 ps setup, 8 ps hold | in both modes' SDC | sign-off `sdc`, r8 |
-| port budgets | 455, 420, 332.5, 367.5 ps | in the SDC; against the neighbors' 380 ps clock worst setup 5.5 ps (`train_*`) and hold 31.4 ps (`cfg_*` out, fast); at release 1.0's corner ratio hold 39.7 ps | sign-off `sdc`, `make grade-port-check`, `make grade-port-check-release-ratio`, r8 |
-| insertion delay | <= 380 ps, slow corner | 312.8 to 362.5 ps (mean 334.1 ps) | `make grade-insertion`, r8 |
-| skew | <= 60 ps, macro pins included | 49.7 ps slow, 37.6 ps fast, 39.5 ps typical; sign-off reads 44.2 ps clock skew and 20.1 ps at the port registers (limit 41.7 ps) | `make grade-insertion`, sign-off `clocks`, r8 |
-| latency between two netlists | (plan) | mean moved 4.5 ps, latest sink 4.7 ps (release 1.0's builder: 60 ps) | trials gt7a and gt7c |
-| hold buffers | < 7 % of cell area | 1.70 % (3,316 cells, 210.8 of 12,428.9 um2) | `make grade-layout-figures`, r8 |
-| SLVT share | <= 35 % of cells | 21.8 % (19,449 of 89,260 cells) | `make grade-layout-figures`, r8 |
-| utilization | 63 % at RTL freeze, in release 1.0's outline; at most 72 % routed (the grade's own bound) | 64.0 % of the core by the grade's synthesized cells with scan flops, 69.8 % routed | the floorplan's outline line, `make grade-layout-figures`, r8 |
-| outline and pins | release 1.0's | 0 changes to ports, pins, pin order and outline; LEF byte-equal to release 1.0's | sign-off `frozen`, `make grade-pin-order-check`, r8 |
-| static IR drop | <= 2 % per rail | 0.94 % VDD (6.55 mV), 1.00 % VSS (6.99 mV); every part within its share, rails 2.18 and 3.85 mV of 5 mV | sign-off `ir`, parts measured by hand on r8 |
-| power | (workload) | 70.7 mW at TT: clock 10.3, sequential 10.2, combinational 15.8, register files 34.4 mW | sign-off `power`, r8 |
-| scan | 16 chains, balanced within 10 % | 16 chains of 818 and 819 flops, shift simulated through all | `make grade-scan-check`, r8 |
-| routing | M1 to M7 signals, M8 and M9 power | no signal above M7, no router violation, sign-off `drc` passes (65 of 325 windows) | sign-off `routing` and `drc`, `make grade-check-wiring`, r8 |
-| equivalence | routed netlist equal to the grade's RTL | sign-off `equiv` and `rtl`; `make grade-equiv` EQUIVALENT with `scan_en` at 0 (70 gate copies folded); `make grade-rtl-equiv`: the grade's RTL equal to release 1.1's | r8 |
-| training rate, squash, restore | >= 90 %, <= 3, <= 37 cycles | 91.0 %, 2, 35 | sign-off `bench` and `goals`, r8 |
-| coverage | 90 % of lines and branches | 100 % of lines and branches | sign-off `coverage`, r8 |
-| mutants | 26 of 30, 14 of 20 in control | 100 % and 100 % with the fit test's bench (r8); 100 % and 95 % (19 of 20) by the main bench alone, which binds at a release, survivor 93 caught by the fit test's bench | sign-off `mutants`, r8 and r9 |
-| standard cells | at most 164,000 | 72,173 synthesized, 89,260 routed without taps and fill | sign-off, r8 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, r8 |
-| release | SIGNOFF PASS with `--release` | SIGNOFF PASS: 31 passed, 3 not applicable (`lock` and `record` included) | `signoff run signoff/l2pf_1200.toml --release`, r9 |
-| hand-off views | GDS, LEF, Liberty at three corners, scan netlist and description, SPEF, SDC, insertion reports | built and checked, views within 0.88 ps of the block (0.63 ps with drivers) | `make grade-handoff`, sign-off `rebuilt`, r8 |
+| clock, slow corner | 833 ps, setup slack >= 0 | met, +16.7 ps worst in mode `func` (bank 8's log register file to its `log_count`, estimate) | sign-off `slack`, r11 |
+| hold, fast corner | >= 0 | met, +12.2 ps worst, both modes at both corners | sign-off `slack`, r11 |
+| scan shift | 100 MHz | met (mode `shift`, both corners, setup +6.65 ns) | sign-off `slack`, r11 |
+| uncertainty | 30 ps setup, 8 ps hold | in both modes' SDC | sign-off `sdc`, r11 |
+| port budgets | 455, 420, 332.5, 367.5 ps | in the SDC; against the neighbors' 380 ps clock worst setup 6.1 ps (`cfg_*` in) and hold 32.4 ps (`scan_*` out, fast); at release 1.0's corner ratio hold 40.8 ps | sign-off `sdc`, `make grade-port-check`, `make grade-port-check-release-ratio`, r11 |
+| insertion delay | <= 380 ps, slow corner | 322.6 to 361.5 ps (mean 338.0 ps) | `make grade-insertion`, r11 |
+| skew | <= 60 ps, macro pins included | 38.9 ps slow, 36.8 ps fast, 35.1 ps typical; sign-off reads 36.1 ps clock skew and 17.3 ps at the port registers (limit 41.7 ps) | `make grade-insertion`, sign-off `clocks`, r11 |
+| latency between two netlists | (plan) | mean moved 4.5 ps, latest sink 4.7 ps (release 1.0's builder: 60 ps); with the queue line hold the mean moved 3.9 ps and the latest sink 1.0 ps from g9 | trials gt7a and gt7c, g9 and g10 |
+| hold buffers | < 7 % of cell area | 1.83 % (3,611 cells, 229.4 of 12,511.1 um2) | `make grade-layout-figures`, r11 |
+| SLVT share | <= 35 % of cells | 18.1 % (16,182 of 89,248 cells) | `make grade-layout-figures`, r11 |
+| utilization | 63 % at RTL freeze, in release 1.0's outline; at most 72 % routed (the grade's own bound) | 64.0 % of the core by the grade's synthesized cells with scan flops (g9), 70.1 % routed | the floorplan's outline line, `make grade-layout-figures`, r11 |
+| outline and pins | release 1.0's | 0 changes to ports, pins, pin order and outline; LEF byte-equal to release 1.0's | sign-off `frozen`, `make grade-pin-order-check`, r11 |
+| static IR drop | <= 2 % per rail | 0.94 % VDD (6.60 mV), 1.01 % VSS (7.06 mV); every part within its share, rails 3.78 and 4.26 mV of 5 mV | sign-off `ir`, `make grade-drop-parts`, r11 |
+| power | (workload) | 73.2 mW at TT: clock 10.9, sequential 10.3, combinational 17.1, register files 35.0 mW (g9: 70.7 mW) | sign-off `power`, r11 |
+| scan | 16 chains, balanced within 10 % | 16 chains of 820 and 821 flops, shift simulated through all | `make grade-scan-check`, r11 |
+| routing | M1 to M7 signals, M8 and M9 power | no signal above M7, no router violation, sign-off `drc` passes (65 of 325 windows) | sign-off `routing` and `drc`, `make grade-check-wiring`, r11 |
+| equivalence | routed netlist equal to the grade's RTL | sign-off `equiv` and `rtl`; `make grade-equiv` EQUIVALENT with `scan_en` at 0; `make grade-rtl-equiv`: the grade's RTL equal to release 1.1's | r11 |
+| training rate, squash, restore | >= 90 %, <= 3, <= 37 cycles | 91.0 %, 2, 35 | sign-off `bench` and `goals`, r11 |
+| coverage | 90 % of lines and branches | 100 % of lines and branches | sign-off `coverage`, r11 |
+| mutants | 26 of 30, 14 of 20 in control | 100 % and 100 % with the fit test's bench (r11); by the main bench alone, which binds at a release, 100 % and 95 % on g9 (run r9, survivor 93 caught by the fit test's bench) | sign-off `mutants`, r11 and r9 |
+| standard cells | at most 164,000 | 71,464 synthesized, 89,248 routed without taps and fill | sign-off, r11 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 30 passed, 4 not applicable | `make signoff SIGNOFF_FLAGS=--record` from a clean checkout, r11 |
+| release | SIGNOFF PASS with `--release` | not run on g10 (g9 passed, run r9, with the queue fault) | |
+| hand-off views | GDS, LEF, Liberty at three corners, scan netlist and description, SPEF, SDC, insertion reports | built and checked, views within 0.72 ps of the block (0.48 ps with drivers) | `make grade-handoff`, sign-off `rebuilt`, r11 |
 
 
 ### Release 2.1 (the grade's low-power base)
 
-Figures are from run r10, `make signoff` from a clean checkout of commit
-18d66d0 on layout lp10e, unless the row says otherwise. The register-file
-figures are estimates, as for the releases. Targets not in the table are
-release 2.0's and met as the project's checks show.
+Figures are from run r11, `make signoff` from a clean checkout of commit
+5cc6a54 on layout lp11 (lp10e with the queue line hold by ECO), unless the
+row says otherwise. The register-file figures are estimates, as for the
+releases. Targets not in the table are release 2.0's and met as the
+project's checks show.
 
 | target | specification | result | source |
 |---|---|---|---|
-| power | at most 67.0 mW on the workload | **missed**: 68.31 mW at TT (clock 8.44, sequential 10.09, combinational 15.35, register files 34.43, leakage 0.26 within them); release 2.0 70.66 | sign-off `power` and `goals`, r10 |
-| clock, slow corner | 833 ps, setup slack >= 0 | met, +17.9 ps | sign-off `slack`, r10 |
-| hold, fast corner | >= 0 | met, +11.8 ps, both modes | sign-off `slack`, r10 |
-| port budgets against the neighbours | >= 0 | worst setup 6.0 ps (`train_*` in), at both corner ratios | `make lp-port-check`, `make lp-port-check-release-ratio`, r10 |
-| insertion delay | <= 380 ps, slow corner | 315.4 to 372.9 ps (mean 340.5 ps) | `make lp-insertion`, r10 |
-| skew | <= 60 ps, macro pins included | 57.5 ps slow, 39.7 ps fast, 44.9 ps typical; sign-off 49.2 ps | `make lp-insertion`, sign-off `clocks`, r10 |
-| latency between two netlists | (plan) | **unstable**: with a netlist of high synthesis effort the mean moved 1.2 ps and the latest register 18.5 ps, to 391.4 ps, past the window | `make lp-insertion`, trials lp10e and lp10h; lp9's flow on that netlist to 400.9 ps (lp10i) |
-| hold buffers | < 7 % of cell area | 1.78 % (3,447 cells) | `make lp-layout-figures`, r10 |
-| SLVT share | <= 35 % of cells | 20.0 % (17,928 of 89,747 cells) | `make lp-layout-figures`, r10 |
-| utilization | at most 72 % routed | 69.5 % routed, spares included | `make lp-layout-figures`, r10 |
-| static IR drop | <= 2 % per rail, every part within its share | 0.90 % VDD, 0.81 % VSS; parts within shares (rails 3.84 and 3.02 mV of 5) | sign-off `ir`, `make lp-drop-parts`, r10 |
-| scan | 16 chains within 10 % | 16 chains of 820 and 821 flops, shift simulated through all | `make lp-scan-check`, r10 |
-| equivalence | routed netlist equal to the RTL | sign-off `equiv` and `rtl`; `make lp-equiv` equal | r10 |
-| coverage, mutants | as the grade | 100 % lines and branches; mutants 100 % of 30 and 100 % of 20 control with the fit test's bench, 100 % and 95 % by the main bench alone | sign-off, r10 |
-| outline and pins | release 1.0's | 0 changes; LEF byte-equal | sign-off `frozen`, `make lp-pin-order-check`, r10 |
-| sign-off | SIGNOFF PASS | **not reached**: SIGNOFF OPEN, 28 passed, `goals` open on power | `make signoff`, r10 |
-| spare cells | a mix of gates and flops, inputs tied, a report | 392 cells in 28 groups, 45 um2; `views/l2pf_1200_lp/l2pf_spares.txt` | `make lp-spares`, r10 |
+| power | at most 67.0 mW on the workload | **missed**: 70.32 mW at TT (clock 8.58, sequential 10.22, combinational 16.56, register files 34.96, leakage 0.26 within them); lp10e 68.31 with the old register-file models, release 2.0's g9 70.66 | sign-off `power` and `goals`, r11 and r10 |
+| clock, slow corner | 833 ps, setup slack >= 0 | met, +10.2 ps (queue `r_slot` to the odd line macro's read address) | sign-off `slack`, r11 |
+| hold, fast corner | >= 0 | met, +11.7 ps, both modes | sign-off `slack`, r11 |
+| port budgets against the neighbours | >= 0 | worst setup 5.4 ps (`train_*` in), at both corner ratios | `make lp-port-check`, `make lp-port-check-release-ratio`, r11 |
+| insertion delay | <= 380 ps, slow corner | 316.1 to 375.0 ps (mean 342.1 ps) | `make lp-insertion`, r11 |
+| skew | <= 60 ps, macro pins included | 58.9 ps slow, 41.2 ps fast, 46.2 ps typical; sign-off 50.6 ps, port registers 25.0 ps (limit 41.7 ps), clock slew 36.2 ps | `make lp-insertion`, sign-off `clocks`, r11 |
+| latency between two netlists | (plan) | **unstable**: with a netlist of high synthesis effort the latest register moved 18.5 ps, to 391.4 ps (lp10h), and with the line hold the skew reached 71.0 ps (lp11a), so the level takes new logic by ECO | `make lp-insertion`, trials lp10h, lp10i, lp11a |
+| hold buffers | < 7 % of cell area | 1.81 % (3,528 cells) | `make lp-layout-figures`, r11 |
+| SLVT share | <= 35 % of cells | 20.1 % (18,202 of 90,484 cells) | `make lp-layout-figures`, r11 |
+| utilization | at most 72 % routed | 69.8 % routed, spares included | `make lp-layout-figures`, r11 |
+| static IR drop | <= 2 % per rail, every part within its share | 0.91 % VDD (6.4 mV), 0.83 % VSS (5.8 mV); parts within shares (rails 3.76 and 3.02 mV of 5) | sign-off `ir`, `make lp-drop-parts`, r11 |
+| scan | 16 chains within 10 % | 16 chains of 821 to 823 flops, shift simulated through all | `make lp-scan-check`, r11 |
+| equivalence | routed netlist equal to the RTL | sign-off `equiv` and `rtl`; `make lp-equiv` EQUIVALENT | r11 |
+| coverage, mutants | as the grade | 100 % lines and branches; mutants 100 % of 30 and 100 % of 20 control with the fit test's bench | sign-off, r11 |
+| outline and pins | release 1.0's | 0 changes; LEF byte-equal | sign-off `frozen`, `make lp-pin-order-check`, r11 |
+| sign-off | SIGNOFF PASS | **not reached**: SIGNOFF OPEN, 29 passed, `goals` open on power | `make signoff`, r11 |
+| spare cells | a mix of gates and flops, inputs tied, a report | 392 cells in 28 groups, none used by the ECO; `views/l2pf_1200_lp/l2pf_spares.txt` | `make lp-spares`, r11 |
 
 ## RTL freeze and outline
 
@@ -449,10 +480,10 @@ on the grid, which gives the outline that every run since p4 has used:
 |---|---|
 | `doc/` | the specification, the port and register interface, the integration notes and the design review |
 | `rtl/` | the RTL, one module per file |
-| `macros/` | behavioural models of the three register files, with the pins of their LEF views |
+| `macros/` | behavioural models of the three register files, with the pins of their LEF views and no read data after an edge without a read |
 | `model/`, `tb/` | the reference model, the self-checking testbench and the reset check |
 | `protocol/` | the squash-recovery protocol models |
-| `eco/` | release 1.1's RTL, model and bench changes as patches, and the make rules of the ECO stages |
+| `eco/` | release 1.1's RTL, model and bench changes as patches, the queue line hold's RTL patch, and the make rules of the ECO stages |
 | `grade/` | the 1.2 GHz grade's RTL patch on release 1.1 and its make rules |
 | `tests/` | the grade's directed bench of the stride fit test |
 | `formal/` | the proof of release 1.1's surviving control mutant |
@@ -461,7 +492,7 @@ on the grid, which gives the outline that every run since p4 has used:
 | `scripts/` | the project's own checks of the layout |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `views/` | the committed LEF abstract and Liberty views of release 1.0, written by `make handoff`, those of release 1.1 in `views/eco1/` and those of the grade in `views/l2pf_1200/` |
+| `views/` | the committed LEF abstract and Liberty views of release 1.0, written by `make handoff`, those of release 1.1 in `views/eco1/`, the grade's in `views/l2pf_1200/` and release 2.1's, with its spare report, in `views/l2pf_1200_lp/` |
 | `tools/` | everything that names our synthesis, layout, simulation and equivalence tools, with their versions |
 
 ## Building and testing
@@ -481,10 +512,10 @@ the same routed DEF as the eight-thread build of its commit.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, with an empty `HOME`, in three parts side by side (the grade's and release 2.1's outputs follow the releases' part). At eight threads, for release 1.0: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones; then for release 1.1 the same function checks on the patched copy, the ECO stages, the except-list check, the project's checks on the ECO layout, its hand-off views and pin table, and sign-off's `frozen` and `rebuilt` checks, and the survivor proof with its self-test. At six threads, for the grade: sign-off's function checks on the grade's RTL, the RTL proof against release 1.1's with its self-test, the flow through detailed routing and the GDS, the route check, equivalence, the reset, scan, floorplan, wiring, figures, insertion and both port checks, the early sign-off, the hand-off views with the pin table, and sign-off's `frozen` and `rebuilt` checks. At six threads, for release 2.1: the grade's checks on its layout, both port checks, the spare report, the early sign-off, the pin table and sign-off's `frozen` and `rebuilt` checks. Once a layout's final is written, CI deletes its intermediate databases, and once its checks have run, its parasitics and hand-off GDS, because the four layouts with all their files fill about 17 GB and a CI machine ran out of space at 995 s. Release 1.0's and 1.1's part alone took 20 minutes from a clean clone of commit d810de1; all three parts side by side took 28 minutes (1,680 s, "ci: 74 passed, 0 failed") from a clean clone of commit 4644de4 with `.ci/run` and an empty `HOME`, on 15 cores, and the build folder's largest size, sampled every 15 s, was 9.2 GB, with 14.2 GB of memory in use at most (30 minutes and the same sizes from a clean clone of 7a36d66) |
+| `make ci` | the test command, with an empty `HOME`, in three parts side by side (the grade's and release 2.1's outputs follow the releases' part). At eight threads, for release 1.0: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones; then for release 1.1 the same function checks on the patched copy, the ECO stages, the except-list check, the early sign-off on the ECO's DEF, the project's checks on the ECO layout, its hand-off views and pin table, and sign-off's `frozen` and `rebuilt` checks, and the survivor proof with its self-test. At six threads, for the grade: sign-off's function checks on the grade's RTL, the RTL proof against release 1.1's with its self-test, the flow through detailed routing and the GDS, the route check, equivalence, the reset, scan, floorplan, wiring, figures, insertion and both port checks, the early sign-off, the hand-off views with the pin table, and sign-off's `frozen` and `rebuilt` checks. At six threads, for release 2.1: the flow to lp10e and the ECO of the queue line hold on it, the grade's checks on the ECO's layout, both port checks, the spare report, the early sign-off, the pin table and sign-off's `frozen` and `rebuilt` checks. Once a layout's final is written, CI deletes its intermediate databases, and once its checks have run, its parasitics and hand-off GDS, because the four layouts with all their files fill about 17 GB and a CI machine ran out of space at 995 s. Release 1.0's and 1.1's part alone took 20 minutes from a clean clone of commit d810de1; all three parts side by side took 28 minutes (1,680 s, "ci: 74 passed, 0 failed") from a clean clone of commit 4644de4 with `.ci/run` and an empty `HOME`, on 15 cores, and the build folder's largest size, sampled every 15 s, was 9.2 GB, with 14.2 GB of memory in use at most (30 minutes and the same sizes from a clean clone of 7a36d66) |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stage by stage; each stage is redone only when its inputs change |
-| `make signoff` | for each level in turn (`signoff-l2pf`, `signoff-eco1`, `signoff-grade`, then `signoff-lp`), the flow or the ECO stages, the hand-off views, the whole sign-off run (about 30 minutes with four jobs; one such run at a time), then the project's own checks; 65 and 71 minutes in all for r5 and r6 (two levels), 111 minutes for r8 (three levels), and for r10 (four levels) 140 minutes after the four layouts had been built side by side in 12 minutes. `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
-| `make eco1-finish` | the ECO stages from release 1.0's finished database to the ECO's GDS in `build/eco1` (about five minutes once release 1.0 is built); `make eco1-checks` runs the project's checks on that layout, and `make eco1-<check>` one of them |
+| `make signoff` | for each level in turn (`signoff-l2pf`, `signoff-eco1`, `signoff-grade`, then `signoff-lp`), the flow or the ECO stages, the hand-off views, the whole sign-off run (about 30 minutes with four jobs; one such run at a time), then the project's own checks; 65 and 71 minutes in all for r5 and r6 (two levels), 111 minutes for r8 (three levels), for r10 (four levels) 140 minutes after the four layouts had been built side by side in 12 minutes, and for r11 126 minutes after 13 minutes of layouts. `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
+| `make eco1-finish` | the ECO stages from release 1.0's finished database to the ECO's GDS in `build/eco1` (about six minutes once release 1.0 is built); `make eco1-checks` runs the project's checks on that layout, `make eco1-<check>` one of them, and `make eco1-early` the early sign-off on its DEF |
 | `make eco1-handoff`, `make eco1-release-views` | release 1.1's hand-off views in `build/eco1/handoff` with their checks, and the copy of its LEF and Liberty views into `views/eco1/` |
 | `make eco1-except`, `make eco1-except-check` | writes the [frozen] except list of `signoff/l2pf_eco1.toml` from the patch stage's report, and fails where the committed list differs |
 | `make port-check`, `make port-mean` | every port path of both modes at the slow and fast corners, against the neighbors' 380 ps clock and against the block's own mean arrival |
@@ -493,16 +524,42 @@ the same routed DEF as the eight-thread build of its commit.
 | `make picture`, `make route-picture` | pictures of the placed and the routed design |
 | `make model` | the protocol models of both releases with their broken variants (about twenty minutes on four threads, outside CI) |
 | `make grade-finish`, `make grade-<target>` | the grade's flow to its GDS in `build/l2pf_1200`, and any target of the Makefile on the grade (`grade-checks`, `grade-handoff`, `grade-port-check`, `grade-route-picture`, ...); `make grade-release-views` copies its views into `views/l2pf_1200/` |
-| `make lp-finish`, `make lp-<target>` | release 2.1's flow to its GDS in `build/l2pf_1200_lp`, and any of the grade's targets on it (`lp-checks`, `lp-handoff`, `lp-spares`, `lp-route-picture`, ...); `make lp-release-views` copies its LEF, Liberty views and spare report into `views/l2pf_1200_lp/` |
+| `make lp-finish`, `make lp-line-finish`, `make lp-<target>` | release 2.1's flow to lp10e's GDS in `build/l2pf_1200_lp`, then the ECO of the queue line hold on it in `build/l2pf_1200_lp/line`, and the project's checks and views on the ECO's result (`lp-checks`, `lp-handoff`, `lp-spares`, `lp-route-picture`, ...); `make lp-release-views` copies its LEF, Liberty views and spare report into `views/l2pf_1200_lp/` |
 | `make drop-parts` | the static drop of each net as is and with each part of the supply path made ideal, judged against its share; reads the level's sign-off power, so it runs after sign-off (`eco1-drop-parts`, `grade-drop-parts`, `lp-drop-parts` for the other levels), with `make drop-parts-selftest` |
 | `make grade-rtl-equiv` | the proof that the grade's RTL equals release 1.1's at every register, port and macro pin (about two minutes), with a self-test |
 | `make formal-survivor`, `make formal-survivor-selftest` | the proof of release 1.1's surviving mutant (about 3 minutes) and its self-test, the same term held at 1, which must give a port mismatch (about 2 minutes) |
 
 ## Open items and weak points
 
-- Release 1.0 needs two rules on retire epochs that a server core breaks
-  in normal running (specification, Protocol models). Release 1.1 drops
-  them.
+- Release 1.0 carries the queue fault (design review, Q1) and is left as
+  it is: its bench, gatesim, coverage and mutant checks fail with the
+  register-file models that keep no read data, four rows of
+  `signoff/pending` list them, and it should not be integrated. It also
+  needs two rules on retire epochs that a server core breaks in normal
+  running (specification, Protocol models). Release 1.1 mends the one and
+  drops the other.
+- The ECO stages' copies of the queue's held gate were found by thirteen
+  trials, not by a tool: the placement stage groups the new flops, sizes
+  and places the copies and feeds by rules read from the clock paths
+  (`runs/m1-m13-line-hold.rst`). Release 2.1's skew is 58.9 ps at the slow
+  corner by the project's report (limit 60 ps), 1.4 ps more than lp10e's,
+  and its flow's last setup slack 0.6 ps, so a later ECO on it has little
+  room.
+- Release 2.1's own flow cannot take a new netlist: on the RTL with the
+  line hold its skew was 71.0 ps (trial lp11a), as trial lp10h's was, so
+  the level builds lp10e from the RTL without the mend and mends it by ECO.
+- Release 1.1 and 2.0 have had no release run (`--release`) on layouts e8
+  and g10; the releases that had one (r7, r9) carried the queue fault.
+- The power of the three levels with the queue line hold reads 1.8 to
+  2.5 mW above their layouts before it (release 1.1 61.4 against 59.6 mW,
+  the grade 73.2 against 70.7, release 2.1 70.3 against 68.3). The
+  register-file models now give unknown read data after an edge without a
+  read, and sign-off's activity run gives it a new random value at every
+  idle edge: bit 0 of bank 0's log read data toggles at 35 % of the clock's
+  rate on release 2.1's workload, where the log reads seldom. The logic
+  behind idle register files therefore counts toggles that a macro holding
+  its data would not make. The rise was not separated into this and the
+  new layouts' own part.
 - Release 1.1's mutant check leaves one control mutant alive, 19 of 20
   caught against a bar of 14: 108 holds at 0 the term of bank 6's behind
   flag that a retire in the squash's cycle sets. `make formal-survivor`
@@ -514,8 +571,8 @@ the same routed DEF as the eight-thread build of its commit.
   open, led to the fault that layout e7 fixes, and is equivalent on the
   fixed RTL by reasoning only (specification, Verification), which no tool
   has proved.
-- The grade's margins are small: 5.5 ps of setup on the training inputs
-  against the neighbours and 20.1 ps on the worst register-file path,
+- The grade's margins are small: 6.1 ps of setup on the configuration
+  inputs against the neighbours and 16.7 ps on the worst path,
   which rests on a typical-only view (design review, G5). Its fast-corner
   mean stays about 20 ps under the edge of release 1.0's fast window, and
   a netlist synthesized at high effort missed that edge at 16 flops (trial
@@ -526,7 +583,9 @@ the same routed DEF as the eight-thread build of its commit.
   leaves one control mutant of the fit test alive (19 of 20); the grade's
   directed bench catches it, but the sign-off command leaves an extra bench
   out at a release.
-- The grade was signed off twice, from the clean checkouts of runs r8 and r10, and its release run (r9) once.
+- The grade's layout g9 was signed off twice, from the clean checkouts of
+  runs r8 and r10, with a release run (r9); its layout g10, with the queue
+  line hold, once (r11).
 - The protocol models have no clock gates, so they could not show that
   fault. Only the bench at the RTL covers the gates' enables.
 - The drop's parts are measured by `make drop-parts` for every level, from
@@ -536,14 +595,13 @@ the same routed DEF as the eight-thread build of its commit.
   `signoff/pending` list them. The measurement reads 4 to 27 % above
   sign-off's whole drop on the same layouts, nearly all of it in the
   rails, for a cause not found (specification, Power).
-- Release 2.1 misses its power goal: 68.31 mW on its layout lp10e against
-  67.0 mW. The two trials at 68.14 mW missed skew or insertion. The tree
+- Release 2.1 misses its power goal: 70.32 mW on its layout lp11
+  (68.31 mW on lp10e) against 67.0 mW. The two trials at 68.14 mW missed skew or insertion. The tree
   builder's buffer count moves with the placement and its settings by up to
   550 buffers and the clock power by about 1.3 mW, and power recovery of
   the data cells after routing was taken back whole by the repair each
   time it was tried. The goal stands in `signoff/pending`. Release 2.1's
-  skew is 57.5 ps at the slow corner by the project's report (limit
-  60 ps), and its setup against the neighbours 6.0 ps.
+  setup against the neighbours is 5.4 ps.
 - Release 2.1's latency is not stable between netlists: with a netlist of
   high synthesis effort and nothing else changed (trial lp10h), its mean
   moved 1.2 ps but its latest register 18.5 ps, to 391.4 ps, past the
@@ -565,10 +623,10 @@ the same routed DEF as the eight-thread build of its commit.
 - `make signoff` exits 0 when a level ends SIGNOFF OPEN on a goal that
   `signoff/pending` lists, as release 2.1 does, so its exit status alone
   does not show sign-off. The README and run r10 give each level's line.
-- Release 1.1's worst setup path has 23.9 ps (release 1.0: 40.7 ps), its
-  skew among the flops is 58.3 ps (limit 60 ps), and its clock slew rose to
-  48.2 ps (limit 60 ps) on leaves that took new flops. A later ECO has less
-  room.
+- Release 1.1's worst setup path has 22.5 ps (release 1.0:
+  40.7 ps), its skew among the flops is 54.4 ps (limit 60 ps), and its clock
+  slew is 47.1 ps (limit 60 ps) on leaves that took new flops. A
+  later ECO has less room.
 - The databases of ECO trials t6 and e1 to e3 are gone; their figures are
   the ones read from their logs at the time.
 - Metal density fill is not inserted: the flow's density-fill step is off.
