@@ -31,7 +31,7 @@ layout at level `l2pf_eco1`, and release 2.0, release 1.1's function at
 (run r11). Release 2.1, the grade with less clock power and spare cells
 (level `l2pf_1200_lp`), misses its power goal and is not signed off.
 Release 1.0 (level `l2pf`) has a fault in its queue, which the other three
-mend, and is left as it is, with its function checks failing and listed in
+mend, and is left as it is, with its function, power and drop checks failing and listed in
 `signoff/pending`: it should not be integrated. Only SIGNOFF PASS of the
 `signoff` command counts as signed off.
 
@@ -512,7 +512,7 @@ the same routed DEF as the eight-thread build of its commit.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, with an empty `HOME`, in three parts side by side (the grade's and release 2.1's outputs follow the releases' part). At eight threads, for release 1.0: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones; then for release 1.1 the same function checks on the patched copy, the ECO stages, the except-list check, the early sign-off on the ECO's DEF, the project's checks on the ECO layout, its hand-off views and pin table, and sign-off's `frozen` and `rebuilt` checks, and the survivor proof with its self-test. At six threads, for the grade: sign-off's function checks on the grade's RTL, the RTL proof against release 1.1's with its self-test, the flow through detailed routing and the GDS, the route check, equivalence, the reset, scan, floorplan, wiring, figures, insertion and both port checks, the early sign-off, the hand-off views with the pin table, and sign-off's `frozen` and `rebuilt` checks. At six threads, for release 2.1: the flow to lp10e and the ECO of the queue line hold on it, the grade's checks on the ECO's layout, both port checks, the spare report, the early sign-off, the pin table and sign-off's `frozen` and `rebuilt` checks. Once a layout's final is written, CI deletes its intermediate databases, and once its checks have run, its parasitics and hand-off GDS, because the four layouts with all their files fill about 17 GB and a CI machine ran out of space at 995 s. Release 1.0's and 1.1's part alone took 20 minutes from a clean clone of commit d810de1; all three parts side by side took 28 minutes (1,680 s, "ci: 74 passed, 0 failed") from a clean clone of commit 4644de4 with `.ci/run` and an empty `HOME`, on 15 cores, and the build folder's largest size, sampled every 15 s, was 9.2 GB, with 14.2 GB of memory in use at most (30 minutes and the same sizes from a clean clone of 7a36d66) |
+| `make ci` | the test command, with an empty `HOME`, in three parts side by side (the grade's and release 2.1's outputs follow the releases' part). At eight threads, for release 1.0: sign-off's lock, design, bench, mutant and coverage checks, the four-state reset check, the flow at full size through detailed routing and the GDS, the route check against `signoff/pending`, equivalence, the scan shift, floorplan, wiring, figures, insertion and port checks with their self-tests, the early sign-off on the placed DEF, the hand-off views with their checks and self-tests, and sign-off's comparison of the committed views with the built ones; then for release 1.1 the same function checks on the patched copy, the ECO stages, the except-list check, the early sign-off on the ECO's DEF, the project's checks on the ECO layout, its hand-off views and pin table, and sign-off's `frozen` and `rebuilt` checks, and the survivor proof with its self-test. At six threads, for the grade: sign-off's function checks on the grade's RTL, the RTL proof against release 1.1's with its self-test, the flow through detailed routing and the GDS, the route check, equivalence, the reset, scan, floorplan, wiring, figures, insertion and both port checks, the early sign-off, the hand-off views with the pin table, and sign-off's `frozen` and `rebuilt` checks. At six threads, for release 2.1: the flow to lp10e and the ECO of the queue line hold on it, the grade's checks on the ECO's layout, both port checks, the spare report, the early sign-off, the pin table and sign-off's `frozen` and `rebuilt` checks. Once a layout's final is written, CI deletes its intermediate databases, and once its checks have run, its parasitics and hand-off GDS, because the four layouts with all their files fill about 17 GB and a CI machine ran out of space at 995 s. All three parts side by side took 27 minutes (1,631 s, "ci: 75 passed, 0 failed") from a clean clone of commit 03c31a9 with `.ci/run` and an empty `HOME`, on 15 cores, and the build folder's largest size, sampled every 15 s, was 10.4 GB, with 14.8 GB of memory in use at most; the commits after it change only documents, run records and pictures. With release 1.0's function checks failing on the queue fault, its function step passes only because `signoff/pending` lists them |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stage by stage; each stage is redone only when its inputs change |
 | `make signoff` | for each level in turn (`signoff-l2pf`, `signoff-eco1`, `signoff-grade`, then `signoff-lp`), the flow or the ECO stages, the hand-off views, the whole sign-off run (about 30 minutes with four jobs; one such run at a time), then the project's own checks; 65 and 71 minutes in all for r5 and r6 (two levels), 111 minutes for r8 (three levels), for r10 (four levels) 140 minutes after the four layouts had been built side by side in 12 minutes, and for r11 126 minutes after 13 minutes of layouts. `SIGNOFF_FLAGS=--record` rewrites `runs/signoff.csv` |
 | `make eco1-finish` | the ECO stages from release 1.0's finished database to the ECO's GDS in `build/eco1` (about six minutes once release 1.0 is built); `make eco1-checks` runs the project's checks on that layout, `make eco1-<check>` one of them, and `make eco1-early` the early sign-off on its DEF |
